@@ -1,0 +1,236 @@
+Inverurie-VTX interface
+=======================
+
+This document gives everything that you can see at the ports and registers
+of Inverurie-VTX: the ports, the track and result packets, the APB registers
+and what each reset does. It is complete enough to build a testbench from.
+The function and number formats are in the block specification
+(doc/plan.rst).
+
+Ports
+-----
+
+==================  ===  =====  ========  =====================================
+Port                Dir  Bits   Clock     Use
+==================  ===  =====  ========  =====================================
+``clk``             in   1               core clock, 709 ps
+``rst_n``           in   1      ``clk``   core reset, active low
+``pclk``            in   1               APB clock, 10 ns
+``presetn``         in   1      ``pclk``  APB reset, active low
+``trk0_tdata``      in   64     ``clk``   track link 0 data
+``trk0_tvalid``     in   1      ``clk``
+``trk0_tlast``      in   1      ``clk``   last beat of an event
+``trk0_tuser``      in   1      ``clk``   first beat of an event
+``trk0_tready``     out  1      ``clk``
+``trk1_*``          \    \      ``clk``   track link 1, as link 0
+``res_tdata``       out  64     ``clk``   result link data
+``res_tvalid``      out  1      ``clk``
+``res_tlast``       out  1      ``clk``   last beat of a result
+``res_tuser``       out  1      ``clk``   header beat of a result
+``res_tready``      in   1      ``clk``
+``apb_psel``        in   1      ``pclk``
+``apb_penable``     in   1      ``pclk``
+``apb_pwrite``      in   1      ``pclk``
+``apb_paddr``       in   8      ``pclk``  byte address, word aligned
+``apb_pwdata``      in   32     ``pclk``
+``apb_prdata``      out  32     ``pclk``
+``apb_pready``      out  1      ``pclk``
+``apb_pslverr``     out  1      ``pclk``
+``test_mode``       in   1               0 in functional use
+``scan_en``         in   1               0 in functional use
+``scan_in``         in   16              scan chain inputs
+``scan_out``        out  16              scan chain outputs
+==================  ===  =====  ========  =====================================
+
+Every link and APB port is registered next to its pin. ``test_mode`` and
+``scan_en`` must be held at 0 in functional use.
+
+Track links
+-----------
+
+Both track links are AXI4-Stream. A beat is transferred in a cycle in which
+``tvalid`` and ``tready`` are both high. An event packet is a sequence of
+beats that starts with ``tuser`` high on the first beat and ends with
+``tlast`` high. A one-beat packet has both set.
+
+Each beat carries two 32-bit halves, the low half first in track order.
+
+=========  =======  ==================================================
+Bits       Field    Meaning
+=========  =======  ==================================================
+[11:0]     z0       track z0, two's complement, 0.1 mm per LSB
+[19:12]    weight   unsigned track weight
+[20]       valid    the half holds a track
+[31:21]    id       event identifier bits, first beat only
+=========  =======  ==================================================
+
+The 22-bit event identifier of the correlator stands in the first beat:
+bits [10:0] in the low half's id field and bits [21:11] in the high half's.
+The block returns it in the result header, so that the event builder can
+match a result to its event whatever the grant order. The id fields of later
+beats are ignored. A half whose valid bit is clear is skipped, so an odd
+count needs no padding track, and an empty event is one beat with both valid
+bits clear. Tracks are numbered in arrival order from 0, counting only valid
+halves.
+
+Arbitration. The merger grants one link for a whole packet. When it is idle
+and a slot is free, it grants the link that presents a beat, and when both
+do, the link after the one granted last (round-robin). A link that is not
+granted sees ``tready`` low.
+
+Errors. Track 385 and later of a packet are dropped and set the over-length
+flag of the event. A beat with ``tuser`` low that arrives when a packet
+should start is accepted and dropped, and the framing-error count in
+``STATUS`` rises by one. A beat with ``tuser`` high in the middle of a packet
+ends that event before the beat, with the framing flag set, and is left on
+the link as the start of a later packet.
+
+Result link
+-----------
+
+The result link is AXI4-Stream. Results leave in the order in which their
+events were granted. A result packet is two header beats, one beat for each
+final vertex and then the track indices, 12 to a beat. ``res_tuser`` is high
+on the first header beat and ``res_tlast`` on the last beat of the packet.
+
+Header beat 0:
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+[21:0]     event identifier from the first track beat
+[29:22]    event number, counted by the block from 0 after a core reset
+[38:30]    track count, 0 to 384
+[43:39]    vertex count, 1 to 16
+[49:44]    sweeps run, 1 to 32
+[50]       over-length: the packet had more than 384 tracks
+[51]       framing: the packet was ended by a beat with ``tuser`` high
+[52]       first result after a core reset
+[63:53]    0
+=========  ==================================================================
+
+Header beat 1, cycle counts of the annealing:
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+[11:0]     sweep cycles of the last sweep
+[23:12]    fill cycles of the last sweep
+[29:24]    turnaround cycles before the last sweep, saturating at 63
+[35:30]    longest turnaround of the event, saturating at 63
+[53:36]    total annealing cycles, from the start of the first sweep's
+           broadcast to the end of the final update
+[63:54]    0
+=========  ==================================================================
+
+A vertex beat gives [11:0] the position y, [15:12] the vertex index and
+[32:16] the integer part of M0 of the last sweep (M0 >> 16). The rest is 0.
+
+A track beat holds 12 fields of 5 bits, track 12b + f in bits
+[5f + 4 : 5f]. A field is the vertex index in bits [3:0] and the outlier flag
+in bit 4. Fields past the last track and bits [63:60] are 0. An event with no
+tracks has no track beats.
+
+Between the sweep count of the last sweep S, the turnaround before it A and
+its fill F, the period from the last accumulate of the second last sweep to
+the last accumulate of the last sweep is A + F + S - 1 cycles.
+
+APB registers
+-------------
+
+The registers use APB with one wait state or more. A write fills a pending
+register. A write to ``COMMIT`` checks the whole pending set and, if it is
+legal, copies it into the committed set, which the block sends to the core.
+A slot takes the core's copy when it starts loading and keeps it for its
+whole event, so an event is always annealed with one committed set.
+
+======  ===========  ======  ===========  ================================================
+Offset  Name         Access  Reset        Meaning
+======  ===========  ======  ===========  ================================================
+0x00    ``T_START``  RW      0x0100_0000  start temperature T\ :sub:`0`, 1 or more
+0x04    ``T_STOP``   RW      0x0000_0100  stop temperature, 1 or more
+0x08    ``COOL``     RW      0x0000_C000  cooling factor c, 1 to 65,535 (c / 65,536)
+0x0C    ``CUTOFF``   RW      0x0000_4000  outlier cutoff C, any value
+0x10    ``CAP``      RW      0x0000_0020  sweep cap, 1 to 32
+0x14    ``COMMIT``   W       \            write 1 in bit 0 to commit the pending set
+0x18    ``STATUS``   R       0            see below
+0x1C    ``EVENTS``   R       0            results sent since the last core reset
+0x20    ``ID``       R       0x5654_0106  block identifier and ``LANES``
+======  ===========  ======  ===========  ================================================
+
+A write outside a register's range, a write to a read-only or unused
+address, and a read of an unused address return ``apb_pslverr`` and change
+nothing. A commit whose pending ``T_STOP`` is above its pending ``T_START``
+returns ``apb_pslverr`` and commits nothing. Reads of the first five
+registers return the pending values.
+
+``STATUS``:
+
+=========  ==================================================================
+Bits       Field
+=========  ==================================================================
+[0]        commit busy: the committed set has not yet reached the core
+[1]        core configured: the core holds a committed set
+[15:8]     framing errors since the last core reset, saturating
+[23:16]    over-length events since the last core reset, saturating
+[31:24]    0
+=========  ==================================================================
+
+The counts and the configured bit are copied from the core across the clock
+crossing and may lag the core by a few ``pclk`` cycles.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- A commit while an earlier commit is still crossing is accepted. The newer
+  set is sent once the earlier one has arrived, and the core never sees a
+  mixture of two sets.
+- A commit and a slot that starts loading in the same ``clk`` cycle: the
+  slot takes the set that the core held before the cycle.
+- Both track links offering a first beat in the same cycle: round-robin as
+  above.
+- The engine finishing an event while the output assembler is still sending
+  the previous result: the engine holds the final list and starts no event
+  until the assembler has taken it.
+
+Resets
+------
+
+Both resets are active low, may be asserted and released at any time, and
+act through synchronizers of plain flops, so the block's logic sees both
+edges on its own clock. A port-closed flag rises one cycle before the logic
+behind a port enters reset and falls one cycle after it leaves. It is ANDed
+into every ready and valid output after the port flop, so no transfer is
+taken or offered at the edge where the logic resets. While ``test_mode`` is
+high, the synchronizers are bypassed.
+
+==========  ==============  =================================================
+Reset       Minimum length  What it does
+==========  ==============  =================================================
+``rst_n``   16 ``clk``      Discards every loaded and annealing event, ends a
+                            result packet at once without its last beat,
+                            clears ``EVENTS`` and the error counts, and
+                            restarts the event number at 0. The core's
+                            configuration returns to the reset values until
+                            the APB side has sent its committed set again,
+                            and the track links stay not ready until then.
+                            The next result header has the reset flag set.
+``presetn`` 8 ``pclk``      Returns every APB register to its reset value,
+                            and holds ``apb_pready`` low. The core keeps its
+                            configuration and goes on working. The APB side
+                            then sends its committed set (the reset values)
+                            only after the next commit.
+==========  ==============  =================================================
+
+Each minimum covers the two synchronizer stages, the port-closed flag, the
+clock gates' latches and the one-cycle synchronous reset of the logic, with
+margin. After ``rst_n`` rises, the APB side sends its committed set within
+about ten ``pclk`` cycles, and the track links become ready a few ``clk``
+cycles later. A port may be used in the first cycle in which it shows ready.
+
+Both crossings are four-phase request and acknowledge handshakes. The
+sending side copies its data into a holding register with no reset before it
+raises the request, and the receiving side copies that register once the
+synchronized request rises. A reset of one side alone returns that side to
+idle, and the other side completes or restarts its handshake, so a reset
+never changes data while the other side samples it.

@@ -1,0 +1,429 @@
+Inverurie-VTX block specification
+=================================
+
+Inverurie-VTX is one instance of the correlator's deterministic-annealing
+vertex clusterer. It takes an event of up to 384 tracks from either of two
+track links, anneals up to 16 prototype vertices against the tracks, and
+sends the vertex list and each track's vertex index on the result link. The
+correlator deals events to 24 instances in turn at up to 1 MHz, so an
+instance must accept a new event every 24 us, which is 33,840 cycles of the
+1.41 GHz core clock.
+
+The ports, packet formats, registers and reset behaviour are given in the
+interface specification (doc/interface.rst). This document gives the
+function, the number formats, the pipeline and its cycle budget, the
+floorplan and the clocking. The bit-exact reference model in ``model/``
+implements every formula below, and the testbench compares the block with it.
+
+Block parameters
+----------------
+
+============================  ==========  ===================================
+Parameter                     Value       Note
+============================  ==========  ===================================
+``LANES``                     6           3 is also legal; must divide 6
+Tracks per event              384         64 per lane at six lanes
+Prototypes                    16          indices 0 to 15
+Track banks                   12          ``fakeram7_64x28``, six per slot
+Event slots                   2           one loads while the other anneals
+Sweeps per event              1 to 32     APB cap, and never more than 32
+============================  ==========  ===================================
+
+Normal operation
+----------------
+
+An event packet is granted to one track link for its whole length and is
+written into the free event slot. Valid track n goes to bank n mod 6, word
+n div 6. When loading ends, the slot waits until the engine is free and is
+then annealed. Slots are annealed and sent in arrival order.
+
+Annealing starts from one prototype at z = 0. Each sweep runs every track
+slot of the event against every prototype, at one temperature, and sums
+three moments per prototype. At the end of the sweep the prototype unit moves
+each prototype to the weighted mean of its tracks, and splits a prototype
+whose critical temperature lies above the next temperature. The temperature
+is then multiplied by the cooling factor. Annealing stops after the sweep in
+which the temperature is at or below the stop temperature, or after the
+sweep that reaches the sweep cap.
+
+The output assembler then takes the final vertex list and statistics, sends
+the header and one beat per vertex, and reads the slot's banks to give every
+track the index of its nearest vertex. The engine starts the next event as
+soon as the vertex list has been taken.
+
+Number formats
+--------------
+
+All quantities are integers. The units of a track and a prototype are those
+of the track's z0 (0.1 mm).
+
+=================  ======================  ==============================================
+Quantity           Format                  Meaning
+=================  ======================  ==============================================
+z\ :sub:`i`        signed 12 bits          track z0
+w\ :sub:`i`        unsigned 8 bits         track weight; 0 for a masked track slot
+y\ :sub:`k`        signed 12 bits          prototype position
+d                  signed 13 bits          z\ :sub:`i` - y\ :sub:`k`, at most 4,095 in size
+E                  unsigned 32 bits        w d\ :sup:`2`, the track's energy against k
+T                  unsigned 32 bits        temperature, in the units of E; never 0
+C                  unsigned 32 bits        outlier cutoff, in the units of E
+c                  unsigned 16 bits        cooling factor, c / 2\ :sup:`16`, 1 to 65,535
+G                  unsigned 17 bits        Gibbs weight, G / 2\ :sup:`16`, at most 1.0
+Z                  unsigned 21 bits        partition function, same scale as G
+P                  unsigned 16 bits        posterior p, P / 2\ :sup:`16`
+t0, t1, t2         31 bits                 moment terms, t1 signed
+M0, M1, M2         40 bits                 moment sums per prototype, M1 signed
+=================  ======================  ==============================================
+
+Two helper operations are used throughout.
+
+- ``rne(x, s)`` divides the signed integer x by 2\ :sup:`s` and rounds to
+  nearest, ties to even. For s = 0 it returns x.
+- ``recip(v)`` takes a positive integer v, finds its leading one at bit
+  e = floor(log2 v), forms the 16-bit mantissa
+  n = v >> (e - 15) for e >= 15 and n = v << (15 - e) otherwise, and returns
+  R = floor((2\ :sup:`31` - 1) / n) together with e. R lies between 32,768
+  and 65,535, and 1/v is close to R x 2\ :sup:`-16-e`.
+
+Inverse temperature
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer computes the inverse temperature of each sweep from T as a
+mantissa and a shift. With te = floor(log2 T) and the normalized
+T\ :sub:`n` = T << (31 - te),
+
+- bm = floor((2\ :sup:`47` - 1) / T\ :sub:`n`), between 32,768 and 65,535,
+- beta is close to bm x 2\ :sup:`-16-te`,
+- the second-moment shift is sh2 = max(te - 1, 0).
+
+Gibbs weight
+~~~~~~~~~~~~
+
+For an energy E the Gibbs weight G = gibbs(E) is 2\ :sup:`-a` with
+a = beta E, evaluated as follows.
+
+1. A = E x bm (48 bits) and a12 = A >> (te + 4). a12 holds a with 12
+   fractional bits.
+2. If a12 >= 2\ :sup:`16` (a >= 16), G = 0.
+3. Otherwise split a12 into the integer part ai = a12[15:12], the table index
+   j = a12[11:6] and the remainder r = a12[5:0].
+4. m = TAB[j] - ((DIF[j] x r + 32) >> 6), with
+   TAB[j] = round(2\ :sup:`16` x 2\ :sup:`-j/64`) for j = 0 to 64 and
+   DIF[j] = TAB[j] - TAB[j+1]. TAB[0] is 65,536, and DIF never exceeds 707.
+5. G = m >> ai.
+
+The outlier term of a sweep is Z0 = gibbs(C). It is the same for every track,
+and the sequencer computes it once per sweep.
+
+Partition function and posterior
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For track i, Z = Z0 + sum over k of G\ :sub:`k`. Z is below 17 x 2\ :sup:`16`,
+so it fits 21 bits. If Z = 0 every posterior of the track is 0. Otherwise
+(R, e) = recip(Z) and, for each k,
+
+    P\ :sub:`k` = min((G\ :sub:`k` x R) >> e, 65,535).
+
+Moment terms
+~~~~~~~~~~~~
+
+For each track i and prototype k, with P = P\ :sub:`k`, d and E as above:
+
+=====  ===============================  =================  =====================================
+Term   Value                            LSB                Range
+=====  ===============================  =================  =====================================
+t0     w x P                            2\ :sup:`-16`      below 2\ :sup:`24`, exact
+t1     rne(w x P x d, 6)                2\ :sup:`-10`      below 2\ :sup:`30` in size
+t2     rne(w x P x E, sh2)              2\ :sup:`sh2-16`   below 2\ :sup:`31`
+=====  ===============================  =================  =====================================
+
+The second moment is (w p)(w d\ :sup:`2`), because the weight sits in the
+exponent. Its scale follows the temperature. A nonzero G needs
+a12 < 2\ :sup:`16`, so E < 2\ :sup:`te+5`, and with w P < 2\ :sup:`24` the
+product w P E stays below 2\ :sup:`te+29`. The shift sh2 = te - 1 then leaves
+t2 below 2\ :sup:`30` after rounding. A fixed scale would not do: at an LSB of
+2\ :sup:`9`, weight-1 tracks 15 LSB from their prototype give terms of 0.44,
+which round to 0, and such a pair of vertices would never split.
+
+Moments
+~~~~~~~
+
+M0, M1 and M2 of prototype k are the sums of t0, t1 and t2 over all 384
+track slots of the sweep. A term is below 2\ :sup:`31` in size, so 384 of them
+stay below 2\ :sup:`40` and the sums are exact. Because the sums are exact,
+they do not depend on the order in which the lanes deliver the terms.
+
+Prototype update
+~~~~~~~~~~~~~~~~
+
+At the end of a sweep each prototype k with M0 > 0 is updated. A prototype
+with M0 = 0 keeps its position and is not split.
+
+1. (R0, e0) = recip(M0).
+2. The shift is s = rne(M1 x R0, 10 + e0), which is close to
+   M1/M0 in LSB of z, and the new position is
+   y' = clamp(y + s, -2048, 2047).
+3. The critical temperature is Tc = 2 ln2 x M2 x 2\ :sup:`sh2` / M0 in the
+   units of T. It is compared with the next temperature without division.
+   With V = M2 x R0 and TS = (T\ :sub:`next` x 47,274) >> 16, which is
+   T\ :sub:`next` / (2 ln2), the Tc test passes when
+   (V << sh2) > (TS << (16 + e0)).
+
+Doubling every weight doubles M2/M0 and so doubles Tc. Two tracks of weight
+w at +d and -d about a prototype give M2/M0 = w d\ :sup:`2`, so they split when
+T\ :sub:`next` falls below 2 ln2 w d\ :sup:`2`.
+
+Split rule
+~~~~~~~~~~
+
+The two halves of a split see the same tracks and inherit the parent's Tc,
+so a bare Tc test would split them again in the next sweep. Each prototype
+entry therefore carries an age, a sibling index and a separated flag. At the
+end of every sweep, in index order, each prototype's age is first increased
+by one (saturating at 15), its separated flag is set if it has no sibling
+or if its old position and its sibling's old position differ by at least
+``SEPARATION``, and it is then split when all of these hold:
+
+- the sweep is not the last of the event;
+- fewer than 16 prototypes exist, counting those appended earlier in this
+  pass;
+- M0 > 0 and the Tc test passes;
+- its age is at least ``HOLDOFF``;
+- its shift |s| in this sweep is at most ``SHIFT_BOUND``;
+- its separated flag is set.
+
+A split prototype keeps index k at clamp(y' - ``DELTA``) and appends a new
+prototype at the next free index at clamp(y' + ``DELTA``). Both get age 0,
+each other's index as sibling, and a clear separated flag. The first
+prototype of an event starts at y = 0 with age 15 and no sibling.
+
+The constants are set by the reference model against a floating-point
+annealer that converges at each temperature:
+
+==================  =====  =============================================
+Constant            Value  Unit
+==================  =====  =============================================
+``DELTA``           3      LSB of z
+``HOLDOFF``         2      sweeps
+``SHIFT_BOUND``     2      LSB of z
+``SEPARATION``      12     LSB of z
+==================  =====  =============================================
+
+Temperature schedule
+~~~~~~~~~~~~~~~~~~~~
+
+Sweep 0 runs at T\ :sub:`0`, the slot's start temperature. Each later
+temperature is T\ :sub:`n+1` = max((T\ :sub:`n` x c) >> 16, 1). Sweep n is
+the last when T\ :sub:`n` <= T\ :sub:`stop` or n + 1 equals the sweep cap (at
+most 32). Positions are still updated after the last sweep, with no split.
+
+Output assignment
+~~~~~~~~~~~~~~~~~
+
+Each track i of the event gets the index of the final prototype with the
+smallest |z\ :sub:`i` - y\ :sub:`k`|, the lowest index on a tie. The track is
+an outlier when w\ :sub:`i` x d\ :sup:`2` > C for that prototype, since that
+is where the outlier term has the highest posterior.
+
+Cycle budget
+------------
+
+A sweep is the (384 / ``LANES``) x K cycles from its first accumulate to its
+last, one accumulate per cycle, for K prototypes. The turnaround runs from
+the last accumulate of a sweep to the first Gibbs weight of the next. The
+fill runs from that Gibbs weight to the next first accumulate.
+
+=====================================  =================  ===================
+Term                                   Cycles             Limit
+=====================================  =================  ===================
+last accumulate to prototype unit      1
+prototype unit                         14 or fewer
+broadcast registers                    2
+lane front end to first Gibbs weight   12 or fewer
+turnaround at one prototype            29 or fewer        32
+turnaround at 16 prototypes            about 14           32
+fill                                   K + 25 or fewer
+=====================================  =================  ===================
+
+Prototype 0 becomes final K - 1 cycles before the last accumulate, so the
+turnaround shrinks as K grows. K at most doubles in a sweep, so an event of
+32 sweeps takes at most
+
+    (64 + 128 + 256 + 512 + 28 x 1,024) + 32 x 32 + (15 + 28 x 16 + 32 x 25)
+    = 29,632 + 1,024 + 1,263 = 31,919 cycles,
+
+plus the start and the final update, against 33,800. With three lanes the
+same event takes about 61,000 cycles, so only six lanes meet the 24 us share.
+
+Lane pipeline
+-------------
+
+All lanes work in lockstep on the same prototype index. A lane reads one
+track every K cycles and meets the K prototypes of the broadcast in K
+consecutive cycles.
+
+Phase 1 forms d, E = w d\ :sup:`2`, the exponent a12, the table lookup and
+interpolation and the Gibbs weight G, and adds G into Z. It writes G, d and E
+(or what the lane needs to form them again) into a buffer. Every multiplier
+is split over two stages, and phase 1 takes at most 12 stages from the
+broadcast register to G.
+
+Phase 2 starts when Z of the track is complete. It takes recip(Z) and then,
+for each k in order, reads G and d from the buffer and forms P, t0, t1 and
+t2. Phase 2 never reads the broadcast bus, because the next sweep's positions
+are broadcast while the last track of a sweep is still in phase 2. The buffer
+holds 16 prototypes plus the reciprocal's latency. Phase 2 of track i runs
+while phase 1 of track i + 1 fills the buffer. A lane is about 32 stages in
+all.
+
+Reduction and accumulation
+--------------------------
+
+Three reduction trees (``vtx_reduce``) add the six lanes' t0, t1 and t2 in
+two registered levels, giving a 34-bit sum per cycle tagged with the
+prototype index. The accumulator (``vtx_accum``) adds each sum into the 40-bit
+entry of its prototype. With one prototype the same entry is updated in every
+cycle, so the read, add and write take one cycle: a registered one-hot read
+select, a 16-way AND-OR read, a parallel-prefix 40-bit adder and the write
+enable. This loop is the critical path of the block. It is built in LVT and
+placed as one cluster. The first update of an entry in a sweep writes the
+sum instead of adding it, so no entry needs a reset and no stale sum survives
+a reset in the middle of an event.
+
+Internal interfaces
+-------------------
+
+The units of the engine meet at four buses. Each is a set of registered
+signals, and every field is valid in the cycle that its valid bit is set.
+
+Broadcast bus, from ``vtx_proto`` through two registers to every lane.
+
+==================  =====  ===================================================
+Signal              Bits   Meaning
+==================  =====  ===================================================
+``bc_valid``        1      a prototype is broadcast in this cycle
+``bc_k``            4      its index
+``bc_y``            12     its position
+``bc_first``        1      k = 0: a new track starts in every lane
+``bc_last``         1      k = K - 1: the track ends
+``bc_sweep_first``  1      the track is the first of the sweep
+``bc_sweep_last``   1      the track is the last of the sweep
+``bc_bm``           16     inverse temperature mantissa of the sweep
+``bc_te``           5      te of the sweep
+``bc_sh2``          5      second-moment shift of the sweep
+``bc_z0``           17     outlier term Z0 of the sweep
+==================  =====  ===================================================
+
+The sweep fields are held for the whole sweep, and a lane samples them with
+each new track. Track data (z, w) reach each lane in the cycle of
+``bc_first``. The sequencer issues the bank read for a track in the cycle in
+which ``vtx_proto`` emits k = 0, and the two broadcast registers match the
+bank's two-cycle read latency. A masked track slot arrives with w = 0.
+
+Moment bus, from each lane to the reduction trees: ``mo_valid``, ``mo_k``
+(4), ``mo_first`` and ``mo_last`` (the term belongs to the first or last
+track of the sweep), ``mo_t0`` (31), ``mo_t1`` (31, signed) and ``mo_t2``
+(31). All lanes present the same tags in the same cycle.
+
+Final bus, from ``vtx_accum`` to ``vtx_proto``: ``fin_valid``, ``fin_k``,
+``fin_m0``, ``fin_m1`` and ``fin_m2`` (40 bits each). It carries the new sum
+of an entry when the update of the last track of the sweep is made.
+
+Sweep control, between ``vtx_seq`` and ``vtx_proto``: the sequencer starts
+the first sweep of an event, and gives with each sweep its constants, the
+next temperature's split threshold TS, and whether the sweep is the last.
+The prototype unit reports when a sweep's update is complete, and holds the
+final list until the output assembler has taken it.
+
+Slot control, between ``vtx_seq``, ``vtx_merger``, ``vtx_out`` and the
+banks. The sequencer keeps the state of both slots (empty, loading, loaded,
+annealing, done, output), each slot's copy of the configuration, and each
+slot's event identifier, event number, track count and error flags.
+
+=================  ===========  ==============================================
+Signal             From         Meaning
+=================  ===========  ==============================================
+``ld_slot``        sequencer    slot that the merger loads next
+``ld_free``        sequencer    that slot is empty
+``ld_start``       merger       pulse: a packet was granted; the slot takes
+                                the core's configuration in this cycle
+``ld_done``        merger       pulse: the packet ended, with ``ld_count``
+                                (9), ``ld_id`` (22), ``ld_over`` and
+                                ``ld_framing``
+``ev_ready``       sequencer    the engine holds a final list and statistics
+``ev_take``        assembler    pulse: the list and statistics were copied;
+                                the engine may start the next event
+``out_done``       assembler    pulse: the result packet was sent and its
+                                slot is empty again
+``bank_owner``     sequencer    per slot: load, lanes or assembler
+=================  ===========  ==============================================
+
+Each bank has three ports in its wrapper, for the merger's writes, the lanes'
+reads and the assembler's reads, and the slot's owner selects one. Read data
+comes out of the wrapper's output register two cycles after the read.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall. Its area is set by the
+synthesized netlist with scan flops, plus taps and the twelve banks, at 63%
+utilization over the whole core, keep-out included, as sign-off counts it.
+The northeast 30 x 30 um is blocked for cells and for signal routing on M1
+to M7. It is kept for the die's process and temperature monitor.
+
+The accumulators, reduction roots, prototype unit and sequencer form a spine
+in the middle of the die. Lanes 0 to 2 are horizontal bands west of the spine
+and lanes 3 to 5 east of it, so moments and broadcast meet in the middle.
+Each lane's two banks sit at its outer end with their pins facing the lane.
+The merger sits on the west side beside the track pins, and the output
+assembler on the east side below the keep-out, beside the result pins. The
+load bus to the east banks and the read bus from the west banks cross the die
+through pipeline registers. APB, the configuration crossing and the test
+ports are at the south. The top east lane is shortened by the keep-out and
+takes the extra area from the band below it.
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and
+M2 rails, vertical M5 straps that also cross each bank's M4 supply pins, M6
+and M7 straps, and a mesh on M8 and M9 whose straps are the block's supply
+pins.
+
+Clocking
+--------
+
+=========  ==========  ===================================================
+Clock      Period      Use
+=========  ==========  ===================================================
+``clk``    709 ps      core, functional mode; 10 ns in scan shift
+``pclk``   10 ns       APB and its side of the configuration crossing
+=========  ==========  ===================================================
+
+The two clocks are asynchronous. Only the configuration and status
+crossings and the reset synchronizers join them.
+
+``clk`` enters at the south centre, and its tree is balanced from the spine.
+The banks' clock pins are taken off the tree ahead of the lane flops that
+drive them, which covers the banks' 50 ps hold without a delay chain on each
+input.
+
+Setup budget at the slow corner: 709 ps less 21 ps of uncertainty, about
+95 ps of scan flop clock-to-output and 40 ps of setup leaves 553 ps, and 5%
+OCV on data and unshared clock takes about 30 to 50 ps more. A local path
+may therefore have about 520 ps of logic, and a path across the die about
+500 ps. The accumulator loop needs about 360 ps in LVT (465 ps in RVT),
+which is why it is built in LVT. A bank read takes 218 ps plus the 10% derate
+on its typical-only view and is captured next to the macro. A track port has
+355 ps outside, which leaves about 300 ps to a flop beside the pin.
+
+Every clock gate is a kit integrated clock gate behind ``vtx_clock_gate``,
+with its test enable tied to ``scan_en`` or ``test_mode``. Gates stop each
+lane's pipeline when idle, each accumulator and prototype entry, the merger,
+the output assembler and the APB registers. The bank's own enable gates each
+bank.
+
+Scan
+----
+
+Every register is a scan flop. The kit's scan flops have no asynchronous
+reset, and both edges of each reset pass through plain synchronizer flops.
+Chains 0 to 14 hold ``clk`` registers and chain 15 holds ``pclk`` registers,
+so no chain mixes clocks and none ends on a synchronizer's first stage.
