@@ -73,17 +73,25 @@ count needs no padding track, and an empty event is one beat with both valid
 bits clear. Tracks are numbered in arrival order from 0, counting only valid
 halves.
 
-Arbitration. The merger grants one link for a whole packet. When it is idle
-and a slot is free, it grants the link that presents a beat, and when both
-do, the link after the one granted last (round-robin). A link that is not
-granted sees ``tready`` low.
+Arbitration. The merger grants one link for a whole packet. When it is idle,
+a slot is free and the core holds a configuration, it grants the link that
+presents a beat, and when both do, the link after the one granted last
+(round-robin). Each link has a port register and a small queue, so a link
+that is not granted takes at most two beats into its receiver and then shows
+``tready`` low until it is granted. Beats that a link took while its previous
+packet was open, at most four, are kept for its next packet. Because of
+these queues the grant order is not visible at the ports, and you must match
+results to events by the event identifier.
 
-Errors. Track 385 and later of a packet are dropped and set the over-length
-flag of the event. A beat with ``tuser`` low that arrives when a packet
-should start is accepted and dropped, and the framing-error count in
-``STATUS`` rises by one. A beat with ``tuser`` high in the middle of a packet
-ends that event before the beat, with the framing flag set, and is left on
-the link as the start of a later packet.
+Errors. Track 385 and later of a packet are dropped, the header's count is
+384, the over-length flag of the event is set and the over-length count in
+``STATUS`` rises by one. A beat with ``tuser`` low that arrives when a packet
+should start is taken like a first beat, counts as a grant for the
+round-robin order, and is dropped. The framing-error count in ``STATUS``
+rises by one for each such beat, and it takes no event number. A beat with
+``tuser`` high in the middle of a packet ends that event before the beat,
+with the framing flag set, and is left on the link as the start of a later
+packet. That case leaves the count unchanged.
 
 Result link
 -----------
@@ -99,13 +107,14 @@ Header beat 0:
 Bits       Field
 =========  ==================================================================
 [21:0]     event identifier from the first track beat
-[29:22]    event number, counted by the block from 0 after a core reset
+[29:22]    event number: result headers sent since the last core reset,
+           modulo 256
 [38:30]    track count, 0 to 384
 [43:39]    vertex count, 1 to 16
 [49:44]    sweeps run, 1 to 32
 [50]       over-length: the packet had more than 384 tracks
 [51]       framing: the packet was ended by a beat with ``tuser`` high
-[52]       first result after a core reset
+[52]       first result after a core reset, power-on included
 [63:53]    0
 =========  ==================================================================
 
@@ -118,10 +127,14 @@ Bits       Field
 [23:12]    fill cycles of the last sweep
 [29:24]    turnaround cycles before the last sweep, saturating at 63
 [35:30]    longest turnaround of the event, saturating at 63
-[53:36]    total annealing cycles, from the start of the first sweep's
-           broadcast to the end of the final update
+[53:36]    total annealing cycles, from the cycle in which the prototype
+           unit sends the first broadcast word of sweep 0 to the cycle after
+           the last write of the final update
 [63:54]    0
 =========  ==================================================================
+
+An event of one sweep has no turnaround, and both turnaround fields are
+then 0.
 
 A vertex beat gives [11:0] the position y, [15:12] the vertex index and
 [32:16] the integer part of M0 of the last sweep (M0 >> 16). The rest is 0.
@@ -130,6 +143,11 @@ A track beat holds 12 fields of 5 bits, track 12b + f in bits
 [5f + 4 : 5f]. A field is the vertex index in bits [3:0] and the outlier flag
 in bit 4. Fields past the last track and bits [63:60] are 0. An event with no
 tracks has no track beats.
+
+With the result link ready, the first header beat of an event leaves at
+most 128 cycles plus its total annealing cycles after the latest of its last
+track beat, the previous result's header and the previous result's last
+beat.
 
 Between the sweep count of the last sweep S, the turnaround before it A and
 its fill F, the period from the last accumulate of the second last sweep to
@@ -154,13 +172,16 @@ Offset  Name         Access  Reset        Meaning
 0x10    ``CAP``      RW      0x0000_0020  sweep cap, 1 to 32
 0x14    ``COMMIT``   W       \            write 1 in bit 0 to commit the pending set
 0x18    ``STATUS``   R       0            see below
-0x1C    ``EVENTS``   R       0            results sent since the last core reset
+0x1C    ``EVENTS``   R       0            results sent in full since the last core reset
 0x20    ``ID``       R       0x5654_0106  block identifier and ``LANES``
 ======  ===========  ======  ===========  ================================================
 
 A write outside a register's range, a write to a read-only or unused
 address, and a read of an unused address return ``apb_pslverr`` and change
-nothing. A commit whose pending ``T_STOP`` is above its pending ``T_START``
+nothing. An address that is not a multiple of 4 is unused. Range checks use
+the whole 32-bit value (``COOL`` bits [31:16] must be 0, and ``T_START`` and
+``T_STOP`` must not be 0). Writing ``COMMIT`` with bit 0 clear has no effect,
+and a read of ``COMMIT`` returns 0. A commit whose pending ``T_STOP`` is above its pending ``T_START``
 returns ``apb_pslverr`` and commits nothing. Reads of the first five
 registers return the pending values.
 
@@ -176,8 +197,10 @@ Bits       Field
 [31:24]    0
 =========  ==================================================================
 
-The counts and the configured bit are copied from the core across the clock
-crossing and may lag the core by a few ``pclk`` cycles.
+Bits [7:2] read 0. The counts, ``EVENTS`` and the configured bit are copied
+from the core across the clock crossing. They may lag the core by up to ten
+``pclk`` cycles, and read 0 for that long after an APB reset. Commit busy is
+also 1 while the committed set is sent again after a core reset.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -221,6 +244,19 @@ Reset       Minimum length  What it does
                             then sends its committed set (the reset values)
                             only after the next commit.
 ==========  ==============  =================================================
+
+At the ports, a transfer can still take place at the first three rising
+edges of the port's clock after its reset falls, and none from the fourth
+until the reset rises and for five edges after that. An APB access that meets
+``presetn`` is held with ``apb_pready`` low until the port opens, and is then
+carried out on the reset values.
+
+After ``rst_n`` the APB side sends its committed set without a commit, also
+when an APB reset has returned that set to the reset values. When both resets
+are asserted together (``presetn`` no later than about 20 ns after
+``rst_n``), the core therefore runs with the reset values, which form a legal
+schedule. Every event whose first beat was taken before ``rst_n`` rises is
+discarded, including one whose result waits to be sent.
 
 Each minimum covers the two synchronizer stages, the port-closed flag, the
 clock gates' latches and the one-cycle synchronous reset of the logic, with

@@ -124,6 +124,9 @@ so it fits 21 bits. If Z = 0 every posterior of the track is 0. Otherwise
 
     P\ :sub:`k` = min((G\ :sub:`k` x R) >> e, 65,535).
 
+Because Z is at least G, the minimum never acts for a real track, and the
+RTL may keep or drop it.
+
 Moment terms
 ~~~~~~~~~~~~
 
@@ -180,9 +183,10 @@ The two halves of a split see the same tracks and inherit the parent's Tc,
 so a bare Tc test would split them again in the next sweep. Each prototype
 entry therefore carries an age, a sibling index and a separated flag. At the
 end of every sweep, in index order, each prototype's age is first increased
-by one (saturating at 15), its separated flag is set if it has no sibling
-or if its old position and its sibling's old position differ by at least
-``SEPARATION``, and it is then split when all of these hold:
+by one (saturating at 15). Its separated flag is then set if it has no
+sibling or if its old position and its sibling's old position differ by at
+least ``SEPARATION``. The flag stays set until the prototype splits again.
+The prototype is split when all of these hold:
 
 - the sweep is not the last of the event;
 - fewer than 16 prototypes exist, counting those appended earlier in this
@@ -203,10 +207,10 @@ annealer that converges at each temperature:
 ==================  =====  =============================================
 Constant            Value  Unit
 ==================  =====  =============================================
-``DELTA``           3      LSB of z
+``DELTA``           32     LSB of z
 ``HOLDOFF``         2      sweeps
-``SHIFT_BOUND``     2      LSB of z
-``SEPARATION``      12     LSB of z
+``SHIFT_BOUND``     3      LSB of z
+``SEPARATION``      96     LSB of z
 ==================  =====  =============================================
 
 Temperature schedule
@@ -315,7 +319,10 @@ Signal              Bits   Meaning
 ==================  =====  ===================================================
 
 The sweep fields are held for the whole sweep, and a lane samples them with
-each new track. Track data (z, w) reach each lane in the cycle of
+each new track. The first track of a sweep reaches the lanes at least 10
+cycles after the last prototype of the sweep before, and a track that
+follows one with more prototypes waits for the difference. The turnaround
+always gives both. Track data (z, w) reach each lane in the cycle of
 ``bc_first``. The sequencer issues the bank read for a track in the cycle in
 which ``vtx_proto`` emits k = 0, and the two broadcast registers match the
 bank's two-cycle read latency. A masked track slot arrives with w = 0.
@@ -325,9 +332,14 @@ Moment bus, from each lane to the reduction trees: ``mo_valid``, ``mo_k``
 track of the sweep), ``mo_t0`` (31), ``mo_t1`` (31, signed) and ``mo_t2``
 (31). All lanes present the same tags in the same cycle.
 
-Final bus, from ``vtx_accum`` to ``vtx_proto``: ``fin_valid``, ``fin_k``,
-``fin_m0``, ``fin_m1`` and ``fin_m2`` (40 bits each). It carries the new sum
-of an entry when the update of the last track of the sweep is made.
+Final bus, from ``vtx_accum`` to ``vtx_proto``: ``fin_valid``, ``fin_k`` and
+``fin_m0`` (40 bits). It carries the new M0 of an entry when the update of the
+last track of the sweep is made. The prototype unit reads M1 and M2 of that
+entry back from the accumulator when its pipeline needs them
+(``back_valid``, ``back_k``, ``back_m1``, ``back_m2``, two cycles of
+latency). An entry is not written again before the next sweep's first
+accumulate, which comes at least a turnaround and a fill later, so the read
+back needs no copy of the sums in the pipeline.
 
 Sweep control, between ``vtx_seq`` and ``vtx_proto``: the sequencer starts
 the first sweep of an event, and gives with each sweep its constants, the

@@ -10,10 +10,10 @@ package vtx_pkg;
   localparam int MAX_SWEEPS = 32;
 
   // split rule
-  localparam int DELTA = 3;
+  localparam int DELTA = 32;
   localparam int HOLDOFF = 2;
-  localparam int SHIFT_BOUND = 2;
-  localparam int SEPARATION = 12;
+  localparam int SHIFT_BOUND = 3;
+  localparam int SEPARATION = 96;
   localparam int AGE_START = 15;
 
   // split threshold factor, 2^16 / (2 ln2)
@@ -42,5 +42,21 @@ package vtx_pkg;
     10'd420, 10'd415, 10'd411, 10'd406, 10'd402, 10'd398, 10'd393, 10'd389,
     10'd385, 10'd381, 10'd377, 10'd372, 10'd369, 10'd364, 10'd361, 10'd357
   };
+
+  // bank owner per slot
+  localparam logic [1:0] OWNER_NONE = 2'd0;
+  localparam logic [1:0] OWNER_LOAD = 2'd1;
+  localparam logic [1:0] OWNER_LANES = 2'd2;
+  localparam logic [1:0] OWNER_OUT = 2'd3;
+
+  // configuration reset values
+  localparam logic [31:0] T_START_RESET = 32'h0100_0000;
+  localparam logic [31:0] T_STOP_RESET = 32'h0000_0100;
+  localparam logic [15:0] COOL_RESET = 16'hC000;
+  localparam logic [31:0] CUTOFF_RESET = 32'h0000_4000;
+  localparam logic [5:0] CAP_RESET = 6'd32;
+
+  // block identifier, LANES in the low byte
+  localparam logic [23:0] BLOCK_ID = 24'h5654_01;
 
 endpackage

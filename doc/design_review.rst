@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below was shown with a failing case.
+The fix is now part of the block specification, and the last column names
+the test or run that covers it. Testbench runs are named by their
+``+test=`` argument, model tests by their name in ``model/test_model.py``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR1
+     - high
+     - Tc taken as 2 M2/M0 with M2 the sum of w p d\ :sup:`2` leaves out the
+       weight in the exponent. Two vertices at +/-10 LSB of 50 tracks each
+       at w = 100 have a true Tc of 13,863 against 200, so they never split.
+     - Second moment (w p)(w d\ :sup:`2`), Tc = 2 ln2 x M2/M0 in the units
+       of T.
+     - Model tests ``test_tc_doubles_with_weight`` and
+       ``test_pair_splits_at_tc``; testbench run ``close_pair``.
+   * - DR2
+     - high
+     - Both halves of a split see the same tracks and keep the parent's Tc,
+       so one vertex becomes 2, 4, 8 and 16 prototypes in four sweeps. A
+       moment taken about a position that moved far in the sweep splits
+       early.
+     - Age with a hold-off, no split test while the sweep's shift is above
+       a bound, no split in the last sweep. The model sets the constants
+       against a converging floating-point annealer.
+     - Model tests ``test_one_vertex`` and ``test_two_vertex``; testbench
+       runs ``one_vertex`` and ``two_vertex``.
+   * - DR3
+     - high
+     - The event budget counted no drain between the last Gibbs weight and
+       the last accumulate, and was about 1,200 cycles short at 16
+       prototypes.
+     - A sweep is counted from the first to the last accumulate, exactly
+       (384 / ``LANES``) x K. Turnaround and fill are reported beside it,
+       and the event bound is 31,919 cycles.
+     - Testbench runs ``workload`` and ``sweeps32`` (FIGURE lines against
+       the limits), and the header check that sweep, turnaround and fill add
+       up to the period.
+   * - DR4
+     - medium
+     - A 16-prototype event ends and its assignment takes 6,144 cycles. A
+       following one-prototype event ends sooner and would overwrite the
+       single final vertex list.
+     - The final list and statistics stay in the prototype unit and
+       sequencer until the output assembler takes them, and no event starts
+       before then.
+     - Testbench run ``dr4``.
+   * - DR5
+     - high
+     - A core reset in the middle of an anneal at K = 16 does not reach flops
+       behind closed clock gates, and the accumulators keep sums that the
+       next event adds onto.
+     - Every clock gate is enabled during reset, the first update of an
+       entry in a sweep writes instead of adding, and the minimum reset
+       length counts the gate latch.
+     - Testbench run ``resets`` (reset in mid-anneal, then an exact event);
+       four-state simulation with no unknown control output after reset.
+   * - DR6
+     - high
+     - The core reset falls just before an edge while link 0 offers the first
+       beat. ``tready`` is still high, the router retires the beat, and the
+       merger drops it and the rest of the packet.
+     - Synchronous reset assertion and release, and a port-closed flag one
+       cycle ahead of the logic reset ANDed into every ready and valid
+       output.
+     - Testbench run ``resets`` (reset asserted in each cycle of a transfer
+       on each port).
+   * - DR7
+     - medium
+     - A core reset at beat 10 of 49 of a result. The event builder sees the
+       next packet appended to the cut one and cannot find its header.
+     - ``res_tuser`` on the header beat, and a reset flag in the next
+       header.
+     - Testbench run ``resets`` (reset in mid-result, then a full result).
+   * - DR8
+     - medium
+     - With no valid bit, 383 tracks become 384, one becomes two, and track
+       384 of an over-long packet wraps onto word 0.
+     - A valid bit in each 32-bit half, only valid tracks counted, an empty
+       event as one beat with both bits clear, and no write after track 384.
+     - Testbench run ``sizes`` (0, 1, 383, 384 and 385 tracks).
+   * - DR9
+     - medium
+     - Cap 0 with a cooling factor of 1 or more never stops, cap 40 runs
+       past the event budget, and a cooling factor of 0 divides by zero. A
+       second slot's snapshot overwrites the configuration of the event in
+       the first.
+     - Range checks with ``apb_pslverr``, legal reset values, a stop at 32
+       sweeps whatever the cap, and one configuration copy per slot.
+     - Testbench run ``apb``.
+   * - DR10
+     - medium
+     - The 550 ps logic budget left out OCV, and the accumulator loop is
+       about 465 ps in RVT.
+     - 520 ps for a local path and 500 ps across the die, LVT for the loop
+       and lanes, stages recounted.
+     - Placed timing at the slow corner with scan flops, clock gates, OCV
+       and uncertainty (runs/).
+   * - DR11
+     - medium
+     - Utilization over the core less the keep-out gives 60.4% by sign-off's
+       count, so the die would be about 4% too large.
+     - Utilization is counted over the whole core, keep-out included.
+     - The floorplan check reports the starting utilization.
+   * - DR12
+     - medium
+     - The block took the whole 3% IR-drop budget, but the correlator's grid
+       above it drops 1.3 to 2.7% on its own.
+     - The block is held to 1.5% per rail.
+     - Sign-off's IR-drop check, with each bank at 1.5 mW.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR13
+     - high
+     - With the second moment's LSB at 2\ :sup:`9`, weight-1 tracks at
+       -15 and +15 give terms of at most 0.44, which round to 0. Tc is then
+       0 and the pair is reported as one vertex, although its Tc is 312.
+     - The second-moment scale follows the temperature of the sweep
+       (sh2 = te - 1), which keeps every term below 2\ :sup:`31`.
+     - Model test ``test_low_weight_pair``; testbench run
+       ``low_weight_pair``.
+   * - DR14
+     - medium
+     - Both links wait while the result link stalls. Round-robin takes the
+       later event first, and a header that carries only the block's own
+       event number is matched to the wrong event.
+     - The correlator's 22-bit event identifier travels in the first track
+       beat and returns in the result header.
+     - Testbench run ``both_links`` (results matched by identifier).
+   * - DR15
+     - high
+     - An asynchronously asserted reset makes ``trk0_tready`` fall inside the
+       track router's setup window, so its flops disagree about a transfer.
+     - Both edges of each reset pass through plain synchronizer flops, and
+       the port-closed flag comes from a flop ahead of the logic reset.
+     - Testbench run ``resets``; the constraints time the reset inputs into
+       their synchronizers.
+   * - DR16
+     - medium
+     - With a cooling factor of 0.98 the halves of a split stay close, pass
+       the shift test and split again, so a two-vertex event reports four or
+       more vertices.
+     - Each prototype keeps its sibling's index and is tested again only
+       after the two have once stood ``SEPARATION`` apart.
+     - Model test ``test_slow_cooling``; testbench run ``slow_cooling``.
+   * - DR17
+     - medium
+     - A slot that starts loading between two APB writes is annealed with a
+       mixture of the old and new schedules.
+     - Writes fill pending registers, and a commit checks the whole set and
+       sends it at once.
+     - Testbench run ``apb`` (configuration committed during an event).

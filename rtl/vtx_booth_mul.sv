@@ -1,0 +1,124 @@
+// Two-stage carry-save multiplier with a shifted output
+
+module vtx_booth_mul #(
+  parameter int A_WIDTH = 16,
+  parameter int B_WIDTH = 16,
+  parameter int SHIFT_WIDTH = 6,
+  parameter int OUT_WIDTH = 16
+) (
+  input  logic                   clk,
+  input  logic [A_WIDTH-1:0]     a,
+  input  logic [B_WIDTH-1:0]     b,
+  input  logic [SHIFT_WIDTH-1:0] shift,
+  output logic [OUT_WIDTH-1:0]   shifted,
+  output logic                   overflow
+);
+
+  localparam int WIDTH = A_WIDTH + B_WIDTH;
+  localparam int DIGITS = B_WIDTH / 2 + 1;
+  localparam int ROWS = DIGITS + 2;
+  localparam int MAG = A_WIDTH + 1;
+
+  function automatic int rows_after(input int rows);
+    return 2 * (rows / 3) + rows % 3;
+  endfunction
+
+  function automatic int level_count(input int rows);
+    int levels;
+    levels = 0;
+    while (rows > 2) begin
+      rows = rows_after(rows);
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count(ROWS);
+
+  // Correct for the sign bit of every row, which is stored inverted
+  function automatic logic [WIDTH-1:0] sign_correction();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      if (MAG + 2 * i < WIDTH) begin
+        total = total - (WIDTH'(1) << (MAG + 2 * i));
+      end
+    end
+    return total;
+  endfunction
+
+  logic [B_WIDTH+2:0] b_extended;
+  logic [WIDTH-1:0]   tree [LEVELS+1][ROWS];
+  logic [WIDTH-1:0]   sum_row;
+  logic [WIDTH-1:0]   carry_row;
+  logic [SHIFT_WIDTH-1:0] row_shift;
+  logic [WIDTH-1:0]   product;
+  logic [WIDTH-1:0]   product_shifted;
+  logic [OUT_WIDTH-1:0] shifted_inverted;
+  logic                 overflow_inverted;
+
+  assign b_extended = {2'b00, b, 1'b0};
+
+  // Form one radix-4 row per digit of b
+  always_comb begin
+    logic [2:0]     triple;
+    logic           one;
+    logic           two;
+    logic           negative;
+    logic [MAG-1:0] magnitude;
+    logic [WIDTH-1:0] negations;
+    int rows;
+    int groups;
+    negations = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      triple = b_extended[2*i +: 3];
+      one = triple[0] ^ triple[1];
+      two = (triple == 3'b011) | (triple == 3'b100);
+      negative = triple[2] & ~(triple[1] & triple[0]);
+      magnitude = one ? {1'b0, a} : (two ? {a, 1'b0} : '0);
+      tree[0][i] = WIDTH'({~negative, magnitude ^ {MAG{negative}}}) << (2 * i);
+      negations = negations | (WIDTH'(negative) << (2 * i));
+    end
+    tree[0][DIGITS] = negations;
+    tree[0][DIGITS+1] = sign_correction();
+
+    // Reduce the rows three to two until two are left
+    rows = ROWS;
+    for (int level = 0; level < LEVELS; level++) begin
+      groups = rows / 3;
+      for (int r = 0; r < ROWS; r++) begin
+        tree[level+1][r] = '0;
+      end
+      for (int g = 0; g < groups; g++) begin
+        tree[level+1][2*g] = tree[level][3*g] ^ tree[level][3*g+1] ^ tree[level][3*g+2];
+        tree[level+1][2*g+1] = ((tree[level][3*g] & tree[level][3*g+1])
+                                | (tree[level][3*g] & tree[level][3*g+2])
+                                | (tree[level][3*g+1] & tree[level][3*g+2])) << 1;
+      end
+      for (int r = 0; r < rows % 3; r++) begin
+        tree[level+1][2*groups+r] = tree[level][3*groups+r];
+      end
+      rows = rows_after(rows);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_row <= tree[LEVELS][0];
+    carry_row <= tree[LEVELS][1];
+    row_shift <= shift;
+  end
+
+  // Add the two rows, shift the product down and flag the bits above the output
+  assign product = sum_row + carry_row;
+  assign product_shifted = product >> row_shift;
+
+  // Hold the outputs inverted, so that the flops' inverted outputs give them without inverters
+  always_ff @(posedge clk) begin
+    shifted_inverted <= ~product_shifted[OUT_WIDTH-1:0];
+    overflow_inverted <= ~|product_shifted[WIDTH-1:OUT_WIDTH];
+  end
+
+  assign shifted = ~shifted_inverted;
+  assign overflow = ~overflow_inverted;
+
+endmodule

@@ -1,0 +1,9 @@
+rtl/vtx_pkg.sv
+tb/models/icg_model.sv
+tb/models/fakeram7_64x28.sv
+rtl/vtx_sync.sv
+rtl/vtx_clock_gate.sv
+rtl/vtx_reset_sync.sv
+rtl/vtx_link_rx.sv
+rtl/vtx_merger.sv
+rtl/vtx_bank.sv

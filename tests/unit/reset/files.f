@@ -1,0 +1,2 @@
+rtl/vtx_sync.sv
+rtl/vtx_reset_sync.sv

@@ -1,0 +1,107 @@
+// Reset synchronizer unit test
+
+`timescale 1ps/1ps
+
+module tb_reset;
+
+  localparam int PERIOD = 709;
+
+  logic clk = 1'b0;
+  logic rst_pin_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic rst_n;
+  logic closed;
+
+  always #(PERIOD / 2) clk = !clk;
+
+  vtx_reset_sync u_dut (
+    .clk       (clk),
+    .rst_in_n  (rst_pin_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_n),
+    .closed    (closed)
+  );
+
+  int errors = 0;
+  int checks = 0;
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok) begin
+      errors++;
+      $display("  MISS %s", what);
+    end
+  endtask
+
+  // Record both outputs in every cycle
+  logic history_reset [$];
+  logic history_closed [$];
+
+  always @(posedge clk) begin
+    history_reset.push_back(rst_n);
+    history_closed.push_back(closed);
+  end
+
+  // Closed covers the reset with one cycle on each side, and nothing more
+  task automatic check_window(input int pulse);
+    int first_reset = -1;
+    int last_reset = -1;
+    int first_closed = -1;
+    int last_closed = -1;
+    for (int i = 0; i < history_reset.size(); i++) begin
+      if (!history_reset[i]) begin
+        if (first_reset < 0) first_reset = i;
+        last_reset = i;
+      end
+      if (history_closed[i]) begin
+        if (first_closed < 0) first_closed = i;
+        last_closed = i;
+      end
+    end
+    check(first_reset >= 0, $sformatf("pulse of %0d cycles: no logic reset", pulse));
+    check(first_closed == first_reset - 1, $sformatf("pulse of %0d cycles: closed at %0d, reset at %0d", pulse,
+                                                      first_closed, first_reset));
+    check(last_closed == last_reset + 1, $sformatf("pulse of %0d cycles: closed until %0d, reset until %0d", pulse,
+                                                    last_closed, last_reset));
+    check(last_reset - first_reset + 1 == pulse, $sformatf("pulse of %0d cycles: reset held %0d cycles", pulse,
+                                                           last_reset - first_reset + 1));
+    for (int i = first_closed; i <= last_closed; i++) begin
+      check(history_closed[i], $sformatf("pulse of %0d cycles: closed dropped in cycle %0d", pulse, i));
+    end
+  endtask
+
+  initial begin
+    repeat (10) @(posedge clk);
+    rst_pin_n <= 1'b1;
+    repeat (10) @(posedge clk);
+
+    $display("reset: pulses of 2 to 20 cycles at random phase");
+    for (int pulse = 2; pulse <= 20; pulse++) begin
+      history_reset.delete();
+      history_closed.delete();
+      #($urandom % PERIOD);
+      rst_pin_n = 1'b0;
+      #(pulse * PERIOD);
+      rst_pin_n = 1'b1;
+      repeat (10) @(posedge clk);
+      check_window(pulse);
+    end
+
+    $display("reset: test mode passes the pin and opens the ports");
+    test_mode = 1'b1;
+    rst_pin_n = 1'b0;
+    #1;
+    check(rst_n == 1'b0, "test mode: reset does not follow the pin");
+    repeat (5) @(posedge clk);
+    check(closed == 1'b0, "test mode: port closed");
+    rst_pin_n = 1'b1;
+    #1;
+    check(rst_n == 1'b1, "test mode: reset does not follow the pin on release");
+
+    $display("reset: %0d checks, %0d misses", checks, errors);
+    if (errors == 0) $display("TEST PASS");
+    else $display("TEST FAIL");
+    $finish;
+  end
+
+endmodule
