@@ -57,7 +57,7 @@
     "top": "vtx_tb",
     "files": [
       "tb/models/fakeram7_64x28.sv",
-      "tb/models/icg_model.sv",
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/vtx_tb_track_link.sv",
       "tb/vtx_tb_result_link.sv",
       "tb/vtx_tb_apb.sv",
@@ -92,9 +92,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/vtx.sdc"
     ]
   },
   "goal": null,

@@ -27,7 +27,7 @@ First review
      - Second moment (w p)(w d\ :sup:`2`), Tc = 2 ln2 x M2/M0 in the units
        of T.
      - Model tests ``test_tc_doubles_with_weight`` and
-       ``test_pair_splits_at_tc``; testbench run ``close_pair``.
+       ``test_pair_splits_at_tc``; testbench run ``review`` (case ``close_vertices``).
    * - DR2
      - high
      - Both halves of a split see the same tracks and keep the parent's Tc,
@@ -38,7 +38,7 @@ First review
        a bound, no split in the last sweep. The model sets the constants
        against a converging floating-point annealer.
      - Model tests ``test_one_vertex`` and ``test_two_vertex``; testbench
-       runs ``one_vertex`` and ``two_vertex``.
+       run ``review`` (cases ``one_vertex`` and ``two_vertex``).
    * - DR3
      - high
      - The event budget counted no drain between the last Gibbs weight and
@@ -109,7 +109,7 @@ First review
      - 520 ps for a local path and 500 ps across the die, LVT for the loop
        and lanes, stages recounted.
      - Placed timing at the slow corner with scan flops, clock gates, OCV
-       and uncertainty (runs/).
+       and uncertainty (run r06: -22.2 ps against the -35 ps target).
    * - DR11
      - medium
      - Utilization over the core less the keep-out gives 60.4% by sign-off's
@@ -121,7 +121,7 @@ First review
      - The block took the whole 3% IR-drop budget, but the correlator's grid
        above it drops 1.3 to 2.7% on its own.
      - The block is held to 1.5% per rail.
-     - Sign-off's IR-drop check, with each bank at 1.5 mW.
+     - Sign-off's IR-drop check, with each bank at 1.5 mW. Not run yet.
 
 Second review
 -------------
@@ -142,8 +142,8 @@ Second review
        0 and the pair is reported as one vertex, although its Tc is 312.
      - The second-moment scale follows the temperature of the sweep
        (sh2 = te - 1), which keeps every term below 2\ :sup:`31`.
-     - Model test ``test_low_weight_pair``; testbench run
-       ``low_weight_pair``.
+     - Model test ``test_low_weight_pair``; testbench run ``review``
+       (case ``weight1_15``).
    * - DR14
      - medium
      - Both links wait while the result link stalls. Round-robin takes the
@@ -151,7 +151,7 @@ Second review
        event number is matched to the wrong event.
      - The correlator's 22-bit event identifier travels in the first track
        beat and returns in the result header.
-     - Testbench run ``both_links`` (results matched by identifier).
+     - Testbench run ``waiting`` (results matched by identifier).
    * - DR15
      - high
      - An asynchronously asserted reset makes ``trk0_tready`` fall inside the
@@ -167,7 +167,8 @@ Second review
        more vertices.
      - Each prototype keeps its sibling's index and is tested again only
        after the two have once stood ``SEPARATION`` apart.
-     - Model test ``test_slow_cooling``; testbench run ``slow_cooling``.
+     - Model test ``test_slow_cooling``; testbench run ``review`` (case
+       ``cool098``).
    * - DR17
      - medium
      - A slot that starts loading between two APB writes is annealed with a

@@ -207,11 +207,19 @@ annealer that converges at each temperature:
 ==================  =====  =============================================
 Constant            Value  Unit
 ==================  =====  =============================================
-``DELTA``           32     LSB of z
+``DELTA``           16     LSB of z
 ``HOLDOFF``         2      sweeps
-``SHIFT_BOUND``     3      LSB of z
-``SEPARATION``      96     LSB of z
+``SHIFT_BOUND``     2      LSB of z
+``SEPARATION``      64     LSB of z
 ==================  =====  =============================================
+
+``DELTA`` must stay below about 28 LSB, or the halves of a close pair of
+low-weight vertices (weight 3 at +/-5) move out of reach of every track.
+Because ``SEPARATION`` exceeds 2 x ``DELTA``, the siblings' first separation
+test always fails, and the hold-off then never decides a split on its own.
+It is kept as a second guard. In practice a prototype splits about every
+third sweep, so an event reaches 16 prototypes after about ten sweeps, and
+only when its vertices are well separated and nested.
 
 Temperature schedule
 ~~~~~~~~~~~~~~~~~~~~
@@ -220,6 +228,15 @@ Sweep 0 runs at T\ :sub:`0`, the slot's start temperature. Each later
 temperature is T\ :sub:`n+1` = max((T\ :sub:`n` x c) >> 16, 1). Sweep n is
 the last when T\ :sub:`n` <= T\ :sub:`stop` or n + 1 equals the sweep cap (at
 most 32). Positions are still updated after the last sweep, with no split.
+
+Choosing a schedule. The reference model follows a floating-point annealer
+that converges at each temperature only when the schedule gives the halves
+of a split time to settle. For events of four or more vertices, use a
+cooling factor of 0.8 or more (0.9 or more for positions within 3 LSB). Set
+T\ :sub:`0` to at least the largest w z\ :sup:`2` / 8 of the event, or far
+tracks never reach the first prototype. The outlier term also steers the
+annealing, so for multi-vertex events set C above the start temperature. The
+outlier flag is then rarely set.
 
 Output assignment
 ~~~~~~~~~~~~~~~~~
@@ -380,6 +397,11 @@ Floorplan
 The die is a 3:2 rectangle, wider than tall. Its area is set by the
 synthesized netlist with scan flops, plus taps and the twelve banks, at 63%
 utilization over the whole core, keep-out included, as sign-off counts it.
+The flow computes it from the netlist. For the 113,491-cell netlist of run
+r06 (17,258 um\ :sup:`2` of cells, 1,899 um\ :sup:`2` more for the scan
+flops, 1,053 um\ :sup:`2` of banks and about 110 um\ :sup:`2` of taps)
+the core is 220.86 x 145.80 um and the die 225.18 x 150.12 um, with a
+2.16 um margin. The die height is a multiple of two rows (0.54 um).
 The northeast 30 x 30 um is blocked for cells and for signal routing on M1
 to M7. It is kept for the die's process and temperature monitor.
 
@@ -394,10 +416,24 @@ through pipeline registers. APB, the configuration crossing and the test
 ports are at the south. The top east lane is shortened by the keep-out and
 takes the extra area from the band below it.
 
+Each lane is placed in an exclusive band 68.15 um wide, sized for 66% use,
+between an 18 um outer strip (banks, merger and link receivers on the west,
+output assembler on the east) and the 48.55 um spine. West banks are
+mirrored so that their pins, all on the macro's left edge, face east into
+the lane. The two banks of a lane stand one above the other, 2.16 um apart.
+Repair buffers are kept in the band of the cells they serve, because the
+legalizer otherwise moves them up to 150 um.
+
+``trk0_*`` pins are on the upper half of the west edge and ``trk1_*`` on the
+lower half, ``res_*`` on the east edge below the keep-out, and every other
+pin on the south edge, with ``clk`` at the south centre. The scan pins of
+chain i sit under the strip of the core that the chain covers.
+
 Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and
-M2 rails, vertical M5 straps that also cross each bank's M4 supply pins, M6
-and M7 straps, and a mesh on M8 and M9 whose straps are the block's supply
-pins.
+M2 rails, vertical M5 straps (0.12 um every 5.4 um) that also cross each
+bank's M4 supply pins, M6 straps (0.288 um every 5.4 um), M7 straps
+(0.544 um every 10.8 um), and a mesh on M8 and M9 (1.6 um every 21.6 um)
+whose straps are the block's supply pins.
 
 Clocking
 --------

@@ -47,19 +47,20 @@ module vtx_booth_mul #(
     return total;
   endfunction
 
-  logic [B_WIDTH+2:0] b_extended;
-  logic [WIDTH-1:0]   tree [LEVELS+1][ROWS];
-  logic [WIDTH-1:0]   sum_row;
-  logic [WIDTH-1:0]   carry_row;
+  logic [B_WIDTH+2:0]     b_extended;
+  logic [WIDTH-1:0]       tree [LEVELS+1][ROWS];
+  logic [WIDTH-1:0]       sum_row;
+  logic [WIDTH-1:0]       carry_row;
   logic [SHIFT_WIDTH-1:0] row_shift;
-  logic [WIDTH-1:0]   product;
-  logic [WIDTH-1:0]   product_shifted;
-  logic [OUT_WIDTH-1:0] shifted_inverted;
-  logic                 overflow_inverted;
+  logic [WIDTH-1:0]       product;
+  logic [WIDTH-1:0]       product_shifted;
+  logic [OUT_WIDTH-1:0]   shifted_inverted;
+  logic                   overflow_inverted;
 
   assign b_extended = {2'b00, b, 1'b0};
 
-  // Form one radix-4 row per digit of b
+  // Form one radix-4 row per digit of b. A negative row is the complement of its magnitude, and
+  // the missing ones go into a row of their own.
   always_comb begin
     logic [2:0]     triple;
     logic           one;

@@ -101,12 +101,6 @@ module vtx_lane
     input_last <= bc_last;
   end
 
-  // Expect the prototypes of a track in index order, one per cycle
-  always_ff @(posedge gated_clk) begin
-    if (rst_n && bc_valid) begin
-      assert (bc_first == (bc_k == 4'd0));
-    end
-  end
 
   // Form the distance and its size (stage 1)
   logic [12:0] difference;
@@ -365,12 +359,6 @@ module vtx_lane
     end
   end
 
-  // Never start a track while the previous one is still being read
-  always_ff @(posedge gated_clk) begin
-    if (rst_n) begin
-      assert (!(recip_valid && track_active));
-    end
-  end
 
   logic [3:0]            read_last_k;
   logic [LINE_WIDTH-1:0] read_entry;

@@ -10,10 +10,10 @@ package vtx_pkg;
   localparam int MAX_SWEEPS = 32;
 
   // split rule
-  localparam int DELTA = 32;
+  localparam int DELTA = 16;
   localparam int HOLDOFF = 2;
-  localparam int SHIFT_BOUND = 3;
-  localparam int SEPARATION = 96;
+  localparam int SHIFT_BOUND = 2;
+  localparam int SEPARATION = 64;
   localparam int AGE_START = 15;
 
   // split threshold factor, 2^16 / (2 ln2)

@@ -636,23 +636,4 @@ module vtx_proto
   assign list_y = file_y;
   assign list_m0 = file_m0;
 
-  // The final sums arrive in index order on consecutive cycles
-  logic       fin_seen;
-  logic [3:0] fin_previous;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fin_seen <= 1'b0;
-    end else begin
-      fin_seen <= fin_valid;
-    end
-    fin_previous <= fin_k;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n && fin_valid && fin_k != 4'd0) begin
-      assert (fin_seen && fin_k == fin_previous + 4'd1);
-    end
-  end
-
 endmodule

@@ -1,5 +1,5 @@
 rtl/vtx_pkg.sv
-tb/models/icg_model.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
 rtl/vtx_sync.sv
 rtl/vtx_clock_gate.sv
 rtl/vtx_reset_sync.sv
