@@ -1,0 +1,141 @@
+# Inverurie-VTX build
+
+include tools/tools.mk
+.DEFAULT_GOAL := all
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR := build/flow
+STAMPS := $(FLOW_DIR)/stamps
+SDC := constraints/vtx.sdc
+LANES ?= 6
+# RTL in design.json's order, then any source that it does not list yet
+RTL_LISTED := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(RTL_LISTED) $(filter-out $(RTL_LISTED),$(wildcard rtl/*.sv))
+NETLIST := $(FLOW_DIR)/synth/synth.v
+
+export PLATFORM_DIR
+export FLOW_DIR
+export FLOW_SCRIPTS := flow
+export SDC_FILE := $(SDC)
+export SYNTH_NETLIST := $(NETLIST)
+
+all: report
+
+# Rewrite a stage's stamp only when the hashes of its inputs change, so that a stage is
+# redone on new content and never on a date alone
+define stamp
+$(STAMPS)/$(1).sha: FORCE | $(2)
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) has new inputs"; fi
+endef
+
+# Synthesis
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl $(SDC),LANES=$(LANES)))
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(dir $@)
+	@echo "synth: LANES=$(LANES)"
+	SYNTH_TOP=inverurie_vtx SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) SYNTH_OUT=$(dir $@) \
+	  SYNTH_LANES=$(LANES) SIGNOFF_MODE=func $(SYNTHESIZE) > $(dir $@)synth.log 2>&1
+
+# Layout stages, each from the previous stage's database
+KIT := flow/kit.tcl $(SDC)
+$(eval $(call stamp,1_floorplan,flow/floorplan.tcl $(KIT) $(NETLIST)))
+$(eval $(call stamp,2_taps,flow/taps.tcl $(KIT) $(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stamp,3_pdn,flow/pdn.tcl $(KIT) $(FLOW_DIR)/2_taps.odb))
+$(eval $(call stamp,4_scan_swap,flow/scan_swap.tcl $(KIT) $(FLOW_DIR)/3_pdn.odb))
+$(eval $(call stamp,5_global_place,flow/global_place.tcl $(KIT) $(FLOW_DIR)/4_scan_swap.odb))
+$(eval $(call stamp,6_scan_stitch,flow/scan_stitch.tcl $(KIT) $(FLOW_DIR)/5_global_place.odb))
+$(eval $(call stamp,7_place,flow/place.tcl $(KIT) $(FLOW_DIR)/6_scan_stitch.odb))
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha
+	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1
+$(FLOW_DIR)/2_taps.odb: $(STAMPS)/2_taps.sha
+	$(LAYOUT) flow/taps.tcl > $(FLOW_DIR)/2_taps.log 2>&1
+$(FLOW_DIR)/3_pdn.odb: $(STAMPS)/3_pdn.sha
+	$(LAYOUT) flow/pdn.tcl > $(FLOW_DIR)/3_pdn.log 2>&1
+$(FLOW_DIR)/4_scan_swap.odb: $(STAMPS)/4_scan_swap.sha
+	$(LAYOUT) flow/scan_swap.tcl > $(FLOW_DIR)/4_scan_swap.log 2>&1
+$(FLOW_DIR)/5_global_place.odb: $(STAMPS)/5_global_place.sha
+	$(LAYOUT) flow/global_place.tcl > $(FLOW_DIR)/5_global_place.log 2>&1
+$(FLOW_DIR)/6_scan_stitch.odb: $(STAMPS)/6_scan_stitch.sha
+	$(LAYOUT) flow/scan_stitch.tcl > $(FLOW_DIR)/6_scan_stitch.log 2>&1
+$(FLOW_DIR)/7_place.odb: $(STAMPS)/7_place.sha
+	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/7_place.log 2>&1
+
+# Placed timing, in a session of its own
+$(eval $(call stamp,7_report,flow/report_place.tcl $(KIT) $(FLOW_DIR)/7_place.odb))
+$(FLOW_DIR)/reports/7_place.slack: $(STAMPS)/7_report.sha
+	$(LAYOUT) flow/report_place.tcl > $(FLOW_DIR)/7_report.log 2>&1
+	@cat $@
+
+# Stages behind placement, at the slow and the fast corner
+CORNERS_KIT := flow/corners.tcl flow/bands.tcl $(SDC)
+$(eval $(call stamp,8_cts,flow/cts.tcl $(CORNERS_KIT) $(FLOW_DIR)/7_place.odb))
+
+$(eval $(call stamp,9_groute,flow/groute.tcl $(CORNERS_KIT) $(FLOW_DIR)/8_cts.odb))
+
+$(FLOW_DIR)/8_cts.odb: $(STAMPS)/8_cts.sha
+	$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/8_cts.log 2>&1
+$(FLOW_DIR)/9_groute.odb: $(STAMPS)/9_groute.sha
+	$(LAYOUT) flow/groute.tcl > $(FLOW_DIR)/9_groute.log 2>&1
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+taps: $(FLOW_DIR)/2_taps.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+scan_swap: $(FLOW_DIR)/4_scan_swap.odb
+global_place: $(FLOW_DIR)/5_global_place.odb
+scan_stitch: $(FLOW_DIR)/6_scan_stitch.odb
+place: $(FLOW_DIR)/7_place.odb
+report: $(FLOW_DIR)/reports/7_place.slack
+cts: $(FLOW_DIR)/8_cts.odb
+groute: $(FLOW_DIR)/9_groute.odb
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_DIR)/7_place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/4_scan_swap.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/reports/check_floorplan.txt 2>&1 \
+	  || { grep -E '^(FAIL|check)' $(FLOW_DIR)/reports/check_floorplan.txt; exit 1; }
+	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/7_place.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/reports/check_placed.txt 2>&1 \
+	  || { grep -E '^(FAIL|check)' $(FLOW_DIR)/reports/check_placed.txt; exit 1; }
+	@grep -h -E '^[0-9]+ passed' $(FLOW_DIR)/reports/check_floorplan.txt $(FLOW_DIR)/reports/check_placed.txt
+
+# Own tests
+test: $(FLOW_DIR)/4_scan_swap.odb
+	bash tests/floorplan/run.sh
+
+# Sign-off of constraints and taps on the placed design
+signoff-early: $(FLOW_DIR)/7_place.odb
+	signoff run signoff/vtx.toml --early $(FLOW_DIR)/7_place.def --out build/signoff-early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
+
+.PHONY: all synth floorplan taps pdn scan_swap global_place scan_stitch place report cts groute check-floorplan test \
+	signoff-early clean-flow FORCE
+
+# Model tests
+model-test:
+	python3 -m pytest -q model
+
+# Unit benches of the RTL
+unit-test:
+	bash tests/unit/run.sh
+	bash tests/unit/lane/run.sh
+	bash tests/unit/recip/run.sh
+	bash tests/unit/reduce/run.sh
+	bash tests/unit/engine/run.sh
+
+# Testbench, coverage and mutants on the RTL by sign-off
+signoff-function:
+	signoff run signoff/vtx.toml --only lock,design,bench,mutants --out build/signoff-function
+
+# Everything that continuous integration runs
+ci:
+	python3 scripts/ci_steps.py
+
+.PHONY: model-test unit-test signoff-function ci

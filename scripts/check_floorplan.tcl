@@ -1,0 +1,376 @@
+# Floorplan and scan check
+
+# Read the stage and DEF to check; a miss exits 1, and a check that cannot run exits 2
+set stage $::env(CHECK_STAGE)
+set def_file $::env(CHECK_DEF)
+set flow_scripts [expr {[info exists ::env(CHECK_FLOW_SCRIPTS)] ? $::env(CHECK_FLOW_SCRIPTS) : "flow"}]
+set platform $::env(PLATFORM_DIR)
+if {$stage ni {floorplan placed}} {
+  puts "check: unknown stage $stage"
+  exit 2
+}
+if {![file exists $def_file]} {
+  puts "check: no file $def_file"
+  exit 2
+}
+
+# Targets
+set target_utilization 0.63
+set utilization_window 0.015
+set placed_utilization_max 0.75
+set keepout 30.0
+set clock_window 0.10
+set chain_count 16
+set pclk_chain 15
+set top_signal_layer M7
+
+set passed 0
+set failed 0
+proc result {ok text} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS  $text"
+  } else {
+    incr failed
+    puts "FAIL  $text"
+  }
+}
+
+# Read the kit's views and the DEF
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x28.lef
+if {[catch {read_def $def_file} message]} {
+  puts "check: cannot read $def_file: $message"
+  exit 2
+}
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+puts "check: $stage, die [format %.2f $width] x [format %.2f $height] um"
+
+# Outline: 3:2
+result [expr {abs($width / $height - 1.5) < 0.01}] "die is 3:2 ([format %.3f [expr {$width / $height}]])"
+
+# Utilization over the whole core, keep-out included, as sign-off counts it
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$used / $core_area}]
+if {$stage eq "floorplan"} {
+  result [expr {abs($utilization - $target_utilization) <= $utilization_window}] \
+    "starting utilization [format %.1f [expr {100 * $utilization}]]% within [expr {100 * $utilization_window}] points of 63%"
+} else {
+  result [expr {$utilization <= $placed_utilization_max}] \
+    "placed utilization [format %.1f [expr {100 * $utilization}]]% at most [expr {100 * $placed_utilization_max}]%"
+}
+
+# Keep-out: no cell, a placement blockage and routing blockages on M1 to M7
+set keepout_llx [expr {[$die xMax] - round($keepout * $dbu)}]
+set keepout_lly [expr {[$die yMax] - round($keepout * $dbu)}]
+proc overlaps_keepout {box} {
+  global keepout_llx keepout_lly
+  return [expr {[$box xMax] > $keepout_llx && [$box yMax] > $keepout_lly}]
+}
+proc covers_keepout {box} {
+  global keepout_llx keepout_lly die
+  return [expr {[$box xMin] <= $keepout_llx && [$box yMin] <= $keepout_lly && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]}]
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [overlaps_keepout [$inst getBBox]]} {
+    lappend intruders [$inst getName]
+  }
+}
+result [expr {[llength $intruders] == 0}] "keep-out holds no cell ([llength $intruders] found: [lrange $intruders 0 4])"
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  if {[covers_keepout [$blockage getBBox]]} {
+    set placement_blocked 1
+  }
+}
+result $placement_blocked "keep-out has a placement blockage"
+set blocked_layers {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[covers_keepout $box] && [$box getTechLayer] ne "NULL"} {
+    lappend blocked_layers [[$box getTechLayer] getName]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  result [expr {$layer in $blocked_layers}] "keep-out has a routing blockage on $layer"
+}
+
+# Pins by interface and edge
+proc pin_side {term} {
+  global die
+  foreach pin [$term getBPins] {
+    set box [$pin getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+  }
+  return none
+}
+set misplaced {}
+set high_pins {}
+set keepout_pins {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[string match VDD* $name] || [string match VSS* $name]} {
+    continue
+  }
+  switch -glob -- $name {
+    trk* { set want west }
+    res_* { set want east }
+    default { set want south }
+  }
+  set side [pin_side $term]
+  if {$side ne $want} {
+    lappend misplaced "$name ($side)"
+  }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+        lappend high_pins $name
+      }
+      if {[overlaps_keepout $box]} {
+        lappend keepout_pins $name
+      }
+    }
+  }
+}
+result [expr {[llength $misplaced] == 0}] "track pins west, result pins east, the rest south ([llength $misplaced] off: [lrange $misplaced 0 4])"
+result [expr {[llength $high_pins] == 0}] "signal pins on $top_signal_layer or below ([lrange $high_pins 0 4])"
+result [expr {[llength $keepout_pins] == 0}] "no pin in the keep-out ([lrange $keepout_pins 0 4])"
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_offset [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / [$die dx]}]
+result [expr {[pin_side [$block findBTerm clk]] eq "south" && $clock_offset <= $clock_window}] \
+  "clk at the south centre ([format %.1f [expr {100 * $clock_offset}]]% of the width off)"
+
+# Banks: at the outer end of their lane, pins facing it, on the row grid
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set banks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
+    continue
+  }
+  incr banks
+  set name [$inst getName]
+  if {![regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+    result 0 "bank number of $name"
+    continue
+  }
+  set lane [expr {$bank % 6}]
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set west [expr {$centre < ([$die xMin] + [$die xMax]) / 2.0}]
+  set want_west [expr {$lane < 3}]
+  set want_orient [expr {$lane < 3 ? "MY" : "R0"}]
+  set orient [$inst getOrient]
+  set on_grid [expr {([$box xMin] - [$core xMin]) % $site_width == 0 && ([$box yMin] - [$core yMin]) % $row_height == 0}]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+  result [expr {$west == $want_west && $orient eq $want_orient && $on_grid && $inside && [$inst isFixed]}] \
+    "bank $bank of lane $lane on the [expr {$want_west ? "west" : "east"}] edge, $want_orient, fixed on the grid (got $orient)"
+}
+result [expr {$banks == 12}] "twelve banks ($banks)"
+
+# Routing layers: every setting in the flow stops at M7
+set settings 0
+set wrong {}
+foreach script [glob -nocomplain $flow_scripts/*.tcl] {
+  set text [read [set channel [open $script]]]
+  close $channel
+  foreach {line low high} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(M\d)-(M\d)} $text] {
+    incr settings
+    if {$high ne $top_signal_layer || [string range $low 1 end] < 1} {
+      lappend wrong "$script: $low-$high"
+    }
+  }
+  foreach {line low high} [regexp -all -inline {set_routing_layers[^\n]*-clock\s+(M\d)-(M\d)} $text] {
+    if {[string range $high 1 end] > [string range $top_signal_layer 1 end]} {
+      lappend wrong "$script: clock $low-$high"
+    }
+  }
+}
+result [expr {$settings > 0 && [llength $wrong] == 0}] "flow routes signals on M1 to $top_signal_layer ($settings settings; [join $wrong {, }])"
+set high_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [[$net getWire] getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+      lappend high_wires [$net getName]
+      break
+    }
+  }
+}
+result [expr {[llength $high_wires] == 0}] "no signal wire above $top_signal_layer ([lrange $high_wires 0 4])"
+
+if {$stage eq "placed"} {
+  # Scan chains, traced back from each scan output through buffers
+  proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        return $term
+      }
+    }
+    return NULL
+  }
+  proc through_buffers {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+        return $driver
+      }
+      set master [[$driver getInst] getMaster]
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        return $driver
+      }
+      set input [[$driver getInst] findITerm A]
+      set net [$input getNet]
+    }
+    return NULL
+  }
+  # Remember each clock net's source, since thousands of flops share one net
+  proc clock_of {inst} {
+    global clock_of_net
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+    set key [$net getName]
+    if {![info exists clock_of_net($key)]} {
+      set clock_of_net($key) [trace_clock $net]
+    }
+    return $clock_of_net($key)
+  }
+  proc trace_clock {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      if {$net eq "NULL"} {
+        return none
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        return none
+      }
+      if {[string match *dbBTerm* $driver]} {
+        return [$driver getName]
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match ICG* $master]} {
+        set net [[$cell findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set net [[$cell findITerm A] getNet]
+      } else {
+        return none
+      }
+    }
+    return none
+  }
+
+  set in_chain {}
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set term [$block findBTerm "scan_out\[$chain\]"]
+    set clocks {}
+    set length 0
+    set ok 1
+    set note ""
+    set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    set last_flop ""
+    while {1} {
+      if {$net eq "NULL"} {
+        set ok 0
+        set note "open net"
+        break
+      }
+      set driver [through_buffers $net]
+      if {$driver eq "NULL"} {
+        set ok 0
+        set note "no driver"
+        break
+      }
+      if {[string match *dbBTerm* $driver]} {
+        if {[$driver getName] ne "scan_in\[$chain\]"} {
+          set ok 0
+          set note "starts at [$driver getName]"
+        }
+        break
+      }
+      set flop [$driver getInst]
+      if {![string match SDFH* [[$flop getMaster] getName]] || [$driver getMTerm] eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+        set ok 0
+        set note "driven by [$flop getName]"
+        break
+      }
+      set name [string map {\\ ""} [$flop getName]]
+      if {$last_flop eq ""} {
+        set last_flop $name
+      }
+      if {[dict exists $in_chain $name]} {
+        set ok 0
+        set note "$name stands twice"
+        break
+      }
+      dict set in_chain $name $chain
+      dict set clocks [clock_of $flop] 1
+      incr length
+      set net [[$flop findITerm SI] getNet]
+    }
+    set want [expr {$chain == $pclk_chain ? "pclk" : "clk"}]
+    result [expr {$ok && [dict keys $clocks] eq [list $want]}] \
+      "chain $chain: $length flops from scan_in to scan_out, clocks [dict keys $clocks] (want $want) $note"
+    result [expr {$last_flop ne "" && ![regexp {\.u_sync[^.]*\.stage\[0\]} $last_flop]}] \
+      "chain $chain does not end on a synchronizer's first stage ($last_flop)"
+    if {$chain != $pclk_chain} {
+      lappend lengths $length
+    }
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set plain_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+      incr plain_flops
+    }
+  }
+  result [expr {[dict size $in_chain] == $scan_flops && $plain_flops == 0}] \
+    "every flop is a scan flop in a chain ([dict size $in_chain] of $scan_flops stitched, $plain_flops plain)"
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  result [expr {$longest <= 1.05 * $shortest}] "clk chains balanced within 5% ($shortest to $longest)"
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Continuous integration steps."""
+
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PENDING = ROOT / "signoff" / "pending"
+SLACK_REPORT = ROOT / "build" / "flow" / "reports" / "7_place.slack"
+
+STEPS = [
+    ("model tests", ["make", "model-test"]),
+    ("unit benches", ["make", "unit-test"]),
+    ("testbench and mutants by sign-off", ["make", "signoff-function"]),
+    ("flow through placement", ["make", "place"]),
+    ("placed slack against the pending list", None),
+    ("floorplan and scan targets", ["make", "check-floorplan"]),
+    ("floorplan check on bad inputs", ["make", "test"]),
+    ("early sign-off on the placed design", ["make", "signoff-early"]),
+    ("equivalence of the placed netlist with the RTL", ["make", "eqcheck"]),
+    ("scan shift through every chain", ["make", "scan-sim"]),
+    ("four-state run after reset", ["make", "xprop-sim"]),
+]
+
+
+def pending_keys():
+    keys = set()
+    if PENDING.exists():
+        for line in PENDING.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def check_placed_slack():
+    # Fail on negative placed slack unless the pending list carries it
+    if not SLACK_REPORT.exists():
+        print(f"ci: missing {SLACK_REPORT}")
+        return False
+    text = SLACK_REPORT.read_text()
+    match = re.search(r"worst slack max (-?[0-9.]+)", text)
+    if not match:
+        print("ci: no setup slack in the placed report")
+        return False
+    slack = float(match.group(1))
+    listed = "place-slack" in pending_keys()
+    print(f"ci: placed setup slack {slack} ps, pending row place-slack {'present' if listed else 'absent'}")
+    if slack < 0 and not listed:
+        return False
+    if slack >= 0 and listed:
+        print("ci: nothing fails under the pending row place-slack: remove the row")
+        return False
+    return True
+
+
+def main():
+    passed = 0
+    failed = 0
+    for name, command in STEPS:
+        start = time.time()
+        print(f"ci: step '{name}'", flush=True)
+        if command is None:
+            ok = check_placed_slack()
+        else:
+            ok = subprocess.run(command, cwd=ROOT).returncode == 0
+        minutes = (time.time() - start) / 60
+        print(f"ci: step '{name}' {'passed' if ok else 'FAILED'} in {minutes:.1f} min", flush=True)
+        if ok:
+            passed += 1
+        else:
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,114 @@
+# Inverurie-VTX sign-off configuration
+include = "signoff/vtx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def = "build/flow/7_place.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vtx.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vtx.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains by location after global placement"
+
+# Resets in functional use
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, asserted and released through two-flop synchronizers on their own clocks"
+
+# Resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the tester drives both resets on their clocks"
+
+# Configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.config_request*", "u_cfg_cdc.status_ack*"]
+reason = "four-phase request and acknowledge from pclk into two-flop synchronizers on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.config_ack*", "u_cfg_cdc.cfg_valid*", "u_cfg_cdc.status_request*"]
+reason = "acknowledge, configured flag and status request from clk into two-flop synchronizers on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.config_hold*", "u_cfg_cdc.status_hold*"]
+reason = "holding registers without reset, loaded before the request rises and copied once the synchronized request arrives"
+
+# Test controls
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held by case analysis in each mode and changed only between modes"
+
+# Scan ports in functional use: a fifth of the period, as for the shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.14]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.14]
+
+# Scan ports in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# Functional ports in shift keep their functional budgets
+[[timing.port]]
+name = "trk*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Resets in shift, driven by the tester on their clocks
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
