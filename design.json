@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=resets +seed=5 +verilator+rand+reset+2",
       "+test=review",
-      "+test=waiting"
+      "+test=waiting",
+      "+test=stress"
     ]
   },
   "spec": "doc/plan.rst",

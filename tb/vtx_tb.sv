@@ -1,8 +1,8 @@
 // Inverurie-VTX top-level testbench
 module vtx_tb;
 
-  localparam int MAX_LINES = 4096;
-  localparam int MAX_RESULT_LINES = 2048;
+  localparam int MAX_LINES = 16384;
+  localparam int MAX_RESULT_LINES = 4096;
   localparam int MAX_PACKETS = 1024;
   localparam int MAX_RESULTS = 256;
 
@@ -763,6 +763,30 @@ module vtx_tb;
     check_status();
   endtask
 
+  // Stress cases: many short events, each case under its own configuration
+  task automatic run_stress();
+    string names[5] = '{"stress_far", "stress_round", "stress_lanes", "stress_cold", "stress_split"};
+    int    total;
+    total = 0;
+    foreach (names[c]) begin
+      int first;
+      first = scoreboard.results_done;
+      load_case(names[c]);
+      if (result_count == 0)
+        error($sformatf("%s: case holds no result to check", names[c]));
+      commit_config(case_config);
+      send_case();
+      wait_quiet(300_000);
+      if (scoreboard.results_done - first != result_count)
+        error($sformatf("%s: %0d results checked, the case holds %0d", names[c], scoreboard.results_done - first,
+                        result_count));
+      progress($sformatf("%s: %0d results checked", names[c], scoreboard.results_done - first));
+      total += scoreboard.results_done - first;
+    end
+    progress($sformatf("%0d stress results checked", total));
+    check_status();
+  endtask
+
   task automatic run_waiting();
     load_case("waiting");
     commit_config(case_config);
@@ -1201,6 +1225,10 @@ module vtx_tb;
       "review": begin
         watchdog.limit = 200_000;
         run_review();
+      end
+      "stress": begin
+        watchdog.limit = 800_000;
+        run_stress();
       end
       "waiting": begin
         watchdog.limit = 120_000;

@@ -529,11 +529,12 @@ module vtx_tb_scoreboard #(
     else if (rst_n === 1'b1 && in_reset)
       leave_reset();
 
-    if (take_trk0)
+    // Judge no transfer before the first reset has acted
+    if (take_trk0 && checks_on)
       track_beat(0, beat_trk0);
-    if (take_trk1)
+    if (take_trk1 && checks_on)
       track_beat(1, beat_trk1);
-    if (take_res)
+    if (take_res && checks_on)
       result_beat(beat_res);
     take_trk0 = 1'b0;
     take_trk1 = 1'b0;
