@@ -577,7 +577,16 @@ module vtx_out
 
   always_ff @(posedge gated_clk) begin
     if (out_free && (skid_valid || push_up)) begin
-      out_beat <= skid_valid ? skid_beat : emit_beat;
+      out_beat[63:0] <= skid_valid ? skid_beat[63:0] : emit_beat[63:0];
+    end
+  end
+
+  // Reset the framing bits, so that no control output is unknown after reset
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      out_beat[65:64] <= 2'b00;
+    end else if (out_free && (skid_valid || push_up)) begin
+      out_beat[65:64] <= skid_valid ? skid_beat[65:64] : emit_beat[65:64];
     end
   end
 
