@@ -15,14 +15,14 @@ STEPS = [
     ("model tests", ["make", "model-test"]),
     ("unit benches", ["make", "unit-test"]),
     ("testbench and mutants by sign-off", ["make", "signoff-function"]),
-    ("flow through placement", ["make", "place"]),
+    ("flow through placement", ["make", "report"]),
     ("placed slack against the pending list", None),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("floorplan check on bad inputs", ["make", "test"]),
     ("early sign-off on the placed design", ["make", "signoff-early"]),
-    ("equivalence of the placed netlist with the RTL", ["make", "eqcheck"]),
+    ("equivalence of the placed netlist with the RTL", ["make", "equivalence"]),
     ("scan shift through every chain", ["make", "scan-sim"]),
-    ("four-state run after reset", ["make", "xprop-sim"]),
+    ("four-state run after reset", "xprop"),
 ]
 
 
@@ -56,6 +56,31 @@ def check_placed_slack():
     return True
 
 
+def check_xprop():
+    # The RTL must pass; a netlist miss passes only while the pending list carries it
+    run = subprocess.run(["make", "xprop-sim"], cwd=ROOT, capture_output=True, text=True)
+    print(run.stdout[-4000:], end="")
+    lines = run.stdout.splitlines()
+    verdicts = {}
+    for line in lines:
+        match = re.match(r"^(PASS|FAIL)  (RTL|netlist|RTL without[^:]*):", line)
+        if match:
+            verdicts[match.group(2).split()[0] + (" bad" if "without" in match.group(2) else "")] = match.group(1)
+    if set(verdicts) != {"RTL", "netlist", "RTL bad"}:
+        print(f"ci: four-state run gave {verdicts}, not three verdicts")
+        return False
+    listed = "xprop-netlist" in pending_keys()
+    print(f"ci: four-state verdicts {verdicts}, pending row xprop-netlist {'present' if listed else 'absent'}")
+    if verdicts["RTL"] != "PASS" or verdicts["RTL bad"] != "PASS":
+        return False
+    if verdicts["netlist"] == "FAIL":
+        return listed
+    if listed:
+        print("ci: nothing fails under the pending row xprop-netlist: remove the row")
+        return False
+    return True
+
+
 def main():
     passed = 0
     failed = 0
@@ -64,6 +89,8 @@ def main():
         print(f"ci: step '{name}'", flush=True)
         if command is None:
             ok = check_placed_slack()
+        elif command == "xprop":
+            ok = check_xprop()
         else:
             ok = subprocess.run(command, cwd=ROOT).returncode == 0
         minutes = (time.time() - start) / 60

@@ -1,0 +1,63 @@
+Verification notes
+==================
+
+The block is verified against the bit-exact reference model in ``model/``.
+The model writes each case's track beats and expected result beats into
+``tests/cases/``, and the top-level testbench (``tb/``) sends the beats,
+checks both link protocols and APB, and compares every result packet.
+The testbench was written from the specification and the interface
+document, not from the RTL. Unit benches in ``tests/unit/`` compare the lane,
+reciprocal, reduction trees, accumulators, prototype unit and sequencer
+bit-exactly with the arithmetic of the model.
+
+Testbench runs
+--------------
+
+=====================  ========================================================
+Run                    What it shows
+=====================  ========================================================
+``workload``           three events back to back at a cap of 12, one at one
+                       prototype and one reaching 16; FIGURE lines for the
+                       sweep and turnaround limits
+``sweeps32``           a 32-sweep event; FIGURE event_cycles_32
+``backpressure``       random stalls on both track links and the result link
+``sizes``              0, 1, 383, 384 and 385 tracks, both framing errors
+``dr4``                a 16-prototype event followed by a one-prototype event
+``apb``                range checks, a commit during an event, a commit while
+                       another is crossing
+``resets``             each reset alone in mid-packet, mid-anneal, mid-result
+                       and mid-crossing, at the minimum length, alone and
+                       together, and at every offset of a port transfer; once
+                       more from a random start state
+``review``             the design-review events: close vertices, one and two
+                       vertices, weight-1 pair, cooling factor 0.98
+``waiting``            both links waiting while the result link stalls
+``stress``             174 events built to expose arithmetic: shifts at a
+                       rounding boundary, 64 tracks on one lane, first-moment
+                       ties, splits at the critical temperature
+=====================  ========================================================
+
+Known limits of the tests
+-------------------------
+
+These are the places where a fault could pass the tests as they stand.
+
+- Three of the 30 mutants drawn over all modules survive. Two cannot change
+  an output: a constant in the unused zero-shift arm of the t2 rounding, and
+  a flipped bit of the broadcast's track index, which changes only the order
+  in which each sweep reads the 64 words, and the sums are exact. The third
+  makes the merger grant one cycle earlier after an idle period, which the
+  interface leaves free.
+- Because ``SEPARATION`` exceeds 2 x ``DELTA``, the hold-off never decides a
+  split, so a mutant of ``HOLDOFF`` is equivalent.
+- The minimum on the posterior P never acts, since Z is at least G.
+- A holding register of the configuration crossing that followed the
+  committed set in every ``pclk`` cycle passes every simulation, because the
+  core captures within a few nanoseconds. Only the sign-off crossing check
+  covers its structure.
+- The grant order between the two links is not visible at the ports, so the
+  testbench matches results to events by their identifier and checks order
+  only among the events of one link.
+- At cooling factors of 0.7 and below, the model does not follow a converging
+  floating-point annealer on events of four or more vertices. The block
+  specification gives the schedules for which it does.
