@@ -1,8 +1,6 @@
 # Synthesis for gatesyn
-#
-# Run as: gatesyn tools/synth.tcl, with SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_OUT,
-# SYNTH_THREADS and PLATFORM_DIR from tools/tools.mk.
 
+# Take the design and folders from the Makefile
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -47,7 +45,12 @@ if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# Write the inner stages too when the equivalence check asks for them
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort medium {*}$stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells_by_module.txt

@@ -1,0 +1,12 @@
+# Layout tool options
+
+# Bound the tree's skew, which the tree builder would otherwise spend on setup, and build it
+# from buffers alone, so that a bank can be hung on any level of the tree.
+set ::tree_options {-max_skew 30 -no_inverters}
+
+# Keep repair from moving cells, which would pull them out of their lane bands.
+set ::repair_options {-skip_cell_moves}
+
+# Repair the nets under case analysis too, the scan enable and test mode trees, which
+# sign-off still holds to the slew limits.
+set ::repair_design_options {-case_ports}
