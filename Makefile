@@ -70,15 +70,49 @@ $(FLOW_DIR)/reports/7_place.slack: $(STAMPS)/7_report.sha
 	@cat $@
 
 # Stages behind placement, at the slow and the fast corner
-CORNERS_KIT := flow/corners.tcl flow/bands.tcl $(SDC)
+CORNERS_KIT := flow/corners.tcl flow/bands.tcl $(SDC) $(LAYOUT_OPTIONS)
 $(eval $(call stamp,8_cts,flow/cts.tcl $(CORNERS_KIT) $(FLOW_DIR)/7_place.odb))
-
-$(eval $(call stamp,9_groute,flow/groute.tcl $(CORNERS_KIT) $(FLOW_DIR)/8_cts.odb))
+$(eval $(call stamp,8_shift_hold,flow/shift_hold.tcl $(CORNERS_KIT) $(FLOW_DIR)/8_cts.odb))
+$(eval $(call stamp,9_groute,flow/groute.tcl $(CORNERS_KIT) $(FLOW_DIR)/8_shift_hold.odb))
+$(eval $(call stamp,10_route,flow/route.tcl $(CORNERS_KIT) $(FLOW_DIR)/9_groute.odb))
+$(eval $(call stamp,11_final,flow/final.tcl $(CORNERS_KIT) $(FLOW_DIR)/10_route.odb))
+$(eval $(call stamp,11_gds,flow/gds_merge.py $(FLOW_DIR)/final.def))
+$(eval $(call stamp,11_picture,flow/picture.tcl $(FLOW_DIR)/final.def))
 
 $(FLOW_DIR)/8_cts.odb: $(STAMPS)/8_cts.sha
 	$(LAYOUT) flow/cts.tcl > $(FLOW_DIR)/8_cts.log 2>&1
+	@grep -h -E '^(worst|tns|clk (ss|ff))' $(FLOW_DIR)/reports/8_cts.slack $(FLOW_DIR)/reports/8_cts.clock
+
+$(FLOW_DIR)/8_shift_hold.odb: $(STAMPS)/8_shift_hold.sha
+	$(LAYOUT) flow/shift_hold.tcl > $(FLOW_DIR)/8_shift_hold.log 2>&1
+	@grep -h -E '^(worst|tns)' $(FLOW_DIR)/reports/8_shift_hold.slack
+
 $(FLOW_DIR)/9_groute.odb: $(STAMPS)/9_groute.sha
 	$(LAYOUT) flow/groute.tcl > $(FLOW_DIR)/9_groute.log 2>&1
+	@grep -h -E '^(worst|tns|edges)' $(FLOW_DIR)/reports/9_groute.slack $(FLOW_DIR)/reports/9_groute.overflow
+
+# Route in detail only from a global route with no edge over capacity and setup within 35 ps (5% of the period)
+ROUTE_SETUP_LIMIT := -35
+$(FLOW_DIR)/10_route.odb: $(STAMPS)/10_route.sha
+	@grep -q '^edges over capacity 0$$' $(FLOW_DIR)/reports/9_groute.overflow \
+	  || { echo "route: the global route overflows"; exit 1; }
+	@awk '/^worst slack max/ { found = 1; exit !($$4 >= $(ROUTE_SETUP_LIMIT)) } END { if (!found) exit 1 }' \
+	  $(FLOW_DIR)/reports/9_groute.slack || { echo "route: setup at global route misses by more than 35 ps"; exit 1; }
+	$(LAYOUT) flow/route.tcl > $(FLOW_DIR)/10_route.log 2>&1
+	@echo "route: $$(cat $(FLOW_DIR)/reports/10_route.violations) violations"
+	@grep -q '^0$$' $(FLOW_DIR)/reports/10_route.violations \
+	  || { mv $@ $(FLOW_DIR)/10_route_failed.odb; echo "route: kept as 10_route_failed.odb"; exit 1; }
+	@grep -h -E '^(worst|tns|clk (ss|ff))' $(FLOW_DIR)/reports/10_route.slack $(FLOW_DIR)/reports/10_route.clock
+
+# Fill, final views, the GDS merge and the picture
+$(FLOW_DIR)/11_final.odb: $(STAMPS)/11_final.sha
+	$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/11_final.log 2>&1
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/11_final.odb
+$(FLOW_DIR)/final.gds: $(STAMPS)/11_gds.sha
+	$(PYTHON_EXE) flow/gds_merge.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/11_gds.log 2>&1
+	@tail -2 $(FLOW_DIR)/11_gds.log
+runs/layout.png: $(STAMPS)/11_picture.sha
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/11_picture.log 2>&1
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -90,7 +124,10 @@ scan_stitch: $(FLOW_DIR)/6_scan_stitch.odb
 place: $(FLOW_DIR)/7_place.odb
 report: $(FLOW_DIR)/reports/7_place.slack
 cts: $(FLOW_DIR)/8_cts.odb
+shift_hold: $(FLOW_DIR)/8_shift_hold.odb
 groute: $(FLOW_DIR)/9_groute.odb
+route: $(FLOW_DIR)/10_route.odb
+final: $(FLOW_DIR)/final.gds runs/layout.png
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/7_place.odb
@@ -115,7 +152,7 @@ clean-flow:
 
 FORCE:
 
-.PHONY: all synth floorplan taps pdn scan_swap global_place scan_stitch place report cts groute check-floorplan test \
+.PHONY: all synth floorplan taps pdn scan_swap global_place scan_stitch place report cts shift_hold groute route final check-floorplan test \
 	signoff-early clean-flow FORCE
 
 # Model tests

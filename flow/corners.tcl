@@ -30,6 +30,14 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 set sdc_file $::env(SDC_FILE)
 
+# Read the layout tool's own options for the tree and repair, where it has a hook
+set ::tree_options {}
+set ::repair_options {}
+set ::repair_design_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
 # Bar the weak cells, which crowd pins, and the flops with no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4_* *DFFLQ* *DFFASRHQN* *DHLx* *DLLx* *ICGx*}
 
@@ -81,4 +89,35 @@ proc report_stage {name} {
   report_clock_skew -scenes ff -digits 1 >> $clocks
   report_clock_latency -scenes ff -digits 1 >> $clocks
   report_design_area > $report_dir/$name.area
+
+  # Clock arrival at each corner: registers, and the banks that are hung ahead of them
+  # These are the sinks that the SDC's port budgets count from; clock gates are left out.
+  # The helper that the SDC sources lists them.
+  set out [open $clocks a]
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    puts $out "clock arrival per register: the SDC's helper has no list of sinks in this tool"
+    close $out
+    return
+  }
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    set registers {}
+    set banks {}
+    dict for {pin time} $pins {
+      if {[get_property [$pin instance] ref_name] eq "fakeram7_64x28"} {
+        lappend banks $time
+      } else {
+        lappend registers $time
+      }
+    }
+    foreach kind {registers banks} {
+      set times [lsort -real [set $kind]]
+      if {![llength $times]} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $out [format "clk %s: %d %s, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $corner \
+        [llength $times] $kind [lindex $times 0] [lindex $times end] $mean [expr {[lindex $times end] - [lindex $times 0]}]]
+    }
+  }
+  close $out
 }

@@ -7,6 +7,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Buffer the ports, so that none meets logic straight from the pin
+buffer_ports -inputs -outputs
+
 # Take the banks' clock pins off clk
 # The tree builder would put the banks on a macro tree of their own, clocked well apart
 # from the lane registers. They are hung on the register tree once it stands.
@@ -20,14 +23,13 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $bank_pins] bank clock pins taken off clk"
 
-# Build both trees with bounded skew
-# Without a bound the builder spends skew on setup. 30 ps keeps the port registers inside
+# Build both trees from LVT buffers
+# The layout tool's options bound the skew to 30 ps, which keeps the port registers inside
 # what sign-off allows around the mean arrival.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -no_inverters \
-  -max_skew 30
+  {*}$::tree_options
 
 # Find the buffer input above a clock net, empty at a port or a gate
 proc tree_parent {net} {
@@ -131,9 +133,133 @@ report_stage 8_cts_built
 join_bands cts
 detailed_placement
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 10 -skip_cell_moves
-repair_timing -hold -hold_margin 5 -skip_cell_moves
+repair_design -slew_margin 10 {*}$::repair_design_options
+repair_timing -setup -setup_margin 10 {*}$::repair_options
+repair_timing -hold -hold_margin 5 {*}$::repair_options
+# Find the nets that hold a constant: tie outputs, and outputs of gates whose inputs all hold one
+proc constant_nets {} {
+  set block [ord::get_db_block]
+  set constant {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$net getName]
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs [$net getName]
+      }
+    }
+    if {![llength $inputs]} {
+      if {[string match TIE* [$master getName]]} {
+        foreach net $outputs {
+          dict set constant $net 1
+        }
+      }
+      continue
+    }
+    lappend gates [list $inputs $outputs]
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set left {}
+    foreach gate $gates {
+      lassign $gate inputs outputs
+      set all 1
+      foreach net $inputs {
+        if {![dict exists $constant $net]} {
+          set all 0
+          break
+        }
+      }
+      if {$all} {
+        foreach net $outputs {
+          dict set constant $net 1
+        }
+        set changed 1
+      } else {
+        lappend left $gate
+      }
+    }
+    set gates $left
+  }
+  return [dict keys $constant]
+}
+
+# Buffer the long nets that hold a constant, next to their driver
+# Repair sees no slew on a constant net, but sign-off does: a full adder with all its inputs
+# tied drove 91 um of wire with a 990 ps edge.
+set buffered 0
+foreach name [constant_nets] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  set fanout [expr {[llength [$net getITerms]] - 1}]
+  if {$span <= 20 && $fanout <= 4} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name constant_buffer -net_name constant_net
+  incr buffered
+}
+puts "cts: $buffered long constant nets buffered"
+
+# Strengthen the weakest drivers in the scan enable and test mode trees
+# Both ports are held by case analysis, so repair leaves their trees alone, yet sign-off
+# holds them to the slew limits: an INVx1 there drove nine inverters with a 336 ps edge.
+set stronger {INVx1 INVx3 INVx2 INVx4 BUFx2 BUFx4}
+set resized 0
+foreach port {scan_en test_mode} {
+  set nets [list [$block findNet $port]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(INV|BUF)x[0-9a-z]+_ASAP7_75t_(\w+)$} $name -> kind flavour]} {
+          continue
+        }
+        set size [lindex [split $name _] 0]
+        if {[dict exists $stronger $size]} {
+          $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $size]_ASAP7_75t_$flavour]
+          incr resized
+        }
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set nets $next
+  }
+}
+puts "cts: $resized drivers in the case analysis trees made stronger"
+
 join_bands cts
 detailed_placement
 check_placement -verbose

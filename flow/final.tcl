@@ -3,11 +3,12 @@
 source $::env(FLOW_SCRIPTS)/corners.tcl
 open_stage 10_route
 
-# Fill the rows' gaps in each cell's own flavour
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill the rows' gaps, next to each flavour with its own implant
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
-# Tie every supply pin, fill and buffers of the tree and repair included, to the two nets
+# Tie every supply pin to the two nets, with fill and the buffers of the tree and repair
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect

@@ -123,6 +123,10 @@ set band_height [expr {($core_ury - $core_lly) / 3.0}]
 proc snap {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
+# Put the banks on the 2.16 um grid where rows (0.27 um) and M4 tracks (0.048 um) meet
+# The banks' M4 pins are 0.024 um wide, and off the tracks the router finds no way into them.
+set bank_grid 2.16
+set bank_step [expr {ceil(($bank_height + $bank_gap) / $bank_grid - 1e-6) * $bank_grid}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
     continue
@@ -143,8 +147,7 @@ foreach inst [$block getInsts] {
     set orient R0
     set stack_top [expr {min($stack_top, $keepout_lly - $bank_gap)}]
   }
-  set y [expr {$stack_top - ($slot + 1) * $bank_height - $slot * $bank_gap}]
-  set y [expr {$core_lly + [snap [expr {$y - $core_lly}] $row_height]}]
+  set y [expr {$core_lly + [snap [expr {$stack_top - $bank_height - $core_lly}] $bank_grid] - $slot * $bank_step}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }

@@ -29,12 +29,14 @@ for vt in ("R", "L", "SL"):
     cells.read(os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt))
 
 # Replace each cell's LEF view by its layout, keeping it as an instanced cell
-# The bank macro has no layout in the kit, so it keeps its LEF view.
+# The bank macro has no layout in the kit, so it keeps its LEF view. Vias stay as the DEF made them.
 top = layout.top_cell()
 replaced = 0
 kept = []
 for index in list(top.each_child_cell()):
     cell = layout.cell(index)
+    if cell.name.startswith("VIA_"):
+        continue
     source = cells.cell(cell.name)
     if source is None:
         kept.append(cell.name)

@@ -1,19 +1,58 @@
 # Global route
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
-open_stage 8_cts
+source $::env(FLOW_SCRIPTS)/bands.tcl
+open_stage 8_shift_hold
 
-# Route signals on M1 to M7 and clocks on M4 to M7; M8 and M9 carry the supply mesh alone
+# Route signals on M1 to M7 and clocks on M4 to M7, and leave M8 and M9 to the supply mesh
 set_routing_layers -signal M1-M7 -clock M4-M7
 
-# Cut capacity where the congestion map of the first route was full
+# Keep tracks free for pin access on the lower layers
 # M1 holds the cells' pins under the rails, and M2 their access, so both keep most tracks free.
+# The congestion map's only full edges were at the mouths of the east banks' pins and in
+# lane 3 below the keep-out, and the upper layers' reserve is set low enough to clear them.
 set_global_routing_layer_adjustment M1 0.80
 set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 
-global_route -congestion_report_file $report_dir/9_groute.congestion -allow_congestion -verbose
+file delete $report_dir/9_groute_first.congestion $report_dir/9_groute.congestion
+global_route -congestion_report_file $report_dir/9_groute_first.congestion -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage 9_groute_first
+
+# Repair setup and hold on the routed wires, then route the changes again
+global_route -start_incremental
+repair_design -slew_margin 10 {*}$::repair_design_options
+repair_timing -setup -setup_margin 5 {*}$::repair_options
+repair_timing -hold -hold_margin 5 {*}$::repair_options
+join_bands groute
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/9_groute.congestion -allow_congestion
+
+# Count the congested edges: over their tracks, and into the reserve that the adjustments keep
+# The router writes its congestion report only where some edge is congested.
+set over 0
+set reserve 0
+if {[file exists $report_dir/9_groute.congestion]} {
+  set report [open $report_dir/9_groute.congestion]
+  foreach line [split [read $report] \n] {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      if {$usage > $capacity} {
+        incr over
+      } else {
+        incr reserve
+      }
+    }
+  }
+  close $report
+}
+set overflow [open $report_dir/9_groute.overflow w]
+puts $overflow "edges over capacity $over"
+puts $overflow "edges into the reserve $reserve"
+close $overflow
+puts "groute: $over edges over capacity, $reserve into the reserve"
 
 # Check antennas on the global routes, and repair any
 set antennas [check_antennas -report_file $report_dir/9_groute.antenna]

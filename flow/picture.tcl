@@ -8,6 +8,5 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_64x28.lef
 read_def $::env(FLOW_DIR)/final.def
 
-# Draw the cells and the routing, without fill, at the README's width
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 900 $::env(PICTURE)
+# Draw the routed block at the README's width
+save_image -width 640 $::env(PICTURE)

@@ -15,6 +15,6 @@ report_checks -path_delay max -slack_max 0 -group_path_count 1000 -format end -d
   > $report_dir/7_place.failing
 
 # Report the accumulator loop: read select and entries back into the entries
-report_checks -path_delay max -from [get_cells u_accum.*] -to [get_cells u_accum.*] \
+report_checks -path_delay max -from [get_cells u_accum.*] -to [get_cells u_accum.g_entry*] \
   -format full -fields {fanout cap slew} -digits 1 > $report_dir/7_place.accum
 report_design_area > $report_dir/7_place.area

@@ -27,5 +27,9 @@ puts "route: $antennas antenna violations"
 # Save before extraction, which drops the router's patches
 save_stage 10_route 1
 
+# Extract once and annotate both corners from the same SPEF
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/10_route.spef
+read_spef -corner ss $flow_dir/10_route.spef
+read_spef -corner ff $flow_dir/10_route.spef
 report_stage 10_route

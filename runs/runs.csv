@@ -9,3 +9,20 @@ r04c,RTL of 21:39,placement (bands; repair cells regrouped),-60.7,-7333.3,-8.9,0
 r04d,RTL of 21:39,placement (bands at 74%),-62.0,-9800.8,-8.2,0.098,not routed,,116159,,r04_lane_bands.rst
 r05,RTL of 21:45,placement (bands) and early sign-off,-31.0,-2446.7,-8.7,0.098,not routed,20842,113720,64.7,r05_early_signoff.rst
 r06,RTL of 21:55,placement (bands) and early sign-off,-22.2,-103.1,-9.4,0.098,not routed,20770,113491,64.5,r06_final_placement.rst
+r07a,RTL of 21:55,clock tree (banks on an upper tree net; stopped before repair),-461.4,-48216.4,-494.5,,not routed,,,,r07_clock_tree.rst
+r07b,RTL of 21:55,clock tree (banks through own buffers),-29.2,-6380.9,1.9,,not routed,,,66.4,r07_clock_tree.rst
+r08a,RTL of 21:55,global route trial (0.25 on every layer),-41.1,-6799.1,-6.5,0 over; 0 in reserve,not routed,,,,r08_route.rst
+r08b,RTL of 21:55,global route trial (0.50 0.30 0.10 0.10),-40.0,-6721.0,-7.5,0 over; 0 in reserve,not routed,,,,r08_route.rst
+r08c,RTL of 21:55,global route trial (0.90 0.30 0.30 0.30),-38.6,-6695.8,-7.1,0 over; 4 in reserve,not routed,,,,r08_route.rst
+r08d,RTL of 21:55,global route trial (0.80 0.50 0.30 0.20),-36.9,-6750.5,-8.5,0 over; 5 in reserve,not routed,,,,r08_route.rst
+r08e,RTL of 21:55,global route and repair (0.80 0.50 0.25 0.15),12.4,0.0,2.3,0 over; 1 in reserve,not routed,,,,r08_route.rst
+r08f,RTL of 21:55,detailed route (stopped: 627 bank pins off the M4 tracks),,,,,not routed,,,,r08_route.rst
+r09a,RTL of 21:55,placement (banks on the 2.16 um grid),-23.5,-1753.8,-9.4,,not routed,20796,113491,64.6,r08_route.rst
+r09b,RTL of 21:55,clock tree,8.0,0.0,5.0,,not routed,21332,113491,66.2,r08_route.rst
+r09c,RTL of 21:55,global route,13.0,0.0,5.4,0 over; 0 in reserve,not routed,,,,r08_route.rst
+r09d,RTL of 21:55,detailed route fill and GDS,12.3,0.0,5.4,0 over; 0 in reserve,0,21439,113491,66.6,r08_route.rst
+r10a,RTL of 21:55,detailed route (port buffers; constant nets buffered; shift-mode hold),13.2,0.0,4.6,0 over; 1 in reserve,0,,113491,,r10_signoff_fixes.rst
+r10b,RTL of 21:55,detailed route fill and GDS (case analysis trees strengthened),13.3,0.0,1.9,0 over; 1 in reserve,0,21450,113491,66.6,r10_signoff_fixes.rst
+r11a,RTL of 23:37,placement,-17.4,-268.8,-9.2,,not routed,,113130,,r10_signoff_fixes.rst
+r11b,RTL of 23:37,global route (reserve 0.15 on M4 to M7),12.2,0.0,5.5,1 over; 0 in reserve,not routed,,113130,,r10_signoff_fixes.rst
+r11c,RTL of 23:37,detailed route fill and GDS (reserve 0.10 on M4 to M7),10.8,0.0,5.7,0 over; 0 in reserve,0,21548,113130,66.9,r10_signoff_fixes.rst

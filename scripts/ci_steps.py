@@ -20,8 +20,12 @@ STEPS = [
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("floorplan check on bad inputs", ["make", "test"]),
     ("early sign-off on the placed design", ["make", "signoff-early"]),
-    ("equivalence of the placed netlist with the RTL", ["make", "equivalence"]),
-    ("scan shift through every chain", ["make", "scan-sim"]),
+    ("flow through detailed routing and the GDS", ["make", "final"]),
+    ("routed slack and router violations against the pending list", "routed"),
+    ("equivalence of the routed netlist with the RTL",
+     ["make", "equivalence", "CHECK_STAGE=final", "CHECK_TARGET=final"]),
+    ("scan shift through every chain of the routed netlist",
+     ["make", "scan-sim", "CHECK_STAGE=final", "CHECK_TARGET=final"]),
     ("four-state run after reset", "xprop"),
 ]
 
@@ -54,6 +58,37 @@ def check_placed_slack():
         print("ci: nothing fails under the pending row place-slack: remove the row")
         return False
     return True
+
+
+def check_routed():
+    # Fail on negative routed slack or a router violation that the pending list doesn't carry
+    reports = ROOT / "build" / "flow" / "reports"
+    keys = pending_keys()
+    ok = True
+    slack_file = reports / "10_route.slack"
+    violation_file = reports / "10_route.violations"
+    if not slack_file.exists() or not violation_file.exists():
+        print("ci: missing routed reports")
+        return False
+    text = slack_file.read_text()
+    for kind, key in (("max", "route-setup"), ("min", "route-hold")):
+        match = re.search(rf"worst slack {kind} (-?[0-9.]+)", text)
+        if not match:
+            print(f"ci: no {kind} slack in the routed report")
+            return False
+        slack = float(match.group(1))
+        print(f"ci: routed {kind} slack {slack} ps, pending row {key} {'present' if key in keys else 'absent'}")
+        if (slack < 0) != (key in keys):
+            ok = False
+    count_text = violation_file.read_text().split()
+    if not count_text or not count_text[0].isdigit():
+        print("ci: unreadable router violation count")
+        return False
+    count = int(count_text[0])
+    print(f"ci: router violations {count}, pending row route-drc {'present' if 'route-drc' in keys else 'absent'}")
+    if (count > 0) != ("route-drc" in keys):
+        ok = False
+    return ok
 
 
 def check_xprop():
@@ -89,6 +124,8 @@ def main():
         print(f"ci: step '{name}'", flush=True)
         if command is None:
             ok = check_placed_slack()
+        elif command == "routed":
+            ok = check_routed()
         elif command == "xprop":
             ok = check_xprop()
         else:

@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/7_place.def"
+def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
