@@ -46,7 +46,7 @@ $(eval $(call stamp,3_pdn,flow/pdn.tcl $(KIT) $(FLOW_DIR)/2_taps.odb))
 $(eval $(call stamp,4_scan_swap,flow/scan_swap.tcl $(KIT) $(FLOW_DIR)/3_pdn.odb))
 $(eval $(call stamp,5_global_place,flow/global_place.tcl $(KIT) $(FLOW_DIR)/4_scan_swap.odb))
 $(eval $(call stamp,6_scan_stitch,flow/scan_stitch.tcl $(KIT) $(FLOW_DIR)/5_global_place.odb))
-$(eval $(call stamp,7_place,flow/place.tcl $(KIT) $(FLOW_DIR)/6_scan_stitch.odb))
+$(eval $(call stamp,7_place,flow/place.tcl $(KIT) $(LAYOUT_OPTIONS) $(FLOW_DIR)/6_scan_stitch.odb))
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha
 	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1

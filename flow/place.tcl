@@ -4,9 +4,16 @@ source $::env(FLOW_SCRIPTS)/kit.tcl
 open_stage 6_scan_stitch
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Read the layout tool's own repair options, where it has a hook
+set ::repair_options {}
+set ::repair_design_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
 # Buffer long and heavy nets, scan_en included although its ports are under case analysis
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::repair_design_options
 
 # Give every cell the lane band that it stands in after repair
 # New buffers join no group, and repair also reuses a lane's inverters to buffer broadcast
@@ -48,7 +55,7 @@ proc join_bands {} {
 }
 
 # Repair setup against ideal clocks, 30 ps past zero for what legalizing in the bands costs
-repair_timing -setup -setup_margin 30 -skip_cell_moves
+repair_timing -setup -setup_margin 30 {*}$::repair_options
 join_bands
 detailed_placement
 check_placement -verbose
