@@ -109,7 +109,8 @@ First review
      - 520 ps for a local path and 500 ps across the die, LVT for the loop
        and lanes, stages recounted.
      - Placed timing at the slow corner with scan flops, clock gates, OCV
-       and uncertainty (run r06: -22.2 ps against the -35 ps target).
+       and uncertainty (run r11a: -17.4 ps against the -35 ps target;
+       +10.8 ps after routing in run r11c).
    * - DR11
      - medium
      - Utilization over the core less the keep-out gives 60.4% by sign-off's

@@ -13,9 +13,9 @@ Ports
 ==================  ===  =====  ========  =====================================
 Port                Dir  Bits   Clock     Use
 ==================  ===  =====  ========  =====================================
-``clk``             in   1               core clock, 709 ps
+``clk``             in   1                core clock, 709 ps
 ``rst_n``           in   1      ``clk``   core reset, active low
-``pclk``            in   1               APB clock, 10 ns
+``pclk``            in   1                APB clock, 10 ns
 ``presetn``         in   1      ``pclk``  APB reset, active low
 ``trk0_tdata``      in   64     ``clk``   track link 0 data
 ``trk0_tvalid``     in   1      ``clk``
@@ -36,10 +36,10 @@ Port                Dir  Bits   Clock     Use
 ``apb_prdata``      out  32     ``pclk``
 ``apb_pready``      out  1      ``pclk``
 ``apb_pslverr``     out  1      ``pclk``
-``test_mode``       in   1               0 in functional use
-``scan_en``         in   1               0 in functional use
-``scan_in``         in   16              scan chain inputs
-``scan_out``        out  16              scan chain outputs
+``test_mode``       in   1                0 in functional use
+``scan_en``         in   1                0 in functional use
+``scan_in``         in   16               scan chain inputs
+``scan_out``        out  16               scan chain outputs
 ==================  ===  =====  ========  =====================================
 
 Every link and APB port is registered next to its pin. ``test_mode`` and
@@ -227,23 +227,23 @@ into every ready and valid output after the port flop, so no transfer is
 taken or offered at the edge where the logic resets. While ``test_mode`` is
 high, the synchronizers are bypassed.
 
-==========  ==============  =================================================
-Reset       Minimum length  What it does
-==========  ==============  =================================================
-``rst_n``   16 ``clk``      Discards every loaded and annealing event, ends a
-                            result packet at once without its last beat,
-                            clears ``EVENTS`` and the error counts, and
-                            restarts the event number at 0. The core's
-                            configuration returns to the reset values until
-                            the APB side has sent its committed set again,
-                            and the track links stay not ready until then.
-                            The next result header has the reset flag set.
-``presetn`` 8 ``pclk``      Returns every APB register to its reset value,
-                            and holds ``apb_pready`` low. The core keeps its
-                            configuration and goes on working. The APB side
-                            then sends its committed set (the reset values)
-                            only after the next commit.
-==========  ==============  =================================================
+============  ==============  =================================================
+Reset         Minimum length  What it does
+============  ==============  =================================================
+``rst_n``     16 ``clk``      Discards every loaded and annealing event, ends a
+                              result packet at once without its last beat,
+                              clears ``EVENTS`` and the error counts, and
+                              restarts the event number at 0. The core's
+                              configuration returns to the reset values until
+                              the APB side has sent its committed set again,
+                              and the track links stay not ready until then.
+                              The next result header has the reset flag set.
+``presetn``   8 ``pclk``      Returns every APB register to its reset value,
+                              and holds ``apb_pready`` low. The core keeps its
+                              configuration and goes on working. The APB side
+                              then sends its committed set (the reset values)
+                              only after the next commit.
+============  ==============  =================================================
 
 At the ports, a transfer can still take place at the first three rising
 edges of the port's clock after its reset falls, and none from the fourth

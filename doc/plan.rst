@@ -193,7 +193,7 @@ The prototype is split when all of these hold:
   pass;
 - M0 > 0 and the Tc test passes;
 - its age is at least ``HOLDOFF``;
-- its shift |s| in this sweep is at most ``SHIFT_BOUND``;
+- the size of its shift s in this sweep is at most ``SHIFT_BOUND``;
 - its separated flag is set.
 
 A split prototype keeps index k at clamp(y' - ``DELTA``) and appends a new
@@ -242,7 +242,7 @@ Output assignment
 ~~~~~~~~~~~~~~~~~
 
 Each track i of the event gets the index of the final prototype with the
-smallest |z\ :sub:`i` - y\ :sub:`k`|, the lowest index on a tie. The track is
+smallest distance between z\ :sub:`i` and y\ :sub:`k`, the lowest index on a tie. The track is
 an outlier when w\ :sub:`i` x d\ :sup:`2` > C for that prototype, since that
 is where the outlier term has the highest posterior.
 

@@ -14,7 +14,7 @@ vtx_lane                 6          13,001       78,006
 vtx_proto                1          9,910        9,910
 vtx_out                  1          5,989        5,989
 vtx_accum                1          5,476        5,476
-vtx_seq (with constants) 1          5,089        5,089
+vtx_seq and constants    1          5,089        5,089
 vtx_reduce               3          about 715    2,144
 vtx_link_rx              2          about 854    1,707
 vtx_merger               1          1,558        1,558

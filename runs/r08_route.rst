@@ -42,7 +42,7 @@ Figure                          Placement       Clock tree      Global route    
 ==============================  ==============  ==============  ==============  ==============
 Setup WNS, SS                   -23.5 ps        +8.0 ps         +13.0 ps        +12.3 ps
 Setup TNS, SS                   -1,753.8 ps     0               0               0
-Hold WNS, FF                    -9.4 ps (ideal) +5.0 ps         +5.4 ps         +5.4 ps
+Hold WNS, FF                    -9.4 ps         +5.0 ps         +5.4 ps         +5.4 ps
 Edges over capacity                                             0               
 Router violations                                                               0
 Cells (no taps or banks)        118,994                                         124,947

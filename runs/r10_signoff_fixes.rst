@@ -43,7 +43,7 @@ Figure                          First route (r09)   Constants, ports,   Case ana
 ==============================  ==================  ==================  ==================
 Setup WNS, SS                   +12.3 ps            +13.2 ps            +13.3 ps
 Hold WNS, FF                    +5.4 ps             +4.6 ps             +1.9 ps
-Slew over 320 ps (SS)           15 pins             10 pins             see below
+Slew over 320 ps (SS)           15 pins             10 pins             none (OpenROAD)
 Router violations               0                   0                   0
 Cells (no taps or banks)        124,947                                 125,298
 Utilization                     66.6%                                   66.6%
