@@ -91,20 +91,12 @@ set_output_delay {*}$apb -max [expr {0.2 * $pclk_period}] [get_ports {scan_out[1
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-if {$mode eq "func"} {
-  # Both resets are asynchronous pins into two-flop synchronizers. Bound each wire to the
-  # first stage to well inside one capture period, and leave out hold, which has no meaning there.
-  set_max_delay -ignore_clock_latency -from [get_ports rst_n] 500
-  set_false_path -hold -from [get_ports rst_n]
-  set_max_delay -ignore_clock_latency -from [get_ports presetn] 2000
-  set_false_path -hold -from [get_ports presetn]
-} else {
-  # With test_mode high the synchronizers are bypassed and the tester drives both resets on their clocks.
-  set_input_delay {*}$core -max [expr {0.2 * $clk_period}] [get_ports rst_n]
-  set_input_delay {*}$core -min 0 [get_ports rst_n]
-  set_input_delay {*}$apb -max [expr {0.2 * $pclk_period}] [get_ports presetn]
-  set_input_delay {*}$apb -min 0 [get_ports presetn]
-}
+# Both resets are asynchronous pins into two-flop synchronizers in every mode. Bound each wire
+# to the first stage to well inside one capture period, and leave out hold, which has no meaning there.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 500
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports presetn] 2000
+set_false_path -hold -from [get_ports presetn]
 
 # Configuration and status crossing
 set crossing_bound [expr {min($clk_period, $pclk_period)}]

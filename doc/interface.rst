@@ -225,7 +225,10 @@ edges on its own clock. A port-closed flag rises one cycle before the logic
 behind a port enters reset and falls one cycle after it leaves. It is ANDed
 into every ready and valid output after the port flop, so no transfer is
 taken or offered at the edge where the logic resets. While ``test_mode`` is
-high, the synchronizers are bypassed.
+high, the port-closed flags are held low so that scan capture sees the ports.
+The logic reset still comes from each synchronizer's last flop, which is a
+scan flop, so the reset pins reach nothing but the synchronizers' first stage
+in every mode.
 
 ============  ==============  =================================================
 Reset         Minimum length  What it does
@@ -260,9 +263,11 @@ discarded, including one whose result waits to be sent.
 
 Each minimum covers the two synchronizer stages, the port-closed flag, the
 clock gates' latches and the one-cycle synchronous reset of the logic, with
-margin. After ``rst_n`` rises, the APB side sends its committed set within
-about ten ``pclk`` cycles, and the track links become ready a few ``clk``
-cycles later. A port may be used in the first cycle in which it shows ready.
+margin. After ``rst_n`` rises, the core waits 101 ``clk`` cycles, so that
+an APB reset asserted with it has acted, and takes no set before then. The
+APB side then sends its committed set within about four ``pclk`` cycles, and
+the track links become ready a few ``clk`` cycles later, about 110 ns after
+``rst_n`` rises. A port may be used in the first cycle in which it shows ready.
 
 Both crossings are four-phase request and acknowledge handshakes. The
 sending side copies its data into a holding register with no reset before it

@@ -463,7 +463,7 @@ on its typical-only view and is captured next to the macro. A track port has
 355 ps outside, which leaves about 300 ps to a flop beside the pin.
 
 Every clock gate is a kit integrated clock gate behind ``vtx_clock_gate``,
-with its test enable tied to ``scan_en`` or ``test_mode``. Gates stop each
+with its test enable tied to ``scan_en``. Gates stop each
 lane's pipeline when idle, each accumulator and prototype entry, the merger,
 the output assembler and the APB registers. The bank's own enable gates each
 bank.

@@ -302,6 +302,9 @@ module inverurie_vtx
     assign track_bank = 4'(j) + ((LANES == 3 && lane_upper) ? 4'd3 : 4'd0) + (lane_slot ? 4'd6 : 4'd0);
     assign track = bank_data[track_bank];
 
+    // Zero the position of a slot past the count as well as its weight. Its word may never
+    // have been written, and an unknown position would reach the moment sums through the
+    // multipliers even though the zero weight cancels it.
     vtx_lane u_lane (
       .clk            (clk),
       .rst_n          (core_rst_n),
@@ -317,7 +320,7 @@ module inverurie_vtx
       .bc_te          (stage_bc[1].te),
       .bc_sh2         (stage_bc[1].sh2),
       .bc_z0          (stage_bc[1].z0),
-      .track_z        (track[11:0]),
+      .track_z        (lane_keep[j] ? track[11:0] : 12'd0),
       .track_w        (lane_keep[j] ? track[19:12] : 8'd0),
       .mo_valid       (mo_valid[j]),
       .mo_k           (mo_k[j]),
@@ -403,10 +406,6 @@ module inverurie_vtx
   logic        back_valid;
   logic [3:0]  back_k;
 
-  // The prototype unit reads the first and second moments back by index instead
-  logic [39:0] unused_fin_m1;
-  logic [39:0] unused_fin_m2;
-
   vtx_accum u_accum (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -422,8 +421,6 @@ module inverurie_vtx
     .fin_valid   (fin_valid),
     .fin_k       (fin_k),
     .fin_m0      (fin_m0),
-    .fin_m1      (unused_fin_m1),
-    .fin_m2      (unused_fin_m2),
     .back_valid  (back_valid),
     .back_k      (back_k),
     .back_m1     (back_m1),

@@ -17,8 +17,6 @@ module vtx_accum
   output logic        fin_valid,
   output logic [3:0]  fin_k,
   output logic [39:0] fin_m0,
-  output logic [39:0] fin_m1,
-  output logic [39:0] fin_m2,
   input  logic        back_valid,
   input  logic [3:0]  back_k,
   output logic [39:0] back_m1,
@@ -112,7 +110,7 @@ module vtx_accum
     end
   end
 
-  // Put the last track's sums on the final bus
+  // Put the last track's zeroth moment on the final bus
   vtx_clock_gate u_fin_gate (
     .clk         (clk),
     .enable      (stage_last | !rst_n),
@@ -123,8 +121,6 @@ module vtx_accum
   always_ff @(posedge fin_clk) begin
     fin_k <= stage_k;
     fin_m0 <= entry_sum[0];
-    fin_m1 <= entry_sum[1];
-    fin_m2 <= entry_sum[2];
   end
 
   always_ff @(posedge clk) begin

@@ -33,11 +33,11 @@ module vtx_cfg_cdc
   localparam int STATUS_BITS = 49;
 
   // Wait this long after a core reset before the status holding register is loaded again
-  // and before the core asks for a configuration. A status request cut by the reset can
-  // still be captured on pclk up to three pclk cycles (30 ns) later, and 64 clk cycles
-  // (45 ns) keep the old data in place until then. The same wait lets an APB reset that
-  // was asserted with the core reset act before the committed set is sent.
-  localparam logic [5:0] RESET_GUARD = 6'd63;
+  // and before the core asks for or takes a configuration. A status request cut by the
+  // reset can still be captured on pclk up to three pclk cycles (30 ns) later. An APB reset
+  // asserted up to 20 ns after the core reset takes five pclk edges (50 ns) to reach the
+  // APB flops, so 101 clk cycles (72 ns) cover it even at the core reset's minimum length.
+  localparam logic [6:0] RESET_GUARD = 7'd100;
 
   // handshake wires between the domains
   logic config_request;
@@ -101,10 +101,12 @@ module vtx_cfg_cdc
   assign commit_busy = send_pending | config_request;
 
   // Core side: take the set once the request arrives. A request that was already raised
-  // when the core left reset is acknowledged without a capture, and the core asks again.
+  // when the core left reset, or that rises before the guard ends, is acknowledged without
+  // a capture, and the core asks again. Until the guard ends the APB side may still be in
+  // its power-up state, so its request is not trusted.
   logic       config_capture;
   logic       request_low_seen;
-  logic [5:0] guard;
+  logic [6:0] guard;
 
   assign config_capture = config_request_core & !config_ack & request_low_seen;
 
@@ -114,13 +116,13 @@ module vtx_cfg_cdc
       request_low_seen <= 1'b0;
       ask <= 1'b0;
     end else begin
-      if (guard != 6'd0) begin
-        guard <= guard - 6'd1;
+      if (guard != 7'd0) begin
+        guard <= guard - 7'd1;
       end
-      if (!config_request_core) begin
+      if (!config_request_core && guard == 7'd0) begin
         request_low_seen <= 1'b1;
       end
-      ask <= !cfg_valid & !config_capture & (guard == 6'd0);
+      ask <= !cfg_valid & !config_capture & (guard == 7'd0);
     end
   end
 
@@ -146,7 +148,7 @@ module vtx_cfg_cdc
   logic                   status_start;
   logic [STATUS_BITS-1:0] status_hold;
 
-  assign status_start = !status_request & !status_ack_core & (guard == 6'd0);
+  assign status_start = !status_request & !status_ack_core & (guard == 7'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

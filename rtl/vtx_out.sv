@@ -196,17 +196,16 @@ module vtx_out
   localparam int TAG_DELAY = 4;
 
   typedef struct packed {
-    logic       valid;
     logic       first;
     logic       last;
     logic       last_track;
     logic [3:0] vertex;
   } tag_t;
 
-  tag_t tag [TAG_DELAY];
-  tag_t tag_issue;
+  logic [TAG_DELAY-1:0] tag_valid;
+  tag_t                 tag [TAG_DELAY];
+  tag_t                 tag_issue;
 
-  assign tag_issue.valid = issue;
   assign tag_issue.first = issue_vertex == 4'd0;
   assign tag_issue.last = issue_last_vertex;
   assign tag_issue.last_track = issue_track == track_total - 9'd1;
@@ -214,14 +213,9 @@ module vtx_out
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < TAG_DELAY; i++) begin
-        tag[i].valid <= 1'b0;
-      end
+      tag_valid <= '0;
     end else begin
-      tag[0].valid <= tag_issue.valid;
-      for (int i = 1; i < TAG_DELAY; i++) begin
-        tag[i].valid <= tag[i-1].valid;
-      end
+      tag_valid <= {tag_valid[TAG_DELAY-2:0], issue};
     end
   end
 
@@ -278,7 +272,7 @@ module vtx_out
     if (!rst_n) begin
       select_valid <= 1'b0;
     end else begin
-      select_valid <= tag[TAG_DELAY-1].valid;
+      select_valid <= tag_valid[TAG_DELAY-1];
     end
   end
 

@@ -31,8 +31,10 @@ module vtx_reset_sync (
     closed_q <= !sync_n | !early_n | !logic_n;
   end
 
-  // Hand reset to the pin in test mode, with the ports left open for capture
-  assign rst_out_n = test_mode ? rst_in_n : logic_n;
+  // Leave the ports open in test mode for capture
+  // The logic reset stays on the synchronizer's last flop in test mode too. It is a scan
+  // flop, so the tester controls it, and the pin then reaches nothing but the first stage.
+  assign rst_out_n = logic_n;
   assign closed = closed_q & !test_mode;
 
 endmodule

@@ -25,19 +25,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains by location after global placement"
 
-# Resets in functional use
+# Resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func"]
 reason = "outside pins, asserted and released through two-flop synchronizers on their own clocks"
-
-# Resets in scan shift
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and the tester drives both resets on their clocks"
 
 # Configuration and status handshakes
 [[crossing]]
@@ -47,8 +39,8 @@ reason = "four-phase request and acknowledge from pclk into two-flop synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.config_ack*", "u_cfg_cdc.cfg_valid*", "u_cfg_cdc.status_request*"]
-reason = "acknowledge, configured flag and status request from clk into two-flop synchronizers on pclk"
+from = ["u_cfg_cdc.config_ack*", "u_cfg_cdc.ask*", "u_cfg_cdc.status_request*"]
+reason = "acknowledge, request for a configuration and status request from clk into two-flop synchronizers on pclk"
 
 [[crossing]]
 scheme = "qualified"
@@ -101,14 +93,3 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-
-# Resets in shift, driven by the tester on their clocks
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "presetn"
-modes = ["shift"]
-input_ns = [0.0, 2.0]

@@ -27,6 +27,8 @@ module tb_accum;
   logic [39:0] fin_m0;
   logic [39:0] fin_m1;
   logic [39:0] fin_m2;
+  logic [39:0] entry_m1 [16];
+  logic [39:0] entry_m2 [16];
 
   vtx_accum dut (
     .clk         (clk),
@@ -43,9 +45,20 @@ module tb_accum;
     .fin_valid   (fin_valid),
     .fin_k       (fin_k),
     .fin_m0      (fin_m0),
-    .fin_m1      (fin_m1),
-    .fin_m2      (fin_m2)
+    .back_valid  (1'b0),
+    .back_k      (4'd0),
+    .back_m1     (),
+    .back_m2     ()
   );
+
+  // Read the first and second moments from the entries, which hold the final sums in the
+  // cycle of the final word
+  for (genvar j = 0; j < 16; j++) begin : g_entry
+    assign entry_m1[j] = dut.g_entry[j].value[1];
+    assign entry_m2[j] = dut.g_entry[j].value[2];
+  end
+  assign fin_m1 = entry_m1[fin_k];
+  assign fin_m2 = entry_m2[fin_k];
 
   // Reference sums and the final-bus words expected, with their cycle
   longint      reference0 [16];

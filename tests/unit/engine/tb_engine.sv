@@ -320,8 +320,6 @@ module tb_engine #(
     .fin_valid   (fin_valid),
     .fin_k       (fin_k),
     .fin_m0      (fin_m0),
-    .fin_m1      (),
-    .fin_m2      (),
     .back_valid  (back_valid),
     .back_k      (back_k),
     .back_m1     (back_m1),

@@ -87,16 +87,22 @@ module tb_reset;
       check_window(pulse);
     end
 
-    $display("reset: test mode passes the pin and opens the ports");
+    $display("reset: test mode opens the ports and keeps the logic reset on the synchronizer");
     test_mode = 1'b1;
     rst_pin_n = 1'b0;
     #1;
-    check(rst_n == 1'b0, "test mode: reset does not follow the pin");
+    check(rst_n == 1'b1, "test mode: reset follows the pin at once");
+    check(closed == 1'b0, "test mode: port closed at once");
     repeat (5) @(posedge clk);
-    check(closed == 1'b0, "test mode: port closed");
+    #1;
+    check(rst_n == 1'b0, "test mode: synchronized reset not asserted after five cycles");
+    check(closed == 1'b0, "test mode: port closed during reset");
     rst_pin_n = 1'b1;
     #1;
-    check(rst_n == 1'b1, "test mode: reset does not follow the pin on release");
+    check(rst_n == 1'b0, "test mode: reset follows the pin on release");
+    repeat (5) @(posedge clk);
+    #1;
+    check(rst_n == 1'b1, "test mode: synchronized reset not released after five cycles");
 
     $display("reset: %0d checks, %0d misses", checks, errors);
     if (errors == 0) $display("TEST PASS");
