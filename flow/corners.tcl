@@ -121,3 +121,38 @@ proc report_stage {name} {
   }
   close $out
 }
+
+# Repair slew, capacitance and fanout, the scan enable and test mode trees included
+# Case analysis holds both ports constant, which hides their trees' slew from repair, yet
+# sign-off holds them to the limits: an INVx4 there drove 31 buffers with a 330 ps edge.
+proc repair_design_all {margin} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design -slew_margin $margin {*}$::repair_design_options
+  set value [expr {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift" ? 1 : 0}]
+  set_case_analysis $value $test_ports
+}
+
+# Buffer every input pin that repair left meeting logic
+proc buffer_input_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk pclk}} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match {BUF*} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name port_buffer -net_name port_net
+    incr buffered
+  }
+  puts "ports: $buffered input pins buffered again"
+}
+

@@ -133,7 +133,7 @@ report_stage 8_cts_built
 join_bands cts
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin 10 {*}$::repair_design_options
+repair_design_all 10
 repair_timing -setup -setup_margin 10 {*}$::repair_options
 repair_timing -hold -hold_margin 5 {*}$::repair_options
 # Find the nets that hold a constant: tie outputs, and outputs of gates whose inputs all hold one
@@ -227,38 +227,6 @@ foreach name [constant_nets] {
   incr buffered
 }
 puts "cts: $buffered long constant nets buffered"
-
-# Strengthen the weakest drivers in the scan enable and test mode trees
-# Both ports are held by case analysis, so repair leaves their trees alone, yet sign-off
-# holds them to the slew limits: an INVx1 there drove nine inverters with a 336 ps edge.
-set stronger {INVx1 INVx3 INVx2 INVx4 BUFx2 BUFx4}
-set resized 0
-foreach port {scan_en test_mode} {
-  set nets [list [$block findNet $port]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set name [[$inst getMaster] getName]
-        if {![regexp {^(INV|BUF)x[0-9a-z]+_ASAP7_75t_(\w+)$} $name -> kind flavour]} {
-          continue
-        }
-        set size [lindex [split $name _] 0]
-        if {[dict exists $stronger $size]} {
-          $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $size]_ASAP7_75t_$flavour]
-          incr resized
-        }
-        lappend next [[$inst findITerm Y] getNet]
-      }
-    }
-    set nets $next
-  }
-}
-puts "cts: $resized drivers in the case analysis trees made stronger"
 
 join_bands cts
 detailed_placement

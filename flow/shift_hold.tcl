@@ -1,8 +1,7 @@
 # Hold repair in scan shift
 
-# Time the tree in shift mode, where the resets are timed inputs on their clocks and the
-# scan enable is held on. The functional constraints bound the reset wires with false hold
-# paths, so their hold at the synchronizers is only seen here.
+# Time the tree in shift mode, with the scan enable held on, so that hold on every path from
+# one chain's flop to the next is repaired at the shift's own port budgets.
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/bands.tcl
 set ::env(SIGNOFF_MODE) shift
