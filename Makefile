@@ -129,6 +129,28 @@ groute: $(FLOW_DIR)/9_groute.odb
 route: $(FLOW_DIR)/10_route.odb
 final: $(FLOW_DIR)/final.gds runs/layout.png
 
+# Hand-off views, one corner a session
+# The fast session waits for the slow one, so that the two never load the layout side by side.
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_INPUTS := flow/views.tcl $(SDC) $(FLOW_DIR)/11_final.odb
+$(eval $(call stamp,12_views_ss,$(VIEW_INPUTS)))
+$(eval $(call stamp,12_views_ff,$(VIEW_INPUTS)))
+
+$(VIEW_DIR)/inverurie_vtx_ss.lib: $(STAMPS)/12_views_ss.sha
+	VIEW_CORNER=ss $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/12_views_ss.log 2>&1
+	@grep '^views:' $(FLOW_DIR)/12_views_ss.log
+$(VIEW_DIR)/inverurie_vtx.lef $(VIEW_DIR)/inverurie_vtx.v $(VIEW_DIR)/inverurie_vtx.sdc \
+  $(VIEW_DIR)/inverurie_vtx_ss.spef: $(VIEW_DIR)/inverurie_vtx_ss.lib
+
+$(VIEW_DIR)/inverurie_vtx_ff.lib: $(STAMPS)/12_views_ff.sha | $(VIEW_DIR)/inverurie_vtx_ss.lib
+	VIEW_CORNER=ff $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/12_views_ff.log 2>&1
+	@grep '^views:' $(FLOW_DIR)/12_views_ff.log
+$(VIEW_DIR)/inverurie_vtx_ff.spef: $(VIEW_DIR)/inverurie_vtx_ff.lib
+
+views: $(FLOW_DIR)/final.gds $(VIEW_DIR)/inverurie_vtx_ss.lib $(VIEW_DIR)/inverurie_vtx_ff.lib
+
+.PHONY: views
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/7_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/4_scan_swap.def \
@@ -142,6 +164,7 @@ check-floorplan: $(FLOW_DIR)/7_place.odb
 # Own tests
 test: $(FLOW_DIR)/4_scan_swap.odb
 	bash tests/floorplan/run.sh
+	bash tests/checks/run.sh
 
 # Sign-off of constraints and taps on the placed design
 signoff-early: $(FLOW_DIR)/7_place.odb
@@ -155,6 +178,38 @@ FORCE:
 .PHONY: all synth floorplan taps pdn scan_swap global_place scan_stitch place report cts shift_hold groute route final check-floorplan test \
 	signoff-early clean-flow FORCE
 
+# Own checks on the routed block, next to a whole sign-off run
+SIGNOFF_OUT ?= build/signoff/vtx
+WORKLOAD_LOG ?= $(SIGNOFF_OUT)/bench/run.test=workload.log
+LOOP_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+CHECKS_DIR := build/checks
+
+check-vt: $(FLOW_DIR)/final.gds
+	python3 scripts/check_vt.py $(FLOW_DIR)/final.v
+
+check-sweeps:
+	python3 scripts/check_sweeps.py "$(WORKLOAD_LOG)"
+
+loop-report: $(FLOW_DIR)/final.gds
+	@mkdir -p $(CHECKS_DIR)/loop
+	for corner in SS FF; do \
+	  LOOP_CORNER=$$corner LOOP_DEF=$(FLOW_DIR)/final.def LOOP_SPEF=$(LOOP_SPEF_DIR)/$$corner.spef LOOP_SDC=$(SDC) \
+	    LOOP_OUT=$(CHECKS_DIR)/loop/$$corner.rpt openroad -no_splash -exit scripts/report_loop.tcl \
+	    > $(CHECKS_DIR)/loop/$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)  ' $(CHECKS_DIR)/loop/$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Whole sign-off run, alone, then the own checks; RECORD=1 writes runs/signoff.csv
+SIGNOFF_JOBS ?= 4
+signoff-run: $(FLOW_DIR)/final.gds
+	signoff run signoff/vtx.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
+
+signoff:
+	python3 scripts/ci_steps.py signoff
+
+.PHONY: check-vt check-sweeps loop-report signoff-run signoff
+
 # Model tests
 model-test:
 	python3 -m pytest -q model
@@ -167,6 +222,10 @@ unit-test:
 	bash tests/unit/reduce/run.sh
 	bash tests/unit/engine/run.sh
 
+# Testbench runs from unknown start values, in the four-state simulator
+bench4:
+	THREADS=$(THREADS) bash tests/bench4/run.sh
+
 # Testbench, coverage and mutants on the RTL by sign-off
 signoff-function:
 	signoff run signoff/vtx.toml --only lock,design,bench,mutants --out build/signoff-function
@@ -175,4 +234,4 @@ signoff-function:
 ci:
 	python3 scripts/ci_steps.py
 
-.PHONY: model-test unit-test signoff-function ci
+.PHONY: model-test unit-test bench4 signoff-function ci

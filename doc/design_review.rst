@@ -68,7 +68,9 @@ First review
        entry in a sweep writes instead of adding, and the minimum reset
        length counts the gate latch.
      - Testbench run ``resets`` (reset in mid-anneal, then an exact event);
-       four-state simulation with no unknown control output after reset.
+       four-state runs of the RTL and the synthesized netlist with no
+       unknown control output after both resets, also with ``presetn``
+       20 ns late, and every testbench run from unknown start values.
    * - DR6
      - high
      - The core reset falls just before an edge while link 0 offers the first

@@ -37,6 +37,31 @@ Run                    What it shows
                        ties, splits at the critical temperature
 =====================  ========================================================
 
+Four-state runs
+---------------
+
+The testbench and the unit benches run in Verilator, which starts every
+register and bank word at a random value. Two more checks start them
+unknown instead, in the four-state simulator:
+
+- ``make xprop-sim`` releases both resets after their minimum lengths and
+  watches every control output for 40 ``pclk`` cycles. It runs the RTL, the
+  synthesized netlist, the netlist again with ``presetn`` asserted 20 ns
+  after ``rst_n``, and an RTL with the reset of the result valid flag
+  removed, which must fail.
+- ``make bench4`` runs every testbench run on the RTL, and the workload run
+  on an RTL whose lanes take a slot's position unmasked, which must fail.
+
+Both found a fault that the two-state runs had hidden. In the configuration
+crossing the core could take a configuration from the APB side before the
+APB reset had reached it. Random start states showed it capturing a set
+with a sweep cap of 51. The core now ignores a request until 101 ``clk``
+cycles after its reset and then asks again. In the lanes, a slot past the
+event's track count read a bank word that was never written. Its weight
+was forced to zero but its position was not, so an unknown position reached
+the moment sums through the multipliers, and the prototype unit stalled.
+Both the weight and the position are now masked.
+
 Known limits of the tests
 -------------------------
 

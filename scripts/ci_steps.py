@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Continuous integration steps."""
+"""Steps of continuous integration (make ci) and of the whole sign-off (make signoff)."""
 
 import re
 import subprocess
@@ -11,22 +11,42 @@ ROOT = Path(__file__).resolve().parent.parent
 PENDING = ROOT / "signoff" / "pending"
 SLACK_REPORT = ROOT / "build" / "flow" / "reports" / "7_place.slack"
 
-STEPS = [
+CI_STEPS = [
     ("model tests", ["make", "model-test"]),
     ("unit benches", ["make", "unit-test"]),
     ("testbench and mutants by sign-off", ["make", "signoff-function"]),
+    ("testbench runs from unknown start values", ["make", "bench4"]),
     ("flow through placement", ["make", "report"]),
-    ("placed slack against the pending list", None),
+    ("placed slack against the pending list", "placed"),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
-    ("floorplan check on bad inputs", ["make", "test"]),
+    ("own checks on bad inputs", ["make", "test"]),
     ("early sign-off on the placed design", ["make", "signoff-early"]),
     ("flow through detailed routing and the GDS", ["make", "final"]),
     ("routed slack and router violations against the pending list", "routed"),
+    ("macros, supplies and routing of the routed design by sign-off",
+     ["signoff", "run", "signoff/vtx.toml", "--only", "macros,grid,routing", "--out", "build/signoff-layout"]),
+    ("SLVT share of the routed netlist", ["make", "check-vt"]),
+    ("hand-off views", ["make", "views"]),
     ("equivalence of the routed netlist with the RTL",
      ["make", "equivalence", "CHECK_STAGE=final", "CHECK_TARGET=final"]),
     ("scan shift through every chain of the routed netlist",
      ["make", "scan-sim", "CHECK_STAGE=final", "CHECK_TARGET=final"]),
     ("four-state run after reset", "xprop"),
+]
+
+# The whole build from a clean checkout, one whole sign-off run, then the own scripts
+SIGNOFF_STEPS = [
+    ("flow through detailed routing and the GDS", ["make", "final"]),
+    ("whole sign-off run", "signoff"),
+    ("floorplan and scan targets", ["make", "check-floorplan"]),
+    ("SLVT share of the routed netlist", ["make", "check-vt"]),
+    ("sweep cycles of the workload run against the formula", ["make", "check-sweeps"]),
+    ("accumulator loop at SS and FF", ["make", "loop-report"]),
+    ("scan shift through every chain of the routed netlist",
+     ["make", "scan-sim", "CHECK_STAGE=final", "CHECK_TARGET=final"]),
+    ("four-state run after reset", "xprop"),
+    ("testbench runs from unknown start values", ["make", "bench4"]),
+    ("hand-off views", ["make", "views"]),
 ]
 
 
@@ -92,23 +112,26 @@ def check_routed():
 
 
 def check_xprop():
-    # The RTL must pass; a netlist miss passes only while the pending list carries it
+    # The RTL must pass and the reset-less RTL must be caught; a netlist miss passes only while
+    # the pending list carries it
     run = subprocess.run(["make", "xprop-sim"], cwd=ROOT, capture_output=True, text=True)
     print(run.stdout[-4000:], end="")
-    lines = run.stdout.splitlines()
+    names = {"RTL": "RTL", "netlist": "netlist", "netlist late APB reset": "netlist late",
+             "RTL without the result valid reset": "RTL bad"}
     verdicts = {}
-    for line in lines:
-        match = re.match(r"^(PASS|FAIL)  (RTL|netlist|RTL without[^:]*):", line)
-        if match:
-            verdicts[match.group(2).split()[0] + (" bad" if "without" in match.group(2) else "")] = match.group(1)
-    if set(verdicts) != {"RTL", "netlist", "RTL bad"}:
-        print(f"ci: four-state run gave {verdicts}, not three verdicts")
+    for line in run.stdout.splitlines():
+        match = re.match(r"^(PASS|FAIL)  ([^:]+):", line)
+        if match and match.group(2) in names:
+            verdicts[names[match.group(2)]] = match.group(1)
+    if set(verdicts) != set(names.values()):
+        print(f"ci: four-state run gave {verdicts}, not {len(names)} verdicts")
         return False
     listed = "xprop-netlist" in pending_keys()
     print(f"ci: four-state verdicts {verdicts}, pending row xprop-netlist {'present' if listed else 'absent'}")
     if verdicts["RTL"] != "PASS" or verdicts["RTL bad"] != "PASS":
         return False
-    if verdicts["netlist"] == "FAIL":
+    netlist_failed = "FAIL" in (verdicts["netlist"], verdicts["netlist late"])
+    if netlist_failed:
         return listed
     if listed:
         print("ci: nothing fails under the pending row xprop-netlist: remove the row")
@@ -116,18 +139,31 @@ def check_xprop():
     return True
 
 
+def whole_signoff():
+    # Judge the whole run by its verdict line: only PASS passes, OPEN passes while the rows stand
+    run = subprocess.run(["make", "signoff-run"], cwd=ROOT, capture_output=True, text=True)
+    print(run.stdout[-6000:], end="")
+    print(run.stderr[-2000:], end="")
+    verdicts = [line for line in run.stdout.splitlines() if line.startswith("SIGNOFF ")]
+    if not verdicts:
+        print("ci: the sign-off run gave no verdict")
+        return False
+    verdict = verdicts[-1].split()[1]
+    print(f"ci: sign-off verdict {verdict}")
+    return verdict in ("PASS", "OPEN")
+
+
 def main():
+    steps = SIGNOFF_STEPS if sys.argv[1:] == ["signoff"] else CI_STEPS
+    checks = {"placed": check_placed_slack, "routed": check_routed, "xprop": check_xprop,
+              "signoff": whole_signoff}
     passed = 0
     failed = 0
-    for name, command in STEPS:
+    for name, command in steps:
         start = time.time()
         print(f"ci: step '{name}'", flush=True)
-        if command is None:
-            ok = check_placed_slack()
-        elif command == "routed":
-            ok = check_routed()
-        elif command == "xprop":
-            ok = check_xprop()
+        if isinstance(command, str):
+            ok = checks[command]()
         else:
             ok = subprocess.run(command, cwd=ROOT).returncode == 0
         minutes = (time.time() - start) / 60

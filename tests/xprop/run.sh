@@ -19,9 +19,10 @@ fi
 # Run one file list and judge it by the exit code and the testbench's last word
 run() {
   local name=$1 runner=$2 list=$3
+  shift 3
   local start=$SECONDS
   echo "xprop: $name"
-  sh $runner $list xprop_tb ${SEED:-1} > $work/$name.log 2>&1
+  sh $runner $list xprop_tb ${SEED:-1} "$@" > $work/$name.log 2>&1
   local status=$?
   grep -E '^xprop: ' $work/$name.log | grep -v ' is [xz01]* at ' | sed 's/^/  /'
   grep -E ' is [xz]+ at ' $work/$name.log | awk '{ print $2 }' | sort | uniq -c | \
@@ -64,6 +65,17 @@ if [ -f "$netlist" ]; then
 else
   echo "FAIL  no netlist $netlist"
   failed=$((failed + 1))
+fi
+
+# Netlist again with presetn asserted 20 ns after rst_n
+if [ -f "$netlist" ]; then
+  if run netlist_late tools/sim4_gates.sh $work/netlist.f +lag_ns=20 && grep -q '^xprop: PASS' $work/netlist_late.log; then
+    echo "PASS  netlist late APB reset: no control output is unknown with presetn 20 ns after rst_n"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  netlist late APB reset: a control output is unknown with presetn 20 ns after rst_n"
+    failed=$((failed + 1))
+  fi
 fi
 
 # Remove the reset of the result valid register, which must then be reported

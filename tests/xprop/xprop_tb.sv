@@ -28,6 +28,7 @@ module xprop_tb;
   int          samples;
   bit          checking;
   bit          together;
+  int          lag_ns;
 
   // Keep every other input idle and known
   inverurie_vtx dut (
@@ -113,8 +114,19 @@ module xprop_tb;
     checking = 1'b0;
 
     // Assert both resets from power-up, with every register unknown
+    // With +lag_ns=N, presetn follows rst_n by N ns, which the interface allows up to about 20.
     rst_n = 1'b0;
-    presetn = 1'b0;
+    lag_ns = 0;
+    void'($value$plusargs("lag_ns=%d", lag_ns));
+    if (lag_ns == 0) begin
+      presetn = 1'b0;
+    end else begin
+      presetn = 1'b1;
+      fork
+        #(lag_ns * 1000) presetn = 1'b0;
+      join_none
+      $display("xprop: presetn asserted %0d ns after rst_n", lag_ns);
+    end
     $display("xprop: both resets asserted, rst_n for %0d clk and presetn for %0d pclk cycles",
              CORE_RESET_CYCLES, APB_RESET_CYCLES);
     // Release each reset after its own minimum, or both together after the longer one
@@ -129,6 +141,9 @@ module xprop_tb;
         $display("xprop: rst_n released at %0.3f ns", $realtime / 1000.0);
       end
       begin
+        if (lag_ns != 0) begin
+          #(lag_ns * 1000 + 1);
+        end
         repeat (APB_RESET_CYCLES) @(posedge pclk);
         #1 presetn = 1'b1;
         $display("xprop: presetn released at %0.3f ns", $realtime / 1000.0);

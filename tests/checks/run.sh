@@ -1,0 +1,71 @@
+#!/bin/bash
+# Vt share and sweep checks on good and bad inputs
+set -u
+cd "$(dirname "$0")/../.."
+work=build/tests/checks
+rm -rf $work
+mkdir -p $work
+passed=0
+failed=0
+
+# Run a check and compare its exit code with the expected one
+expect() {
+  local want=$1 name=$2
+  shift 2
+  "$@" > $work/$name.log 2>&1
+  local got=$?
+  if [ $got -eq $want ]; then
+    echo "PASS  $name (exit $got)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (exit $got, want $want), log $work/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Write a small netlist with the given counts of SLVT and RVT inverters
+netlist() {
+  local file=$1 slvt=$2 rvt=$3
+  {
+    echo "module top (a, y);"
+    echo "  input a;"
+    echo "  output y;"
+    for i in $(seq 1 $slvt); do echo "  INVx1_ASAP7_75t_SL s$i (.A(a), .Y(y));"; done
+    for i in $(seq 1 $rvt); do echo "  INVx1_ASAP7_75t_R r$i (.A(a), .Y(y));"; done
+    echo "  FILLER_ASAP7_75t_SL f1 ();"
+    echo "  FILLER_ASAP7_75t_SL f2 ();"
+    echo "endmodule"
+  } > $file
+}
+
+# Vt share: a quarter passes, three tenths fail, no cells cannot run
+echo "checks: Vt share"
+netlist $work/vt_quarter.v 1 3
+netlist $work/vt_over.v 3 7
+echo "module top; endmodule" > $work/vt_empty.v
+expect 0 vt_quarter python3 scripts/check_vt.py $work/vt_quarter.v
+expect 1 vt_over python3 scripts/check_vt.py $work/vt_over.v
+expect 2 vt_empty python3 scripts/check_vt.py $work/vt_empty.v
+expect 2 vt_missing python3 scripts/check_vt.py $work/none.v
+
+# Sweep counts: the workload run's log, and copies with one fault each
+echo "checks: sweep counts"
+log="${WORKLOAD_LOG:-build/signoff-function/bench/run.test=workload.log}"
+if [ -f "$log" ]; then
+  expect 0 sweeps_run python3 scripts/check_sweeps.py "$log"
+  sed -E '0,/sweep 1024,/s//sweep 1025,/' "$log" > $work/sweeps_long.log
+  grep -v '^FIGURE sweep_cycles_1 ' "$log" > $work/sweeps_no_figure.log
+  grep -v 'event 0x[0-9a-f]*02:' "$log" > $work/sweeps_two_events.log
+  sed -E '0,/12 sweeps/s//13 sweeps/' "$log" > $work/sweeps_over_cap.log
+  expect 1 sweeps_long python3 scripts/check_sweeps.py $work/sweeps_long.log
+  expect 1 sweeps_no_figure python3 scripts/check_sweeps.py $work/sweeps_no_figure.log
+  expect 1 sweeps_two_events python3 scripts/check_sweeps.py $work/sweeps_two_events.log
+  expect 1 sweeps_over_cap python3 scripts/check_sweeps.py $work/sweeps_over_cap.log
+else
+  echo "FAIL  no workload log at $log: run make signoff-function first"
+  failed=$((failed + 1))
+fi
+expect 2 sweeps_missing python3 scripts/check_sweeps.py $work/none.log
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
