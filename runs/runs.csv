@@ -26,3 +26,4 @@ r10b,RTL of 21:55,detailed route fill and GDS (case analysis trees strengthened)
 r11a,RTL of 23:37,placement,-17.4,-268.8,-9.2,,not routed,,113130,,r10_signoff_fixes.rst
 r11b,RTL of 23:37,global route (reserve 0.15 on M4 to M7),12.2,0.0,5.5,1 over; 0 in reserve,not routed,,113130,,r10_signoff_fixes.rst
 r11c,RTL of 23:37,detailed route fill and GDS (reserve 0.10 on M4 to M7),10.8,0.0,5.7,0 over; 0 in reserve,0,21548,113130,66.9,r10_signoff_fixes.rst
+r12,RTL of 23:37,whole sign-off run on the r11c layout (SS/TT/FF; func and shift),16.2,0.0,-6.7,0 over; 0 in reserve,35 deck markers (sampled),21548,126378,66.9,r12_whole_signoff.rst
