@@ -26,14 +26,15 @@ global_route -start_incremental
 repair_design_all 10
 repair_timing -setup -setup_margin 5 {*}$::repair_options
 
-# Repair hold from the input pins with more in hand
+# Repair hold from the scan and APB input pins with more in hand
 # Sign-off counts the port budgets from the register nearest the mean clock arrival at all
 # three corners, which sat 13 ps earlier at SS than the flow's choice from two (run r12), and
-# the port flops stand next to the pins. An earlier minimum input delay, added in this session
-# only, makes hold repair keep that in hand on these paths alone.
-set core_inputs [get_ports {trk0_tdata* trk0_tvalid trk0_tlast trk0_tuser trk1_tdata* trk1_tvalid trk1_tlast
-  trk1_tuser res_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+# the first flop of a chain stands right behind its pin. An earlier minimum input delay,
+# added in this session only, makes hold repair keep that in hand on these paths. The track
+# and result inputs are left out: their 355 and 285 ps budgets leave no setup for the
+# buffers (a track input missed setup by 0.8 ps with them, run r13).
+set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[15]}]
 set_input_delay -min -15 {*}[at_mean_arrival clk] -add_delay $core_inputs
 set_input_delay -min -15 {*}[at_mean_arrival pclk] -add_delay $apb_inputs

@@ -29,17 +29,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Feed the banks through a dense grid of their own
+# Feed the banks through M5 straps of their own
 # With the core straps alone, each bank reached M6 through two thin M5 straps and two
 # vias a net, and its pins dropped 36 mV (run r12). M5 straps every 1.08 um take every
-# M4 pin stripe, and M6 straps every 1.512 um carry the current across to the core's M7.
+# M4 pin stripe and meet the core's M6 straps over the bank. M6 stays free of further
+# straps, because it is the only horizontal layer over a bank left to signals below M7.
+# The grid keeps to the bank's outline: with a halo, the core cut its straps around it and
+# added an M6 strap under the keep-out, where global routing then overflowed (run r13).
 define_pdn_grid -name banks -macro -cells fakeram7_64x28 -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {0.0 0.0 0.0 0.0}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.468 -pitch 1.512 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 save_stage 3_pdn
