@@ -111,8 +111,9 @@ First review
      - 520 ps for a local path and 500 ps across the die, LVT for the loop
        and lanes, stages recounted.
      - Placed timing at the slow corner with scan flops, clock gates, OCV
-       and uncertainty (run r11a: -17.4 ps against the -35 ps target;
-       +10.8 ps after routing in run r11c).
+       and uncertainty (run r11a: -17.4 ps against the -35 ps target; run
+       r13a: -63.5 ps, open), and sign-off's routed timing (run r13: +16.2 ps
+       of setup at SS, accumulator loop +53.8 ps).
    * - DR11
      - medium
      - Utilization over the core less the keep-out gives 60.4% by sign-off's
@@ -124,7 +125,8 @@ First review
      - The block took the whole 3% IR-drop budget, but the correlator's grid
        above it drops 1.3 to 2.7% on its own.
      - The block is held to 1.5% per rail.
-     - Sign-off's IR-drop check, with each bank at 1.5 mW. Not run yet.
+     - Sign-off's IR-drop check, which adds 1.5 mW to each bank's own
+       power. Run r13: 4.84% on VDD at the banks, open.
 
 Second review
 -------------

@@ -72,7 +72,8 @@ The northeast 30 x 30 um of the outline (x from 195.18, y from 120.12) is
 reserved for the die's process and temperature monitor. It holds no rows, no
 cells and no signal wiring of the block on M1 to M7. Only the block's M8 and
 M9 supply straps cross it. In the LEF it is obstructed like the rest of the
-outline.
+outline, so the abstract needs a cut-out there before the monitor can be
+placed inside the block's outline.
 
 Supplies
 --------
@@ -90,8 +91,12 @@ M8     horizontal  1.6    21.6   7      y 3.36, 5.96         x 2.16 to 223.02
 =====  ==========  =====  =====  =====  ===================  ==================
 
 Sizes are in um, and each count is per net. A VSS strap and a VDD strap stand
-1.0 um apart, and each pair repeats at the pitch. The static IR drop of the
-block has not been measured yet.
+1.0 um apart, and each pair repeats at the pitch.
+
+The whole sign-off run r13 measured a static drop of 4.84% on VDD and
+4.22% on VSS at the banks, against the block's 1.5% share. The banks' columns
+at the west and east edges need the strongest feed from your grid, and the
+block's grid over them is not final.
 
 Clocks and resets
 -----------------

@@ -27,3 +27,7 @@ r11a,RTL of 23:37,placement,-17.4,-268.8,-9.2,,not routed,,113130,,r10_signoff_f
 r11b,RTL of 23:37,global route (reserve 0.15 on M4 to M7),12.2,0.0,5.5,1 over; 0 in reserve,not routed,,113130,,r10_signoff_fixes.rst
 r11c,RTL of 23:37,detailed route fill and GDS (reserve 0.10 on M4 to M7),10.8,0.0,5.7,0 over; 0 in reserve,0,21548,113130,66.9,r10_signoff_fixes.rst
 r12,RTL of 23:37,whole sign-off run on the r11c layout (SS/TT/FF; func and shift),16.2,0.0,-6.7,0 over; 0 in reserve,35 deck markers (sampled),21548,126378,66.9,r12_whole_signoff.rst
+r13a,RTL freeze 77cf3c4,placement (bank grid of M5 straps),-63.5,-8838.2,-8.8,,not routed,,112968,,r13_bank_grid_and_signoff.rst
+r13b,RTL freeze 77cf3c4,global route (reserve 0.10 on M4 to M7),12.2,0.0,5.6,0 over; 0 in reserve,not routed,,112968,,r13_bank_grid_and_signoff.rst
+r13c,RTL freeze 77cf3c4,detailed route fill and GDS,10.4,0.0,6.1,0 over; 0 in reserve,0,21390,125539,66.4,r13_bank_grid_and_signoff.rst
+r13,RTL freeze 77cf3c4,whole sign-off run on the r13c layout (SS/TT/FF; func and shift),16.2,0.0,5.9,0 over; 0 in reserve,33 deck markers (sampled),21390,125539,66.4,r13_bank_grid_and_signoff.rst
