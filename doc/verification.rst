@@ -68,23 +68,23 @@ Own sign-off scripts
 Beside the sign-off command, ``make signoff`` runs the project's own scripts
 on the same layout. Each was seen to fail on a bad input:
 
-==========================  ===========================================  =================================
-Script                      What it checks                               Bad input that fails it
-==========================  ===========================================  =================================
-``scripts/check_vt.py``     SLVT share of the logic cells, at most 25%   three SLVT cells in ten, and a
-                                                                         netlist with no cells
+=============================  ========================================  ====================================
+Script                         What it checks                            Bad input that fails it
+=============================  ========================================  ====================================
+``scripts/check_vt.py``        SLVT share of the logic cells, at most    three SLVT cells in ten, and a
+                               25%                                       netlist with no cells
                                                                          (``tests/checks``)
-``scripts/check_sweeps.py`` the workload run's three events at the cap   a sweep of 1,025 cycles, a missing
-                            of 12, and each last sweep against           FIGURE line, two events, 13
-                            (384 / ``LANES``) x prototypes               sweeps (``tests/checks``)
-``scripts/report_loop.tcl`` worst accumulator-loop setup and hold at SS  the r13 layout timed with a
-                            and at FF, on sign-off's parasitics          640 ps clock: -15.2 ps of setup
-                                                                         at SS, exit 1; a missing SPEF
-``tests/xprop/run.sh``      no unknown control output after reset        an RTL without the result valid
+``scripts/check_sweeps.py``    the workload run's three events at the    a sweep of 1,025 cycles, a missing
+                               cap of 12, and each last sweep against    FIGURE line, two events, 13 sweeps
+                               (384 / ``LANES``) x prototypes            (``tests/checks``)
+``scripts/report_loop.tcl``    worst accumulator-loop setup and hold     the r13 layout timed with a 640 ps
+                               at SS and at FF, on sign-off's            clock (-15.2 ps of setup at SS,
+                               parasitics                                exit 1), and a missing SPEF (exit 2)
+``tests/xprop/run.sh``         no unknown control output after reset     an RTL without the result valid
                                                                          flag's reset
-``tests/bench4/run.sh``     every testbench run from unknown values      lanes that take a slot's position
+``tests/bench4/run.sh``        every testbench run from unknown values   lanes that take a slot's position
                                                                          unmasked
-==========================  ===========================================  =================================
+=============================  ========================================  ====================================
 
 The loop report's 640 ps case was run once by hand, because CI has no
 routed layout when it runs the tests of the checks.
