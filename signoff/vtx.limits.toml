@@ -97,3 +97,19 @@ max = 32
 [[goal]]
 figure = "bench_event_cycles_32"
 max = 33800
+
+# outline fixed at RTL freeze: a 3:2 die at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 33803
+max = 33805
+
+[[goal]]
+figure = "die_width_um"
+min = 225.17
+max = 225.19
+
+[[goal]]
+figure = "die_height_um"
+min = 150.11
+max = 150.13
