@@ -11,10 +11,8 @@ package vtx_pkg;
 
   // split rule
   localparam int DELTA = 16;
-  localparam int HOLDOFF = 2;
   localparam int SHIFT_BOUND = 2;
   localparam int SEPARATION = 64;
-  localparam int AGE_START = 15;
 
   // split threshold factor, 2^16 / (2 ln2)
   localparam logic [15:0] TS_FACTOR = 16'd47274;

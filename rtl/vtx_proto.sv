@@ -47,16 +47,10 @@ module vtx_proto
   localparam int TRACK_SLOTS = TRACKS / LANES;
   localparam logic [6:0] LAST_TRACK = 7'(TRACK_SLOTS - 1);
 
-  // The split rule only asks whether the age has reached HOLDOFF, so the file keeps the age
-  // saturated there, which gives the same decisions as the full count that saturates at 15
-  localparam int AGE_WIDTH = $clog2(HOLDOFF + 1);
-  localparam logic [AGE_WIDTH-1:0] AGE_LIMIT = AGE_WIDTH'(HOLDOFF);
-  localparam logic [AGE_WIDTH-1:0] AGE_FIRST = AGE_WIDTH'((AGE_START < HOLDOFF) ? AGE_START : HOLDOFF);
   localparam int TAG_WIDTH = 4 + 6 + 1;
 
   // Prototype file
   logic [PROTOS-1:0][11:0] file_y;
-  logic [PROTOS-1:0][AGE_WIDTH-1:0] file_age;
   logic [PROTOS-1:0][3:0]  file_sibling;
   logic [PROTOS-1:0]       file_has_sibling;
   logic [PROTOS-1:0]       file_separated;
@@ -139,7 +133,6 @@ module vtx_proto
   logic                    s13_round_up;
   logic                    s13_tc;
   logic [11:0]             s13_y;
-  logic [AGE_WIDTH-1:0]    s13_age;
   logic [3:0]              s13_sibling;
   logic                    s13_has_sibling;
   logic                    s13_separated;
@@ -152,19 +145,16 @@ module vtx_proto
   logic signed [12:0]      moved_high;
   logic [11:0]             split_low;
   logic [11:0]             split_high;
-  logic [AGE_WIDTH-1:0]    age_next;
   logic                    separated_next;
   logic                    small_shift;
   logic                    split;
   logic [4:0]              count_next;
   logic [11:0]             keep_y;
-  logic [AGE_WIDTH-1:0]    keep_age;
   logic [3:0]              keep_sibling;
   logic                    keep_has_sibling;
   logic                    keep_separated;
   logic                    pass_end;
   logic [11:0]             update_y;
-  logic [AGE_WIDTH-1:0]    update_age;
   logic [3:0]              update_sibling;
   logic                    update_has_sibling;
   logic                    update_separated;
@@ -357,7 +347,6 @@ module vtx_proto
     s13_round_up <= shifted[0] & (shifted[1] | |(s12_product & sticky_mask));
     s13_tc <= s12_tc;
     s13_y <= file_y[file_index];
-    s13_age <= file_age[file_index];
     s13_sibling <= file_sibling[file_index];
     s13_has_sibling <= file_has_sibling[file_index];
     s13_separated <= file_separated[file_index] | separation_met[file_index];
@@ -404,15 +393,13 @@ module vtx_proto
   assign split_high = clamp_position(moved_high);
 
   // Apply the split rule
-  assign age_next = (s13_age == AGE_LIMIT) ? AGE_LIMIT : s13_age + AGE_WIDTH'(1);
   assign separated_next = s13_separated;
   assign small_shift = !s13_big & (shift_value <= 15'(SHIFT_BOUND)) & (shift_value >= -15'(SHIFT_BOUND));
   assign split = s13_valid & !pass_last & (count < 5'd16) & !s13_zero & s13_tc
-               & (age_next == AGE_LIMIT) & small_shift & separated_next;
+               & small_shift & separated_next;
   assign count_next = count + 5'(split);
 
   assign keep_y = split ? split_low : moved;
-  assign keep_age = split ? '0 : age_next;
   assign keep_sibling = split ? count[3:0] : s13_sibling;
   assign keep_has_sibling = split | s13_has_sibling;
   assign keep_separated = split ? 1'b0 : separated_next;
@@ -421,11 +408,10 @@ module vtx_proto
   // Write the file: entry k gets its update, entry count the appended half.
   // The append slot is also written when there is no split, which is harmless
   // because it lies past the count, and keeps the gate enables on registers.
-  // Age and flags of a split are the same for both halves, so every written entry takes them
+  // Flags of a split are the same for both halves, so every written entry takes them
   // from the update. Where no split is made the append slot takes them too, which is harmless.
   // An event starts only while no update is in flight, so the start shares the same data.
   assign update_y = ev_start ? 12'd0 : keep_y;
-  assign update_age = ev_start ? AGE_FIRST : keep_age;
   assign update_sibling = ev_start ? 4'd0 : keep_sibling;
   assign update_has_sibling = !ev_start & keep_has_sibling;
   assign update_separated = !ev_start & keep_separated;
@@ -435,7 +421,6 @@ module vtx_proto
     logic        moment_clk;
     logic        is_update;
     logic [11:0] y_value;
-    logic [AGE_WIDTH-1:0] age_value;
     logic [3:0]  sibling_value;
     logic        has_sibling_value;
     logic        separated_value;
@@ -458,7 +443,6 @@ module vtx_proto
         y_value <= split_high;
         sibling_value <= s13_k;
       end
-      age_value <= update_age;
       has_sibling_value <= update_has_sibling;
       separated_value <= update_separated;
     end
@@ -475,7 +459,6 @@ module vtx_proto
     end
 
     assign file_y[j] = y_value;
-    assign file_age[j] = age_value;
     assign file_sibling[j] = sibling_value;
     assign file_has_sibling[j] = has_sibling_value;
     assign file_separated[j] = separated_value;
