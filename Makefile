@@ -129,27 +129,57 @@ groute: $(FLOW_DIR)/9_groute.odb
 route: $(FLOW_DIR)/10_route.odb
 final: $(FLOW_DIR)/final.gds runs/layout.png
 
-# Hand-off views, one corner a session
-# The fast session waits for the slow one, so that the two never load the layout side by side.
+# Hand-off views, one mode or corner a session
+# Each mode's constraints are written first, since both timing models come from the functional
+# ones. The fast session waits for the slow one, so that the two never load the layout side by side.
 VIEW_DIR := $(FLOW_DIR)/views
-VIEW_INPUTS := flow/views.tcl $(SDC) $(FLOW_DIR)/11_final.odb
+VIEW_MODES := func shift
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/11_final.odb
+$(foreach mode,$(VIEW_MODES),$(eval $(call stamp,12_sdc_$(mode),flow/views_sdc.tcl flow/kit.tcl $(SDC) $(FLOW_DIR)/final.v)))
+
+$(VIEW_DIR)/inverurie_vtx_%.sdc: $(STAMPS)/12_sdc_%.sha
+	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl > $(FLOW_DIR)/12_sdc_$*.log 2>&1
+	@grep '^views:' $(FLOW_DIR)/12_sdc_$*.log
+
+VIEW_INPUTS := flow/views.tcl $(VIEW_DIR)/inverurie_vtx_func.sdc $(FLOW_DIR)/11_final.odb
 $(eval $(call stamp,12_views_ss,$(VIEW_INPUTS)))
 $(eval $(call stamp,12_views_ff,$(VIEW_INPUTS)))
 
 $(VIEW_DIR)/inverurie_vtx_ss.lib: $(STAMPS)/12_views_ss.sha
 	VIEW_CORNER=ss $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/12_views_ss.log 2>&1
 	@grep '^views:' $(FLOW_DIR)/12_views_ss.log
-$(VIEW_DIR)/inverurie_vtx.lef $(VIEW_DIR)/inverurie_vtx.v $(VIEW_DIR)/inverurie_vtx.sdc \
-  $(VIEW_DIR)/inverurie_vtx_ss.spef: $(VIEW_DIR)/inverurie_vtx_ss.lib
+$(VIEW_DIR)/inverurie_vtx.lef $(VIEW_DIR)/inverurie_vtx.v $(VIEW_DIR)/inverurie_vtx_ss.spef: $(VIEW_DIR)/inverurie_vtx_ss.lib
 
 $(VIEW_DIR)/inverurie_vtx_ff.lib: $(STAMPS)/12_views_ff.sha | $(VIEW_DIR)/inverurie_vtx_ss.lib
 	VIEW_CORNER=ff $(LAYOUT) flow/views.tcl > $(FLOW_DIR)/12_views_ff.log 2>&1
 	@grep '^views:' $(FLOW_DIR)/12_views_ff.log
 $(VIEW_DIR)/inverurie_vtx_ff.spef: $(VIEW_DIR)/inverurie_vtx_ff.lib
 
-views: $(FLOW_DIR)/final.gds $(VIEW_DIR)/inverurie_vtx_ss.lib $(VIEW_DIR)/inverurie_vtx_ff.lib
+VIEWS := $(FLOW_DIR)/final.gds $(VIEW_DIR)/inverurie_vtx.lef $(VIEW_DIR)/inverurie_vtx.v \
+  $(VIEW_DIR)/inverurie_vtx_ss.lib $(VIEW_DIR)/inverurie_vtx_ff.lib \
+  $(VIEW_DIR)/inverurie_vtx_ss.spef $(VIEW_DIR)/inverurie_vtx_ff.spef \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/inverurie_vtx_$(mode).sdc)
 
-.PHONY: views
+# Hold the abstract to the floorplan targets, and read each mode's constraints in a fresh session
+views: $(VIEWS)
+	@mkdir -p $(FLOW_DIR)/reports
+	CHECK_STAGE=lef CHECK_LEF=$(VIEW_DIR)/inverurie_vtx.lef \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/reports/check_lef.txt 2>&1 \
+	  || { grep -E '^(FAIL|check)' $(FLOW_DIR)/reports/check_lef.txt; exit 1; }
+	@grep -h -E '^[0-9]+ passed' $(FLOW_DIR)/reports/check_lef.txt
+	for mode in $(VIEW_MODES); do \
+	  CHECK_MODE=$$mode CHECK_SDC=$(VIEW_DIR)/inverurie_vtx_$$mode.sdc CHECK_NETLIST=$(VIEW_DIR)/inverurie_vtx.v \
+	    openroad -no_splash -exit scripts/check_sdc.tcl > $(FLOW_DIR)/reports/check_sdc_$$mode.txt 2>&1 \
+	    || { grep -E '^(FAIL|check)' $(FLOW_DIR)/reports/check_sdc_$$mode.txt; exit 1; }; \
+	  grep -h -E '^[0-9]+ passed' $(FLOW_DIR)/reports/check_sdc_$$mode.txt; \
+	done
+
+# Checks of the views on bad inputs
+test-views: views
+	bash tests/floorplan/run_lef.sh
+	bash tests/sdc/run.sh
+
+.PHONY: views test-views
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/7_place.odb

@@ -68,23 +68,32 @@ Own sign-off scripts
 Beside the sign-off command, ``make signoff`` runs the project's own scripts
 on the same layout. Each was seen to fail on a bad input:
 
-=============================  ========================================  ====================================
-Script                         What it checks                            Bad input that fails it
-=============================  ========================================  ====================================
-``scripts/check_vt.py``        SLVT share of the logic cells, at most    three SLVT cells in ten, and a
-                               25%                                       netlist with no cells
-                                                                         (``tests/checks``)
-``scripts/check_sweeps.py``    the workload run's three events at the    a sweep of 1,025 cycles, a missing
-                               cap of 12, and each last sweep against    FIGURE line, two events, 13 sweeps
-                               (384 / ``LANES``) x prototypes            (``tests/checks``)
-``scripts/report_loop.tcl``    worst accumulator-loop setup and hold     the r13 layout timed with a 640 ps
-                               at SS and at FF, on sign-off's            clock (-15.2 ps of setup at SS,
-                               parasitics                                exit 1), and a missing SPEF (exit 2)
-``tests/xprop/run.sh``         no unknown control output after reset     an RTL without the result valid
-                                                                         flag's reset
-``tests/bench4/run.sh``        every testbench run from unknown values   lanes that take a slot's position
-                                                                         unmasked
-=============================  ========================================  ====================================
+=================================  ========================================  ====================================
+Script                             What it checks                            Bad input that fails it
+=================================  ========================================  ====================================
+``scripts/check_vt.py``            SLVT share of the logic cells, at most    three SLVT cells in ten, and a
+                                   25%                                       netlist with no cells
+                                                                             (``tests/checks``)
+``scripts/check_sweeps.py``        the workload run's three events at the    a sweep of 1,025 cycles, a missing
+                                   cap of 12, and each last sweep against    FIGURE line, two events, 13 sweeps
+                                   (384 / ``LANES``) x prototypes            (``tests/checks``)
+``scripts/report_loop.tcl``        worst accumulator-loop setup and hold     the r13 layout timed with a 640 ps
+                                   at SS and at FF, on sign-off's            clock (-15.2 ps of setup at SS,
+                                   parasitics                                exit 1), and a missing SPEF (exit 2)
+``tests/xprop/run.sh``             no unknown control output after reset     an RTL without the result valid
+                                                                             flag's reset
+``tests/bench4/run.sh``            every testbench run from unknown values   lanes that take a slot's position
+                                                                             unmasked
+``scripts/check_floorplan.tcl``    the abstract's outline, pin sides and     an M3 obstruction and a full M9
+(stage ``lef``)                    layers, an open keep-out on M1 to M7,     obstruction in the keep-out, and a
+                                   only supply pins obstructed there on M8   track pin on the south edge
+                                   and M9, and the rest obstructed           (``tests/floorplan/run_lef.sh``)
+``scripts/check_sdc.tcl``          each mode's hand-off SDC: no sourced      a sourced helper, a reference pin
+                                   file, variable or reference pin, read     and an unknown port, and the shift
+                                   without a warning, and the mode's         SDC read as the functional one
+                                   clocks, case values, port delays and      (``tests/sdc/run.sh``)
+                                   bounds
+=================================  ========================================  ====================================
 
 The loop report's 640 ps case was run once by hand, because CI has no
 routed layout when it runs the tests of the checks.

@@ -1,16 +1,16 @@
 # Floorplan and scan check
 
-# Read the stage and DEF to check; a miss exits 1, and a check that cannot run exits 2
+# Read the stage and the DEF or abstract LEF to check; a miss exits 1, and a check that cannot run exits 2
 set stage $::env(CHECK_STAGE)
-set def_file $::env(CHECK_DEF)
-set flow_scripts [expr {[info exists ::env(CHECK_FLOW_SCRIPTS)] ? $::env(CHECK_FLOW_SCRIPTS) : "flow"}]
-set platform $::env(PLATFORM_DIR)
-if {$stage ni {floorplan placed}} {
+if {$stage ni {floorplan placed lef}} {
   puts "check: unknown stage $stage"
   exit 2
 }
-if {![file exists $def_file]} {
-  puts "check: no file $def_file"
+set input_file [expr {$stage eq "lef" ? $::env(CHECK_LEF) : $::env(CHECK_DEF)}]
+set flow_scripts [expr {[info exists ::env(CHECK_FLOW_SCRIPTS)] ? $::env(CHECK_FLOW_SCRIPTS) : "flow"}]
+set platform $::env(PLATFORM_DIR)
+if {![file exists $input_file]} {
+  puts "check: no file $input_file"
   exit 2
 }
 
@@ -39,12 +39,164 @@ proc result {ok text} {
 
 # Read the kit's views and the DEF
 read_lef $platform/lef/asap7_tech_1x_201209.lef
+
+# Abstract: outline, keep-out, obstructions and pins of the block's LEF
+if {$stage eq "lef"} {
+  if {[catch {read_lef $input_file} message]} {
+    puts "check: cannot read $input_file: $message"
+    exit 2
+  }
+  set master [[ord::get_db] findMaster inverurie_vtx]
+  if {$master eq "NULL"} {
+    puts "check: $input_file has no macro inverurie_vtx"
+    exit 2
+  }
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  puts "check: lef, outline [format %.2f $width] x [format %.2f $height] um"
+  result [expr {abs($width / $height - 1.5) < 0.01}] "outline is 3:2 ([format %.3f [expr {$width / $height}]])"
+
+  # Sort the obstructions and supply pin shapes by layer
+  set keepout_x [expr {[$master getWidth] - round($keepout * $dbu)}]
+  set keepout_y [expr {[$master getHeight] - round($keepout * $dbu)}]
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set supply {}
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        dict lappend supply [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  proc inside {point rects} {
+    lassign $point x y
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # Keep-out: no obstruction on M1 to M7, and on M8 and M9 only within the supply pins
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    set rects [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    set pins [expr {[dict exists $supply $layer] ? [dict get $supply $layer] : {}}]
+    set intruding {}
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      set x1 [expr {max($x1, $keepout_x)}]
+      set y1 [expr {max($y1, $keepout_y)}]
+      if {$x1 >= $x2 || $y1 >= $y2} {
+        continue
+      }
+      set covered 0
+      foreach pin [expr {$layer in {M8 M9} ? $pins : {}}] {
+        lassign $pin px1 py1 px2 py2
+        if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        lappend intruding [lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($dbu)}}]
+      }
+    }
+    if {$layer in {M8 M9}} {
+      result [expr {[llength $intruding] == 0}] "keep-out obstructed on $layer only by the supply pins ([lrange $intruding 0 2])"
+    } else {
+      result [expr {[llength $intruding] == 0}] "keep-out free of obstructions on $layer ([lrange $intruding 0 2])"
+    }
+
+    # Sample the outline outside the keep-out on a 1 um grid, which must be obstructed throughout
+    set open 0
+    for {set x [expr {$dbu / 2}]} {$x < [$master getWidth]} {incr x $dbu} {
+      for {set y [expr {$dbu / 2}]} {$y < [$master getHeight]} {incr y $dbu} {
+        if {$x > $keepout_x && $y > $keepout_y} {
+          continue
+        }
+        if {![inside [list $x $y] $rects]} {
+          incr open
+        }
+      }
+    }
+    result [expr {$open == 0}] "outline outside the keep-out obstructed on $layer ($open open points)"
+  }
+  foreach layer {M8 M9} {
+    result [dict exists $supply $layer] "supply pins on $layer"
+  }
+
+  # Pins by interface and edge
+  proc pin_side {term} {
+    global master
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[$box xMin] <= 0} { return west }
+        if {[$box xMax] >= [$master getWidth]} { return east }
+        if {[$box yMin] <= 0} { return south }
+        if {[$box yMax] >= [$master getHeight]} { return north }
+      }
+    }
+    return none
+  }
+  set misplaced {}
+  set high_pins {}
+  set keepout_pins {}
+  set signal_pins 0
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr signal_pins
+    set name [$term getName]
+    switch -glob -- $name {
+      trk* { set want west }
+      res_* { set want east }
+      default { set want south }
+    }
+    set side [pin_side $term]
+    if {$side ne $want} {
+      lappend misplaced "$name ($side)"
+    }
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        if {[[$box getTechLayer] getRoutingLevel] > [[$tech findLayer $top_signal_layer] getRoutingLevel]} {
+          lappend high_pins $name
+        }
+        if {[$box xMax] > $keepout_x && [$box yMax] > $keepout_y} {
+          lappend keepout_pins $name
+        }
+      }
+    }
+  }
+  puts "check: $signal_pins signal pins"
+  result [expr {$signal_pins > 0 && [llength $misplaced] == 0}] "track pins west, result pins east, the rest south ([llength $misplaced] off: [lrange $misplaced 0 4])"
+  result [expr {[llength $high_pins] == 0}] "signal pins on $top_signal_layer or below ([lrange $high_pins 0 4])"
+  result [expr {[llength $keepout_pins] == 0}] "no pin in the keep-out ([lrange $keepout_pins 0 4])"
+  set clock_term [$master findMTerm clk]
+  set clock_box [lindex [[lindex [$clock_term getMPins] 0] getGeometry] 0]
+  set clock_offset [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2.0 - [$master getWidth] / 2.0) / [$master getWidth]}]
+  result [expr {[pin_side $clock_term] eq "south" && $clock_offset <= $clock_window}] \
+    "clk at the south centre ([format %.1f [expr {100 * $clock_offset}]]% of the width off)"
+
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed ? 1 : 0}]
+}
+
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_64x28.lef
-if {[catch {read_def $def_file} message]} {
-  puts "check: cannot read $def_file: $message"
+if {[catch {read_def $input_file} message]} {
+  puts "check: cannot read $input_file: $message"
   exit 2
 }
 set block [ord::get_db_block]

@@ -27,6 +27,7 @@ CI_STEPS = [
      ["signoff", "run", "signoff/vtx.toml", "--only", "macros,grid,routing", "--out", "build/signoff-layout"]),
     ("SLVT share of the routed netlist", ["make", "check-vt"]),
     ("hand-off views", ["make", "views"]),
+    ("view checks on bad inputs", ["make", "test-views"]),
     ("equivalence of the routed netlist with the RTL",
      ["make", "equivalence", "CHECK_STAGE=final", "CHECK_TARGET=final"]),
     ("scan shift through every chain of the routed netlist",
