@@ -112,7 +112,8 @@ $(FLOW_DIR)/final.gds: $(STAMPS)/11_gds.sha
 	$(PYTHON_EXE) flow/gds_merge.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/11_gds.log 2>&1
 	@tail -2 $(FLOW_DIR)/11_gds.log
 runs/layout.png: $(STAMPS)/11_picture.sha
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/11_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ timeout 600 openroad -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/11_picture.log 2>&1
+	@grep '^picture: written' $(FLOW_DIR)/11_picture.log
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/1_floorplan.odb
