@@ -2,59 +2,90 @@ Inverurie-VTX integration
 =========================
 
 Inverurie-VTX is a hardened ASAP7 block of 225.18 x 150.12 um with twelve
-SRAM banks, two clocks and full scan. The correlator places 24 copies of it.
-The ports and their protocols are specified in the interface specification,
-and the floorplan and clocking in the block specification.
+SRAM banks, two clocks and full scan. The correlator places 24 copies and
+deals accepted events to them in turn, so every copy must take a new event
+every 24 us. The ports and protocols are specified in the Inverurie-VTX
+interface, and the floorplan and clocking in the Inverurie-VTX block
+specification.
 
-Note that the block is not signed off yet. The views come from the routed
-and filled layout of the flow's last run.
+The block is not signed off yet. Every figure below comes from run r13, its
+last whole sign-off run, or from ``make views`` on the layout of that run.
+Power, IR drop and any path through a bank rest on the banks' typical-only
+Liberty view, so those figures are estimates.
 
 Views
 -----
 
-``make views`` writes every view from the routed layout. Each corner's
-timing model is written in a session of its own, with only that corner's
-libraries loaded, because a model written with both corners loaded takes the
-slow clock-to-output at the fast corner too.
+``make views`` writes every view from the routed layout and checks the
+abstract and both SDC files before it ends. Each corner's timing model is
+written in a session of its own, with only that corner's libraries loaded,
+because a model written with both corners loaded takes the slow
+clock-to-output at the fast corner too.
 
-===============  ============================================  ==============================================
-View             File                                          Contents
-===============  ============================================  ==============================================
-GDS              ``build/flow/final.gds``                      layout with the kit's cells; the banks appear
-                                                               by their LEF view, since the kit has no layout
-                                                               for them
-LEF              ``build/flow/views/inverurie_vtx.lef``        abstract: outline, 319 signal pins, two
-                                                               supply pins, obstructions
-Netlist          ``build/flow/views/inverurie_vtx.v``          routed netlist without fill and tap cells
-Liberty, SS      ``build/flow/views/inverurie_vtx_ss.lib``     timing model at 0.63 V and 100 C
-Liberty, FF      ``build/flow/views/inverurie_vtx_ff.lib``     timing model at 0.77 V and 0 C
-SPEF             ``build/flow/views/inverurie_vtx_ss.spef``,   parasitics extracted from the routed layout
+===============  ===============================================  ==============================================
+View             File                                             Contents
+===============  ===============================================  ==============================================
+GDS              ``build/flow/final.gds``                         merged and filled layout with the kit's cells,
+                                                                  in which the banks appear by their LEF view,
+                                                                  since the kit has no layout for them
+LEF              ``build/flow/views/inverurie_vtx.lef``           abstract: outline, 319 signal pins, two supply
+                                                                  pins, obstructions with the keep-out open
+Netlist          ``build/flow/views/inverurie_vtx.v``             routed netlist without fill and tap cells
+Liberty          ``build/flow/views/inverurie_vtx_ss.lib``,       timing models at SS (0.63 V, 100 C) and FF
+                 ``build/flow/views/inverurie_vtx_ff.lib``        (0.77 V, 0 C), functional mode
+SPEF             ``build/flow/views/inverurie_vtx_ss.spef``,      parasitics extracted from the routed layout
                  ``build/flow/views/inverurie_vtx_ff.spef``
-SDC              ``build/flow/views/inverurie_vtx.sdc``        functional constraints as the block was timed
-===============  ============================================  ==============================================
+SDC              ``build/flow/views/inverurie_vtx_func.sdc``,     constraints of the functional and the scan
+                 ``build/flow/views/inverurie_vtx_shift.sdc``     shift mode
+===============  ===============================================  ==============================================
+
+Read ``inverurie_vtx_func.sdc`` for the functional mode and
+``inverurie_vtx_shift.sdc`` for scan shift. Each stands alone. It sources
+no file and gives the clocks, port delays, case analysis and exceptions as
+numbers, in ps and fF. The reason for each exception is given with it in the
+block's own constraints and below. The SDC files have no input driver,
+because your cells drive the ports.
 
 The kit has one set of extraction rules, so the two SPEF files carry the same
-parasitics. The netlist and SPEF names match, and you can use them for flat
+parasitics to within rounding. The netlist and SPEF names match, and you can use them for flat
 timing of the block inside the top.
 
-Outline and pins
-----------------
+Placing the instances
+---------------------
 
-The die is 225.18 x 150.12 um, and the core is inset by 2.16 um on every
-side. Every signal pin sits on the die edge. Positions are pin centres in um,
-measured from the southwest corner.
+Place every instance in R0, the orientation of the abstract, with its origin
+on a multiple of 0.048 um in x and y. The signal pins then fall on the M4
+and M5 tracks of the top. The abstract obstructs M1 to M9 over the whole
+outline except the keep-out, so the top routes no wire across an instance and
+reaches it only at its pins. Leave routing channels beside the west, east and
+south edges, where the pins stand.
+
+The northeast 30 x 30 um of the outline (x from 195.18 um, y from
+120.12 um) is kept for the die's process and temperature monitor. It holds
+no rows, cells or wiring of the block on M1 to M7, and the abstract has no
+obstruction there on those layers. The block's own supply straps cross it on
+M8 (one VSS and one VDD strap) and M9 (two of each), and only these are
+obstructed in the keep-out. A monitor placed there can use M1 to M7 and must
+stay clear of those straps on M8 and M9.
+
+Pins
+~~~~
+
+Every signal pin sits on the die edge. Positions are pin centres in um from
+the southwest corner, in run r13.
 
 =================================  =====  =====  ===================
 Pins                               Edge   Layer  Position
 =================================  =====  =====  ===================
-``trk0_*`` (68)                    west   M4     y 75.08 to 111.85
-``trk1_*`` (68)                    west   M4     y 36.40 to 74.99
-``res_*`` (68)                     east   M4     y 32.75 to 60.11
-``apb_*`` (77)                     south  M5     x 95.34 to 113.00
+``trk0_*`` (68)                    west   M4     y 75.08 to 121.26
+``trk1_*`` (68)                    west   M4     y 39.95 to 74.99
+``res_*`` (68)                     east   M4     y 36.49 to 54.54
+``apb_*`` (77)                     south  M5     x 91.02 to 107.92
 ``clk``                            south  M5     x 112.57
-``pclk``                           south  M5     x 101.68
-``rst_n``, ``presetn``             south  M5     x 83.63, 89.00
-``test_mode``                      south  M5     x 87.08
+``pclk``                           south  M5     x 101.29
+``rst_n``                          south  M5     x 7.02
+``presetn``                        south  M5     x 88.52
+``test_mode``                      south  M5     x 53.20
 ``scan_in``, ``scan_out``,         south  M5     x 5.82 to 219.32
 ``scan_en`` (33)
 =================================  =====  =====  ===================
@@ -62,26 +93,12 @@ Pins                               Edge   Layer  Position
 The scan pins of chain i sit under the strip of the core that the chain
 covers, so they are spread along the whole south edge.
 
-The LEF obstructs every layer from M1 to M9 over the whole outline, so the
-top routes no wire across the block and reaches it only at its pins.
-
-Keep-out
-~~~~~~~~
-
-The northeast 30 x 30 um of the outline (x from 195.18, y from 120.12) is
-reserved for the die's process and temperature monitor. It holds no rows, no
-cells and no signal wiring of the block on M1 to M7. Only the block's M8 and
-M9 supply straps cross it. In the LEF it is obstructed like the rest of the
-outline, so the abstract needs a cut-out there before the monitor can be
-placed inside the block's outline.
-
 Supplies
 --------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no ring. Its
 own grid runs from M1 and M2 rails through straps on M5, M6 and M7 up to a
 mesh on M8 and M9, and the straps of that mesh are the block's supply pins.
-The top connects its grid to them.
 
 =====  ==========  =====  =====  =====  ===================  ==================
 Layer  Direction   Width  Pitch  Count  First VSS, VDD edge  Extent
@@ -91,44 +108,82 @@ M8     horizontal  1.6    21.6   7      y 3.36, 5.96         x 2.16 to 223.02
 =====  ==========  =====  =====  =====  ===================  ==================
 
 Sizes are in um, and each count is per net. A VSS strap and a VDD strap stand
-1.0 um apart, and each pair repeats at the pitch.
+1.0 um apart, and each pair repeats at the pitch. The straps stop about
+2.16 um inside the outline, and the abstract obstructs M8 and M9 around them
+up to the outline. Your grid can therefore reach them only from above, with
+straps on the pad layer over the instance and vias onto its M9 straps (in
+OpenROAD, a macro grid that connects ``Pad`` to ``M9``). Land on every M9
+strap of both nets, because the block's drop was measured with all 11 pin
+shapes of each net held at the supply.
 
-The whole sign-off run r13 measured a static drop of 4.84% on VDD and
-4.22% on VSS at the banks, against the block's 1.5% share. The banks' columns
-at the west and east edges need the strongest feed from your grid, and the
-block's grid over them is not final.
+The chip's static IR drop of 3% per rail is shared: 1.5% (10.5 mV of 0.7 V)
+inside the block, measured from its M9 pins, and 1.5% in your grid from the
+bumps to those pins. Run r13 drew 118.1 mW per instance at the workload's
+activity (about 169 mA per rail, an estimate) and measured 4.84% on VDD and
+4.22% on VSS inside the block, at the banks (also estimates). The block
+misses its own share there, so its grid over the bank columns at the west and
+east edges is still open, and the drop will be read again from the release
+run.
 
-Clocks and resets
------------------
+Clocks
+------
 
 =========  ==========  =================================================
 Port       Period      Use
 =========  ==========  =================================================
-``clk``    709 ps      core; 10 ns in scan shift
+``clk``    709 ps      core, and 10 ns in scan shift
 ``pclk``   10 ns       APB and its side of the configuration crossing
 =========  ==========  =================================================
 
 The two clocks are asynchronous, and the block joins them only through its
 own synchronizers. ``clk`` enters at the south centre and drives the block's
-own tree. The tree's insertion delay is given in the timing models, so your
-tree must allow for it.
+own tree. Treat each instance's ``clk`` and ``pclk`` pins as sinks with the
+insertion delays of the timing models.
 
-``rst_n`` and ``presetn`` are active low and asynchronous. Each passes through
-a two-flop synchronizer on its own clock. The minimum reset lengths (16
-``clk`` and 8 ``pclk`` cycles) are given in the interface specification. The
-SDC bounds the wire from ``rst_n`` to its first stage to 500 ps and from
-``presetn`` to 2,000 ps, and checks no hold on either.
+=======================================================  ==================  ==================
+Figure (run r13)                                         SS                  FF
+=======================================================  ==================  ==================
+``clk`` insertion delay, min to max (model, 20 ps slew)  255.9 to 336.2 ps   146.5 to 203.2 ps
+``clk`` mean arrival at the registers (sign-off)         299.6 ps            170.8 ps
+``clk`` skew at the registers (flow's routed report)     64.1 ps             48.8 ps
+``clk`` skew at the port registers (sign-off)            30.2 ps             27.8 ps
+``clk`` pin capacitance (model)                          2.52 fF             2.98 fF
+``pclk`` insertion delay, min to max (model)             104.6 to 122.9 ps   61.6 to 70.4 ps
+``pclk`` mean arrival at the registers (sign-off)        128.3 ps            70.5 ps
+``pclk`` pin capacitance (model)                         4.03 fF             4.49 fF
+=======================================================  ==================  ==================
 
-``test_mode`` and ``scan_en`` must be held at 0 in functional use. The
-functional SDC sets both to 0 by case analysis.
+The port budgets count from the mean arrival at the block's registers. The
+registers of the track router, the event builder and the APB master must
+therefore be clocked at that mean arrival, which means that your tree must
+deliver ``clk`` to each instance's pin 299.6 ps (SS) or 170.8 ps (FF) ahead
+of those registers, and ``pclk`` 128.3 ps or 70.5 ps ahead. Sign-off's
+mean includes the 5% OCV derates and its own clock slew, so it differs from
+the middle of the model's range by a few ps.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and asynchronous. Each passes
+through a two-flop synchronizer on its own clock. Both may be asserted and
+released at any time and in either order. Hold ``rst_n`` low for at least 16
+``clk`` cycles and ``presetn`` for at least 8 ``pclk`` cycles, with the
+clocks running.
+
+At power-up, assert both and release them in either order. After ``rst_n``
+rises the core waits 101 ``clk`` cycles, the APB side then sends its
+committed set, and the track links become ready about 110 ns after ``rst_n``
+rises. A core reset discards every event that the block holds, so the
+correlator must not count on the results of events dealt before it. A reset
+of one domain alone is described in the Inverurie-VTX interface, section
+Resets.
 
 Port budgets
 ------------
 
-Port delays count from the mean clock arrival at the block's registers, not
-from the ``clk`` pin. The written SDC names the register whose arrival is
-nearest that mean as the ``-reference_pin`` of each delay. Every minimum
-delay is 0.
+The SDC files give every port delay from the clock edge at the port. The
+block was signed off with the same delays counted from its mean register
+arrival (see Clocks). Every minimum delay is 0.
 
 =========================================  =====  ==========  ============
 Ports                                      Clock  Direction   Max delay
@@ -141,8 +196,8 @@ Ports                                      Clock  Direction   Max delay
 ``res_tready``                             clk    in          285 ps
 ``apb_*`` inputs                           pclk   in          5,000 ps
 ``apb_prdata``, ``pready``, ``pslverr``    pclk   out         5,000 ps
-``scan_in[14:0]``, ``scan_out[14:0]``      clk    in, out     a fifth of
-                                                              the period
+``scan_in[14:0]``, ``scan_out[14:0]``      clk    in, out     141.8 ps, and 2,000 ps
+                                                              in scan shift
 ``scan_in[15]``, ``scan_out[15]``          pclk   in, out     2,000 ps
 =========================================  =====  ==========  ============
 
@@ -155,44 +210,76 @@ Timing models
 
 Each model is one cell, ``inverurie_vtx``, in library ``inverurie_vtx_ss``
 or ``inverurie_vtx_ff``. Use the SS model for setup and the FF model for
-hold. Both come from the functional constraints, with the extracted
-parasitics of the routed layout and the propagated clock tree.
+hold. Both are written from ``inverurie_vtx_func.sdc``, with the extracted
+parasitics of the routed layout and the propagated clock tree. A model
+contains setup and hold arcs from ``clk`` or ``pclk`` at every clocked input,
+clock-to-output arcs at every output, the insertion delay of both trees,
+each clock's minimum period and pulse width, and pin capacitances and
+limits.
 
-A model contains:
+The models leave out the following, and the top must apply the first two
+itself:
 
-- setup and hold arcs from ``clk`` or ``pclk`` at every clocked input
-  (``rst_n`` and ``presetn`` have setup arcs only),
-- clock-to-output arcs at every output,
-- the insertion delay of both trees, and each clock's minimum period and
-  pulse width,
-- pin capacitances, limits, and the ``VDD`` and ``VSS`` power pins.
+- The reset bounds. Inside the block the wire from ``rst_n`` to its first
+  synchronizer stage is bounded to 500 ps and from ``presetn`` to 2,000 ps,
+  with no clock latency and no hold check. A model turns each into a setup
+  arc against ``clk`` or ``pclk``, which would time the reset as a
+  synchronous input. Time each instance's reset pins as asynchronous
+  instead. Apply ``set_max_delay -ignore_clock_latency`` of 209 ps from your
+  reset source to every ``rst_n`` pin and of 8,000 ps to every ``presetn``
+  pin, each with ``set_false_path -hold``, so that the path from the source
+  to the first stage stays within one period of its clock.
+- The clock-crossing bounds. The configuration and status crossings inside
+  the block are bounded to 709 ps each way in the functional mode and
+  10,000 ps in scan shift, with no hold check. They lie inside the block and
+  were met at its sign-off, so a model has no arc for them. Keep ``clk``
+  and ``pclk`` asynchronous in the top. If you time the block flat from its
+  netlist and SPEF, apply the same bounds between the clocks at each
+  instance's ``clk`` and ``pclk`` pins, as in the block's SDC files.
+- The scan shift mode. ``scan_en`` and ``test_mode`` have no arcs, and the
+  shift mode is timed flat with ``inverurie_vtx_shift.sdc``.
+- The input driver of the block's own constraints, so that your own cells
+  drive the ports.
 
-It leaves out:
+Scan
+----
 
-- the input driver of the block's SDC, so that your own cells and tree drive
-  the ports (a model written with the driver in place was the same),
-- clock uncertainty, except in the minimum period (which rises by the 21 ps
-  of setup uncertainty),
-- the OCV derate on clock-to-output and insertion delays (the setup and
-  hold arcs carry the block's derates),
-- the scan shift mode (``scan_en`` and ``test_mode`` have no arcs).
+Every register is a scan flop. Chains 0 to 14 hold ``clk`` registers
+(1,698 or 1,699 flops each in run r13) and chain 15 holds ``pclk`` registers
+(496 flops), so no chain mixes clocks. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``.
 
-The figures below are read from the models at a 20 ps clock slew and a 10 fF
-load.
+=============  ==============  ==============
+Port           Functional      Scan shift
+=============  ==============  ==============
+``test_mode``  0               1
+``scan_en``    0               1
+``clk``        709 ps          10 ns
+``pclk``       10 ns           10 ns
+=============  ==============  ==============
 
-=====================================  ==================  ==================
-Figure                                 SS                  FF
-=====================================  ==================  ==================
-``clk`` insertion delay, min / max     270.6 / 348.0 ps    162.4 / 216.0 ps
-``pclk`` insertion delay, min / max    108.3 / 124.3 ps    62.6 / 70.7 ps
-``res_tvalid`` clock-to-output         578.4 ps            335.0 ps
-``trk0_tvalid`` setup / hold           -104.1 / 219.2 ps   -79.5 / 140.6 ps
-``clk`` minimum period                 698.2 ps            412.5 ps
-``clk`` pin capacitance                2.47 fF             2.93 fF
-=====================================  ==================  ==================
+``test_mode`` bypasses the reset synchronizers and holds the port-closed
+flags low, so that scan reaches every register and sees the ports.
+``scan_en`` also enables every clock gate. Both must be held at 0 in
+functional use. For capture, ``scan_en`` falls to 0 while ``test_mode``
+stays at 1. Neither SDC file covers that state, so capture is not timed.
 
-The clock-to-output and setup and hold arcs are given at the ``clk`` pin,
-with the insertion delay in them. Because the port budgets count from the
-block's mean clock arrival with a minimum delay of 0, the registers outside
-must be clocked about as late as the block's own, which the hold figures
-show.
+Events and results
+------------------
+
+An event is one packet on either track link, with ``tuser`` high on its first
+beat and ``tlast`` on its last, of up to 384 tracks, two to a beat. The first
+beat carries the correlator's 22-bit event identifier. The block grants one
+link for a whole packet, and its queues hide the grant order, so match each
+result to its event by the identifier in the result header. Results leave on
+the result link in grant order. A result packet is two header beats, one
+beat for each vertex and the track indices, 12 to a beat.
+
+The links take no event until the core holds a configuration. After a core
+reset the core receives the APB side's committed set (the reset values unless
+a set was committed) about 110 ns after ``rst_n`` rises, and ``STATUS``
+bit 1 then reads 1. An event of 32 sweeps took 22,959 cycles in the
+testbench's 32-sweep run, against the 33,840 cycles of the 24 us share. With
+the result link ready, the first header beat leaves at most 128 cycles plus
+the event's annealing cycles after its last track beat. The packet formats,
+registers and error rules are given in the Inverurie-VTX interface.
