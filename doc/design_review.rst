@@ -34,9 +34,14 @@ First review
        so one vertex becomes 2, 4, 8 and 16 prototypes in four sweeps. A
        moment taken about a position that moved far in the sweep splits
        early.
-     - Age with a hold-off, no split test while the sweep's shift is above
-       a bound, no split in the last sweep. The model sets the constants
-       against a converging floating-point annealer.
+     - The halves of a split are tested again only once they stand
+       ``SEPARATION`` apart (see DR16), no split test while the sweep's
+       shift is above a bound, and no split in the last sweep. The model
+       sets the constants against a converging floating-point annealer. The
+       first fix, a hold-off of two sweeps, was removed after RTL freeze
+       because the separation rule already implies it. The halves start
+       2 x ``DELTA`` apart, below ``SEPARATION``, so they cannot pass before
+       the second sweep after their split.
      - Model tests ``test_one_vertex`` and ``test_two_vertex``; testbench
        run ``review`` (cases ``one_vertex`` and ``two_vertex``).
    * - DR3

@@ -181,25 +181,24 @@ Split rule
 
 The two halves of a split see the same tracks and inherit the parent's Tc,
 so a bare Tc test would split them again in the next sweep. Each prototype
-entry therefore carries an age, a sibling index and a separated flag. At the
-end of every sweep, in index order, each prototype's age is first increased
-by one (saturating at 15). Its separated flag is then set if it has no
-sibling or if its old position and its sibling's old position differ by at
-least ``SEPARATION``. The flag stays set until the prototype splits again.
-The prototype is split when all of these hold:
+entry therefore carries a sibling index and a separated flag. At the end of
+every sweep, in index order, each prototype's separated flag is first set if
+it has no sibling or if its old position and its sibling's old position
+differ by at least ``SEPARATION``. Old positions are those at the start of
+the sweep. The flag stays set until the prototype splits again. The
+prototype is split when all of these hold:
 
 - the sweep is not the last of the event;
 - fewer than 16 prototypes exist, counting those appended earlier in this
   pass;
 - M0 > 0 and the Tc test passes;
-- its age is at least ``HOLDOFF``;
 - the size of its shift s in this sweep is at most ``SHIFT_BOUND``;
 - its separated flag is set.
 
 A split prototype keeps index k at clamp(y' - ``DELTA``) and appends a new
-prototype at the next free index at clamp(y' + ``DELTA``). Both get age 0,
-each other's index as sibling, and a clear separated flag. The first
-prototype of an event starts at y = 0 with age 15 and no sibling.
+prototype at the next free index at clamp(y' + ``DELTA``). Both get each
+other's index as sibling and a clear separated flag. The first prototype of
+an event starts at y = 0 with no sibling.
 
 The constants are set by the reference model against a floating-point
 annealer that converges at each temperature:
@@ -208,18 +207,25 @@ annealer that converges at each temperature:
 Constant            Value  Unit
 ==================  =====  =============================================
 ``DELTA``           16     LSB of z
-``HOLDOFF``         2      sweeps
 ``SHIFT_BOUND``     2      LSB of z
 ``SEPARATION``      64     LSB of z
 ==================  =====  =============================================
 
 ``DELTA`` must stay below about 28 LSB, or the halves of a close pair of
 low-weight vertices (weight 3 at +/-5) move out of reach of every track.
-Because ``SEPARATION`` exceeds 2 x ``DELTA``, the siblings' first separation
-test always fails, and the hold-off then never decides a split on its own.
-It is kept as a second guard. In practice a prototype splits about every
-third sweep, so an event reaches 16 prototypes after about ten sweeps, and
-only when its vertices are well separated and nested.
+
+The separation rule also holds the halves of a split back for a sweep, so
+no hold-off of its own is needed. Because ``SEPARATION`` exceeds
+2 x ``DELTA``, the halves start closer than ``SEPARATION``. In the sweep
+after the split their old positions are the split positions, so the test
+fails, and it can pass no earlier than the second sweep after the split. A
+hold-off of two sweeps would therefore never decide a split, and the block
+has none. It follows that a prototype splits at most every second sweep, so
+the earliest sweep that can run with 16 prototypes is sweep 7, counting the
+first sweep as 0. In
+practice a prototype splits about every third sweep, and an event reaches 16
+prototypes after about ten sweeps, and only when its vertices are well
+separated and nested.
 
 Temperature schedule
 ~~~~~~~~~~~~~~~~~~~~

@@ -100,8 +100,6 @@ These are the places where a fault could pass the tests as they stand.
   in which each sweep reads the 64 words, and the sums are exact. The third
   makes the merger grant one cycle earlier after an idle period, which the
   interface leaves free.
-- Because ``SEPARATION`` exceeds 2 x ``DELTA``, the hold-off never decides a
-  split, so a mutant of ``HOLDOFF`` is equivalent.
 - The minimum on the posterior P never acts, since Z is at least G.
 - A holding register of the configuration crossing that followed the
   committed set in every ``pclk`` cycle passes every simulation, because the

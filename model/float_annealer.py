@@ -193,8 +193,7 @@ def main():
 
     MIN_SEPARATION = args.min_separation
     started = time.time()
-    print(f"constants DELTA {arith.DELTA} HOLDOFF {arith.HOLDOFF} "
-          f"SHIFT_BOUND {arith.SHIFT_BOUND} SEPARATION {arith.SEPARATION}", flush=True)
+    print(f"constants DELTA {arith.DELTA} SHIFT_BOUND {arith.SHIFT_BOUND} SEPARATION {arith.SEPARATION}", flush=True)
     items = draw_set(args.seed, args.events, args.cutoff_scale)
     with multiprocessing.Pool(args.jobs) as pool:
         rows = pool.map(compare, items, chunksize=1)

@@ -97,7 +97,7 @@ def test_exp_table_matches_rtl():
     assert table("EXP_TAB") == arith.EXP_TAB[:64]
     assert table("EXP_DIF") == arith.EXP_DIF
     assert arith.EXP_TAB[64] == 32768 and max(arith.EXP_DIF) <= 707
-    for name in ("DELTA", "HOLDOFF", "SHIFT_BOUND", "SEPARATION", "AGE_START", "TS_FACTOR"):
+    for name in ("DELTA", "SHIFT_BOUND", "SEPARATION", "TS_FACTOR"):
         assert constant(name) == getattr(arith, name), name
 
 

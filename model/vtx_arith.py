@@ -8,11 +8,8 @@ MAX_SWEEPS = 32
 
 # split rule
 DELTA = 16
-HOLDOFF = 2
 SHIFT_BOUND = 2
 SEPARATION = 64
-AGE_START = 15
-AGE_MAX = 15
 
 # split threshold factor, 2^16 / (2 ln2)
 TS_FACTOR = 47274

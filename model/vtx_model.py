@@ -29,7 +29,6 @@ class Config:
 @dataclass
 class Prototype:
     position: int
-    age: int = arith.AGE_START
     sibling: int | None = None
     separated: bool = False
 
@@ -127,7 +126,6 @@ def end_of_sweep(protos, m0, m1, m2, sh2, ts, last):
     old = [p.position for p in protos]
     for k in range(len(old)):
         proto = protos[k]
-        proto.age = min(proto.age + 1, arith.AGE_MAX)
         if proto.sibling is None or abs(old[k] - old[proto.sibling]) >= arith.SEPARATION:
             proto.separated = True
         if m0[k] == 0:
@@ -140,16 +138,14 @@ def end_of_sweep(protos, m0, m1, m2, sh2, ts, last):
         split = (not last
                  and len(protos) < arith.PROTOS
                  and tc_pass
-                 and proto.age >= arith.HOLDOFF
                  and abs(shift) <= arith.SHIFT_BOUND
                  and proto.separated)
         if split:
             new = len(protos)
             proto.position = arith.clamp_z(moved - arith.DELTA)
-            proto.age = 0
             proto.sibling = new
             proto.separated = False
-            protos.append(Prototype(arith.clamp_z(moved + arith.DELTA), 0, k, False))
+            protos.append(Prototype(arith.clamp_z(moved + arith.DELTA), k, False))
 
 
 def sweep_cap(config):
