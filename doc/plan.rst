@@ -122,10 +122,19 @@ For track i, Z = Z0 + sum over k of G\ :sub:`k`. Z is below 17 x 2\ :sup:`16`,
 so it fits 21 bits. If Z = 0 every posterior of the track is 0. Otherwise
 (R, e) = recip(Z) and, for each k,
 
-    P\ :sub:`k` = min((G\ :sub:`k` x R) >> e, 65,535).
+    P\ :sub:`k` = (G\ :sub:`k` x R) >> e.
 
-Because Z is at least G, the minimum never acts for a real track, and the
-RTL may keep or drop it.
+P always fits 16 bits, because G is at most Z and at most 2\ :sup:`16`, and
+R is at most floor((2\ :sup:`31` - 1) / 2\ :sup:`15`) = 65,535.
+
+- For e <= 15 the mantissa is exact, n = Z x 2\ :sup:`15-e`, so
+  G x R <= Z x R <= (2\ :sup:`31` - 1) x 2\ :sup:`e-15`, and
+  P <= floor((2\ :sup:`31` - 1) / 2\ :sup:`15`) = 65,535.
+- For e = 16, G x R <= 2\ :sup:`16` x 65,535, so P <= 65,535.
+- For e >= 17 the same product gives P below 2\ :sup:`15`.
+
+No limit is therefore applied. The model asserts that every posterior is
+below 2\ :sup:`16`.
 
 Moment terms
 ~~~~~~~~~~~~

@@ -10,6 +10,12 @@ document, not from the RTL. Unit benches in ``tests/unit/`` compare the lane,
 reciprocal, reduction trees, accumulators, prototype unit and sequencer
 bit-exactly with the arithmetic of the model.
 
+The RTL keeps 16 bits of the posterior (G x R) >> e with no limit, which the
+block specification shows to be enough. The model asserts that no posterior
+reaches 2\ :sup:`16`. The model test ``test_posterior_below_one`` takes
+every Z of 21 bits with the largest legal G, and sees the assertion trip on
+a G above Z.
+
 Testbench runs
 --------------
 
@@ -100,7 +106,6 @@ These are the places where a fault could pass the tests as they stand.
   in which each sweep reads the 64 words, and the sums are exact. The third
   makes the merger grant one cycle earlier after an idle period, which the
   interface leaves free.
-- The minimum on the posterior P never acts, since Z is at least G.
 - A holding register of the configuration crossing that followed the
   committed set in every ``pclk`` cycle passes every simulation, because the
   core captures within a few nanoseconds. Only the sign-off crossing check

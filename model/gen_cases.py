@@ -367,9 +367,7 @@ def first_sweep_terms(z, w, config):
     bm, te, _ = arith.inverse_temperature(config.t_start)
     z0 = arith.gibbs(config.cutoff, bm, te)
     g = model.gibbs_array(w * z * z, bm, te)
-    part = z0 + g
-    r, e = model.recip_array(np.where(part > 0, part, 1))
-    p = np.where(part > 0, np.minimum((g * r) >> e, 65535), 0)
+    p = model.posterior_array(g, z0 + g)
     t0 = w * p
     return t0, model.rne_array(t0 * z, 6)
 

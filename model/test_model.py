@@ -101,6 +101,21 @@ def test_exp_table_matches_rtl():
         assert constant(name) == getattr(arith, name), name
 
 
+def test_posterior_below_one():
+    # P grows with G, so the largest legal G, min(Z, 2^16), covers every Z
+    z = np.arange(1, 17 << 16, dtype=np.int64)
+    g = np.minimum(z, 1 << 16)
+    p = model.posterior_array(g, z)
+    assert p.max() == 65535
+
+    # a G above its Z must trip both forms
+    r, e = arith.recip(40_000)
+    with pytest.raises(AssertionError):
+        arith.posterior(65_536, r, e)
+    with pytest.raises(AssertionError):
+        model.posterior_array(np.array([[65_536]]), np.array([[40_000]]))
+
+
 def test_term_ranges():
     rng = random.Random(5)
     worst_t1 = worst_t2 = 0

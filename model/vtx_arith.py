@@ -70,13 +70,20 @@ def gibbs(e, bm, te):
     return m >> ai
 
 
+def posterior(g, r, e):
+    """P = (G x R) >> e for (R, e) = recip(Z)."""
+    p = (g * r) >> e
+    assert p < 1 << 16, f"posterior {p} reaches 2^16, so G = {g} exceeds Z"
+    return p
+
+
 def posteriors(g_list, z0):
     """16-bit posteriors of one track for its Gibbs weights."""
     z = z0 + sum(g_list)
     if z == 0:
         return [0] * len(g_list)
     r, e = recip(z)
-    return [min((g * r) >> e, 65535) for g in g_list]
+    return [posterior(g, r, e) for g in g_list]
 
 
 def moment_terms(w, p, d, sh2):

@@ -82,6 +82,14 @@ def recip_array(v):
     return arith.RECIP_DIVIDEND // n, e
 
 
+def posterior_array(g, part):
+    """P = (G x R) >> e for (R, e) = recip(Z); a track with Z = 0 gets none."""
+    r, e = recip_array(np.where(part > 0, part, 1))
+    p = np.where(part > 0, (g * r) >> e, 0)
+    assert (p < 1 << 16).all(), "a posterior reaches 2^16, so some G exceeds its Z"
+    return p
+
+
 def sweep_moments(z, w, y, t, cutoff):
     """M0, M1, M2 (Python ints) of every prototype for one sweep at temperature t."""
     bm, te, sh2 = arith.inverse_temperature(t)
@@ -93,11 +101,8 @@ def sweep_moments(z, w, y, t, cutoff):
     g = gibbs_array(energy, bm, te)
     part = z0 + g.sum(axis=1)
 
-    # posteriors; a track with Z = 0 gets none
-    safe = np.where(part > 0, part, 1)
-    r, e = recip_array(safe)
-    p = np.minimum((g * r[:, None]) >> e[:, None], 65535)
-    p = np.where(part[:, None] > 0, p, 0)
+    # posteriors
+    p = posterior_array(g, part[:, None])
 
     # moment terms and exact sums
     t0 = w[:, None] * p
