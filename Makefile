@@ -228,7 +228,7 @@ bench4:
 
 # Testbench, coverage and mutants on the RTL by sign-off
 signoff-function:
-	signoff run signoff/vtx.toml --only lock,design,bench,mutants --out build/signoff-function
+	signoff run signoff/vtx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
 
 # Everything that continuous integration runs
 ci:

@@ -14,7 +14,7 @@ SLACK_REPORT = ROOT / "build" / "flow" / "reports" / "7_place.slack"
 CI_STEPS = [
     ("model tests", ["make", "model-test"]),
     ("unit benches", ["make", "unit-test"]),
-    ("testbench and mutants by sign-off", ["make", "signoff-function"]),
+    ("testbench, coverage and mutants by sign-off", ["make", "signoff-function"]),
     ("testbench runs from unknown start values", ["make", "bench4"]),
     ("flow through placement", ["make", "report"]),
     ("placed slack against the pending list", "placed"),
