@@ -50,11 +50,11 @@ First review
        the last accumulate, and was about 1,200 cycles short at 16
        prototypes.
      - A sweep is counted from the first to the last accumulate, exactly
-       (384 / ``LANES``) x K. Turnaround and fill are reported beside it,
-       and the event bound is 31,919 cycles.
+       (384 / ``LANES``) x K. Turnaround and fill are reported beside it.
+       The event bound under the split rule is 28,975 cycles.
      - Testbench runs ``workload`` and ``sweeps32`` (FIGURE lines against
-       the limits), and the header check that sweep, turnaround and fill add
-       up to the period.
+       the limits, ``sweeps32`` at the bound), and the header check that
+       sweep, turnaround and fill add up to the period.
    * - DR4
      - medium
      - A 16-prototype event ends and its assignment takes 6,144 cycles. A

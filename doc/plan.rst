@@ -282,14 +282,33 @@ fill                                   K + 25 or fewer
 =====================================  =================  ===================
 
 Prototype 0 becomes final K - 1 cycles before the last accumulate, so the
-turnaround shrinks as K grows. K at most doubles in a sweep, so an event of
-32 sweeps takes at most
+turnaround shrinks as K grows. The unit bench of the engine measures a
+turnaround of 28 - K cycles after a sweep of K prototypes (27 at one
+prototype, 12 at 16) and a fill of K + 20 cycles, at three lanes as at six. The header counts the last
+accumulate in both the sweep and the turnaround, so each sweep after the
+first adds its turnaround less one cycle. The start, from the first
+broadcast word to the first Gibbs weight, and the final update after the
+last accumulate add 26 cycles together. An event of N sweeps with
+K\ :sub:`s` prototypes in sweep s therefore takes
 
-    (64 + 128 + 256 + 512 + 28 x 1,024) + 32 x 32 + (15 + 28 x 16 + 32 x 25)
-    = 29,632 + 1,024 + 1,263 = 31,919 cycles,
+    sum over s of ((384 / ``LANES``) x K\ :sub:`s` + K\ :sub:`s` + 20)
+    + sum over s < N - 1 of (27 - K\ :sub:`s`) + 26
 
-plus the start and the final update, against 33,800. With three lanes the
-same event takes about 61,000 cycles, so only six lanes meet the 24 us share.
+    = (384 / ``LANES``) x sum K\ :sub:`s` + K\ :sub:`N-1` + 47 N - 1 cycles.
+
+The split rule sets the largest sum. A prototype splits at most every second
+sweep, so K\ :sub:`s` is at most 2 K\ :sub:`s-2`, and never more than 16.
+The fastest growth is 1, 2, 2, 4, 4, 8 and 8 prototypes in sweeps 0 to 6,
+then 16 in the remaining 25 sweeps, which sums to 429. At six lanes an event
+of 32 sweeps then takes at most
+
+    64 x 429 + 16 + 47 x 32 - 1 = 27,456 + 1,519 = 28,975 cycles,
+
+against 33,800. The testbench run ``sweeps32`` grows exactly this fast and
+measures 28,975 cycles (``make signoff-function`` after run r13). The totals
+that the unit bench of the engine prints for its six events also fit the
+formula exactly, at six and at three lanes. With three lanes the same event takes 56,431 cycles, so only six
+lanes meet the 24 us share.
 
 Lane pipeline
 -------------

@@ -25,7 +25,9 @@ Run                    What it shows
 ``workload``           three events back to back at a cap of 12, one at one
                        prototype and one reaching 16; FIGURE lines for the
                        sweep and turnaround limits
-``sweeps32``           a 32-sweep event; FIGURE event_cycles_32
+``sweeps32``           a 32-sweep event that grows as fast as the split rule
+                       allows (1, 2, 2, 4, 4, 8, 8, then 16 prototypes), at
+                       the event bound; FIGURE event_cycles_32
 ``backpressure``       random stalls on both track links and the result link
 ``sizes``              0, 1, 383, 384 and 385 tracks, both framing errors
 ``dr4``                a 16-prototype event followed by a one-prototype event

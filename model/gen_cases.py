@@ -65,6 +65,17 @@ def sixteen(rng, per_vertex):
     return clusters(rng, nested_centres(SIXTEEN_SPANS), [per_vertex] * 16, 5, (128, 128))
 
 
+# The fastest growth that the split rule allows. The halves of a split can split again
+# in the second sweep after it, so 16 prototypes are reached in sweep 7 and kept to the cap.
+# The clusters (z and -z, weight, tracks at each) and the schedule were found by a hill
+# climb over this model. The halves move apart and settle within one update at each level,
+# and the split sweeps meet the shift bound and the separation exactly.
+FASTEST_GROWTH = [1, 2, 2, 4, 4, 8, 8] + [16] * 25
+FASTEST_CLUSTERS = ((2, 178, 13), (20, 158, 13), (70, 252, 15), (83, 252, 13),
+                    (91, 255, 21), (103, 252, 10), (137, 158, 10), (169, 139, 24))
+FASTEST_CONFIG = dict(t_start=317376, cool=44438)
+
+
 # Case assembly
 
 def packet(ident, halves, link=0):
@@ -175,11 +186,13 @@ def workload(rng):
 
 
 def sweeps32(rng):
-    case = Case("sweeps32", model.Config(SIXTEEN_CONFIG["t_start"], 1, 47186, NO_CUTOFF, 32), 0x226B00)
-    case.add(sixteen(rng, 6))
+    tracks = [(sign * z, weight) for z, weight, count in FASTEST_CLUSTERS for sign in (-1, 1) for _ in range(count)]
+    rng.shuffle(tracks)
+    case = Case("sweeps32", model.Config(FASTEST_CONFIG["t_start"], 1, FASTEST_CONFIG["cool"], NO_CUTOFF, 32), 0x226B00)
+    case.add(tracks)
     (result,) = case.run()
     require(result.sweeps == 32, "sweeps32 must run 32 sweeps")
-    require(16 in result.prototypes_per_sweep, "sweeps32 must reach 16 prototypes")
+    require(result.prototypes_per_sweep == FASTEST_GROWTH, "sweeps32 must reach 16 prototypes as early as the split rule allows")
     return case
 
 
