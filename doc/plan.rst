@@ -463,11 +463,69 @@ lower half, ``res_*`` on the east edge below the keep-out, and every other
 pin on the south edge, with ``clk`` at the south centre. The scan pins of
 chain i sit under the strip of the core that the chain covers.
 
-Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 and
-M2 rails, vertical M5 straps (0.12 um every 5.4 um) that also cross each
-bank's M4 supply pins, M6 straps (0.288 um every 5.4 um), M7 straps
-(0.544 um every 10.8 um), and a mesh on M8 and M9 (1.6 um every 21.6 um)
-whose straps are the block's supply pins.
+Signals route on M1 to M7, and M8 and M9 carry power only. The block's
+supply pins are its M8 and M9 straps, and the top feeds the block through
+the M9 straps.
+
+Power grid
+----------
+
+The static drop is limited to 1.5% a rail, the block's half of the chip's
+3%. Sign-off solves it at the typical corner (0.7 V), so each rail may drop
+10.5 mV. The logic draws about 53 mW spread over the core, but each bank
+draws its current through a 14.63 x 6 um patch of M4 pins. Sign-off counts a
+bank at its Liberty power at the workload's activity (3.9 mW) plus the
+1.5 mW of the specification's assumption, 5.4 mW or 7.7 mA a rail. With the
+whole 10.5 mV for the bank, the path from a bank's pins to the M9 straps may
+have 1.35 ohm. The grid is sized for about 6 mV, so that the logic around the
+bank keeps some of the budget.
+
+The grid is built from the bank's current upward. Resistances are those of
+the extraction rules: 0.49, 0.46, 0.38, 0.40, 0.40 and 0.40 ohm a square on
+M4 to M9, and 11.8 ohm a cut on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8.
+
+==============================  ==========================  ==========  =======
+Stage (one rail, one bank)      Grid                        Resistance  Drop
+==============================  ==========================  ==========  =======
+M4 pins to M5 (V4)              13 M5 straps 0.12 um wide   0.11 ohm    0.9 mV
+                                every 1.08 um over the 8
+                                pin stripes, 104 cuts
+Along M5                        at most 1.08 um to an M6    \-          0.2 mV
+                                strap
+M5 to M6 (V5)                   3 M6 straps 0.288 um wide   0.15 ohm    1.2 mV
+                                every 2.16 um, 39
+                                crossings
+Along M6                        at most 2.16 um to an M7    \-          0.5 mV
+                                strap
+M6 to M7 (V6)                   M7 straps 0.288 um wide     0.09 ohm    0.7 mV
+                                every 4.32 um, about 90
+                                cuts
+M7 to M8 (V7) and along M7      2 M8 straps 0.96 um wide    \-          0.8 mV
+                                every 3.0 um over the bank
+Along M8 to M9                  M9 straps of each rail      \-          1.4 to
+                                every 10.8 um, so one over              2.8 mV
+                                each bank column
+Total                                                                   5 to
+                                                                        7 mV
+==============================  ==========================  ==========  =======
+
+The M6 and M7 straps over a bank keep to the bank's outline, so the signals
+that pass a bank keep two thirds of the M6 tracks and five sixths of the M7
+tracks there. M8 carries no signals, so its straps cover two thirds of the
+die. They stay under 1.0 um wide, because wider M8 needs twice the spacing.
+Without the bank's own M6 and M7 straps (run r13), the bank's current left
+through one core M6 strap and two M7 straps and ran along M7 and M8 to a
+mesh 21.6 um apart, and the banks dropped 4.8%.
+
+The standard cells take their current from the M1 and M2 rails through via
+stacks into vertical M5 straps (0.12 um every 5.4 um), then into M6 straps
+(0.288 um every 5.4 um), M7 straps (0.544 um every 10.8 um), the M8 straps
+and the M9 straps (1.6 um every 10.8 um). A rail carries at most 2.7 um of
+cells' current to a strap, and the logic's median drop is about 1 mV.
+
+The grid adds no strap below M8 under the keep-out. M6 to M7 cuts are spaced
+0.078 um and M8 to M9 cuts 0.114 um, because the default via arrays break
+the deck's cut spacing.
 
 Clocking
 --------
