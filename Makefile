@@ -219,7 +219,14 @@ check-vt: $(FLOW_DIR)/final.gds
 	python3 scripts/check_vt.py $(FLOW_DIR)/final.v
 
 check-sweeps:
-	python3 scripts/check_sweeps.py "$(WORKLOAD_LOG)"
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_sweeps.py "$(WORKLOAD_LOG)" > $(CHECKS_DIR)/sweeps.txt; status=$$?; \
+	  cat $(CHECKS_DIR)/sweeps.txt; exit $$status
+
+# Excerpts of the loop paths and the sweep check for runs/, named by the commit they come from
+RUN ?= $(shell git rev-parse --short HEAD)
+excerpts:
+	python3 scripts/excerpt_reports.py $(RUN) $(CHECKS_DIR)/loop $(CHECKS_DIR)/sweeps.txt runs
 
 loop-report: $(FLOW_DIR)/final.gds
 	@mkdir -p $(CHECKS_DIR)/loop
@@ -239,7 +246,7 @@ signoff-run: $(FLOW_DIR)/final.gds
 signoff:
 	python3 scripts/ci_steps.py signoff
 
-.PHONY: check-vt check-sweeps loop-report signoff-run signoff
+.PHONY: check-vt check-sweeps excerpts loop-report signoff-run signoff
 
 # Model tests
 model-test:

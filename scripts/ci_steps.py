@@ -43,6 +43,7 @@ SIGNOFF_STEPS = [
     ("SLVT share of the routed netlist", ["make", "check-vt"]),
     ("sweep cycles of the workload run against the formula", ["make", "check-sweeps"]),
     ("accumulator loop at SS and FF", ["make", "loop-report"]),
+    ("loop and sweep excerpts for runs/", ["make", "excerpts"]),
     ("scan shift through every chain of the routed netlist",
      ["make", "scan-sim", "CHECK_STAGE=final", "CHECK_TARGET=final"]),
     ("four-state run after reset", "xprop"),

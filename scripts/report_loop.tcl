@@ -41,15 +41,16 @@ read_sdc $::env(LOOP_SDC)
 set_propagated_clock [all_clocks]
 read_spef $spef_file
 
-# Report the loop: read select and entries back into the entries
+# Report the loop: read select and entries back into the entries' data pins
+# The entries' scan inputs are left out, because the chain that joins them is not the loop.
 set from [get_cells u_accum.*]
-set to [get_cells u_accum.g_entry*]
+set to [get_pins u_accum.g_entry*/D]
 if {[llength $from] == 0 || [llength $to] == 0} {
   puts "FAIL  no accumulator registers found"
   exit 2
 }
 set out [open $out_file w]
-puts $out "Accumulator loop at $corner, [llength $to] entry cells, DEF $def_file, SPEF $spef_file"
+puts $out "Accumulator loop at $corner, [llength $to] entry data pins, DEF $def_file, SPEF $spef_file"
 close $out
 set misses 0
 foreach kind {max min} {

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Vt share and sweep checks on good and bad inputs
+# Vt share, sweep and excerpt checks on good and bad inputs
 set -u
 cd "$(dirname "$0")/../.."
 work=build/tests/checks
@@ -66,6 +66,44 @@ else
   failed=$((failed + 1))
 fi
 expect 2 sweeps_missing python3 scripts/check_sweeps.py $work/none.log
+
+# Write a loop report of one corner with a setup path and, unless told, a hold path
+loop_report() {
+  local file=$1 corner=$2 kinds=$3
+  echo "Accumulator loop at $corner, 2 entry data pins, DEF a.def, SPEF a.spef" > $file
+  for kind in $kinds; do
+    cat >> $file <<PATH
+worst $kind slack 10.0 ps
+Startpoint: u_accum.read_select[0]
+            (rising edge-triggered flip-flop clocked by clk)
+Endpoint: u_accum.g_entry[0].value[0]
+          (rising edge-triggered flip-flop clocked by clk)
+Path Group: clk
+Path Type: $kind
+
+Fanout    Cap   Slew  Delay   Time   Description
+-------------------------------------------------------------------------
+                 0.0    0.0    0.0 ^ u_accum.read_select[0]/CLK (SDFHx1_ASAP7_75t_R)
+     1    1.0   20.0   50.0   50.0 ^ u_accum.read_select[0]/QN (SDFHx1_ASAP7_75t_R)
+                20.0    0.0   50.0 ^ u_accum.g_entry[0].value[0]/D (SDFHx1_ASAP7_75t_R)
+                              50.0   data arrival time
+                              10.0   slack (MET)
+PATH
+  done
+}
+
+# Excerpts: both corners with both paths pass, a missing hold path or sweep verdict fails
+echo "checks: report excerpts"
+mkdir -p $work/loop_good $work/loop_bad
+loop_report $work/loop_good/SS.rpt SS "max min"
+loop_report $work/loop_good/FF.rpt FF "max min"
+loop_report $work/loop_bad/SS.rpt SS "max min"
+loop_report $work/loop_bad/FF.rpt FF "max"
+printf 'PASS  sweep_cycles_1 64\n1 passed, 0 failed\n' > $work/sweeps_good.txt
+printf 'PASS  sweep_cycles_1 64\n' > $work/sweeps_cut.txt
+expect 0 excerpts_good python3 scripts/excerpt_reports.py test $work/loop_good $work/sweeps_good.txt $work/out_good
+expect 1 excerpts_no_hold python3 scripts/excerpt_reports.py test $work/loop_bad $work/sweeps_good.txt $work/out_bad
+expect 1 excerpts_no_verdict python3 scripts/excerpt_reports.py test $work/loop_good $work/sweeps_cut.txt $work/out_cut
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
