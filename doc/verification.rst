@@ -86,8 +86,12 @@ Script                             What it checks                            Bad
                                    cap of 12, and each last sweep against    FIGURE line, two events, 13 sweeps
                                    (384 / ``LANES``) x prototypes            (``tests/checks``)
 ``scripts/report_loop.tcl``        worst accumulator-loop setup and hold     the r13 layout timed with a 640 ps
-                                   at SS and at FF, on sign-off's            clock (-15.2 ps of setup at SS,
-                                   parasitics                                exit 1), and a missing SPEF (exit 2)
+                                   at SS and at FF into the entries' data    clock (-15.2 ps of setup at SS,
+                                   pins, on sign-off's parasitics            exit 1), and a missing SPEF (exit 2)
+``scripts/excerpt_reports.py``     the loop report has a setup and a hold    an FF report without its hold path,
+                                   path at each corner, and the sweep        and a sweep output without its
+                                   check's output its verdict, before both   verdict line (``tests/checks``)
+                                   are written into ``runs/``
 ``tests/xprop/run.sh``             no unknown control output after reset     an RTL without the result valid
                                                                              flag's reset
 ``tests/bench4/run.sh``            every testbench run from unknown values   lanes that take a slot's position
