@@ -443,16 +443,18 @@ The accumulators, reduction roots, prototype unit and sequencer form a spine
 in the middle of the die. Lanes 0 to 2 are horizontal bands west of the spine
 and lanes 3 to 5 east of it, so moments and broadcast meet in the middle.
 Each lane's two banks sit at its outer end with their pins facing the lane.
-The merger sits on the west side beside the track pins, and the output
-assembler on the east side below the keep-out, beside the result pins. The
-load bus to the east banks and the read bus from the west banks cross the die
-through pipeline registers. APB, the configuration crossing and the test
+The merger sits on the west side beside the track pins. The output
+assembler has no region of its own: the placer puts most of it in the south
+of the spine, between the accumulators that hand it the vertex list and the
+two bank columns that it reads, and its result registers in the east strip
+beside the result pins. The load bus to the east banks and the read bus from
+the west banks cross the die through pipeline registers. APB, the configuration crossing and the test
 ports are at the south. The top east lane is shortened by the keep-out and
 takes the extra area from the band below it.
 
 Each lane is placed in an exclusive band 68.15 um wide, sized for 66% use,
 between an 18 um outer strip (banks, merger and link receivers on the west,
-output assembler on the east) and the 48.55 um spine. West banks are
+banks and the result registers on the east) and the 48.55 um spine. West banks are
 mirrored so that their pins, all on the macro's left edge, face east into
 the lane. The two banks of a lane stand one above the other, 2.16 um apart.
 Repair buffers are kept in the band of the cells they serve, because the
