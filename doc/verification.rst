@@ -42,7 +42,9 @@ Run                    What it shows
 ``waiting``            both links waiting while the result link stalls
 ``stress``             174 events built to expose arithmetic: shifts at a
                        rounding boundary, 64 tracks on one lane, first-moment
-                       ties, splits at the critical temperature
+                       ties, splits at the critical temperature; ``EVENTS``
+                       read back to back against the crossing's lag of ten
+                       ``pclk`` cycles
 =====================  ========================================================
 
 Four-state runs
@@ -108,18 +110,17 @@ These are the places where a fault could pass the tests as they stand.
   in which each sweep reads the 64 words, and the sums are exact. The third
   makes the merger grant one cycle earlier after an idle period, which the
   interface leaves free.
-- Four of the 20 control mutants survive, beside three that sign-off proves
-  equivalent, and no test can catch them. A lane's clock gate held enabled
-  only costs power. The next temperature written in every step of its
-  multiplication, not only the last, is read only after the last. The
+- Three of the 20 control mutants survive, beside three that sign-off
+  proves equivalent, and no test can catch them. A lane's clock gate held
+  enabled only costs power. The next temperature written in every step of
+  its multiplication, not only the last, is read only after the last. The
   last-accumulate marker firing on every final moment of a sweep leaves the
   sweep and turnaround counts as they are, because the last firing wins and
-  the next first Gibbs weight comes at least 12 cycles later. A status
-  handshake restarted before the acknowledge has fallen only changes when
-  the status copy reaches APB, within the lag of ten ``pclk`` cycles that
-  the interface allows. In
-  simulation the copy is never torn, and only the sign-off crossing check
-  covers that structure.
+  the next first Gibbs weight comes at least 12 cycles later. A fourth
+  survivor of the same draw, a status handshake restarted before its
+  acknowledge falls, let ``EVENTS`` lag by up to 12.5 ``pclk`` cycles, and
+  the lag check of the ``stress`` run now catches it (8.8 cycles on the
+  RTL).
 - A holding register of the configuration crossing that followed the
   committed set in every ``pclk`` cycle passes every simulation, because the
   core captures within a few nanoseconds. Only the sign-off crossing check

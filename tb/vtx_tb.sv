@@ -763,6 +763,61 @@ module vtx_tb;
     check_status();
   endtask
 
+  // Read EVENTS back to back while results leave. A result sent in full ten
+  // pclk cycles or more before the access phase of a read must show in it,
+  // and none that is sent after the read ends.
+  localparam int STATUS_LAG_PCLK = 10;
+
+  bit  lag_running = 1'b0;
+  bit  lag_idle = 1'b1;
+  real lag_worst_ns = 0.0;
+  int  lag_reads = 0;
+
+  task automatic watch_event_lag();
+    realtime done_at[$];
+    int      base;
+    base = scoreboard.events_since_reset;
+    lag_idle = 1'b0;
+    fork
+      while (lag_running) begin
+        @(posedge clk);
+        while (base + done_at.size() < scoreboard.events_since_reset)
+          done_at.push_back($realtime);
+      end
+      while (lag_running) begin
+        logic [31:0] events;
+        realtime     access_at;
+        int          shown;
+        int          due;
+        int          sent;
+        fork
+          begin
+            @(posedge pclk iff (apb_psel === 1'b1 && apb_penable === 1'b1));
+            access_at = $realtime;
+          end
+        join_none
+        apb_read(EVENTS, events);
+        lag_reads++;
+        shown = int'(events) - base;
+        due = 0;
+        sent = 0;
+        foreach (done_at[i]) begin
+          if (done_at[i] <= access_at - STATUS_LAG_PCLK * PCLK_PERIOD_NS)
+            due++;
+          if (done_at[i] <= $realtime)
+            sent++;
+        end
+        if (shown < due || shown > sent)
+          error($sformatf("EVENTS %0d, but %0d results were sent %0d pclk cycles before the read's access phase and %0d by its end",
+                          events, base + due, STATUS_LAG_PCLK, base + sent));
+        foreach (done_at[i])
+          if (i >= shown && access_at - done_at[i] > lag_worst_ns)
+            lag_worst_ns = access_at - done_at[i];
+      end
+    join
+    lag_idle = 1'b1;
+  endtask
+
   // Stress cases: many short events, each case under its own configuration
   task automatic run_stress();
     string names[5] = '{"stress_far", "stress_round", "stress_lanes", "stress_cold", "stress_split"};
@@ -775,8 +830,14 @@ module vtx_tb;
       if (result_count == 0)
         error($sformatf("%s: case holds no result to check", names[c]));
       commit_config(case_config);
+      lag_running = 1'b1;
+      fork
+        watch_event_lag();
+      join_none
       send_case();
       wait_quiet(300_000);
+      lag_running = 1'b0;
+      wait (lag_idle);
       if (scoreboard.results_done - first != result_count)
         error($sformatf("%s: %0d results checked, the case holds %0d", names[c], scoreboard.results_done - first,
                         result_count));
@@ -784,6 +845,10 @@ module vtx_tb;
       total += scoreboard.results_done - first;
     end
     progress($sformatf("%0d stress results checked", total));
+    progress($sformatf("%0d reads of EVENTS, longest lag of a count %0.1f pclk cycles", lag_reads,
+                       lag_worst_ns / PCLK_PERIOD_NS));
+    if (lag_reads < 100)
+      error($sformatf("only %0d reads of EVENTS during the stress cases", lag_reads));
     check_status();
   endtask
 
