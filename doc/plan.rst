@@ -465,7 +465,11 @@ lower half, ``res_*`` on the east edge below the keep-out, and every other
 pin on the south edge, with ``clk`` at the south centre. The scan pins of
 chain i sit under the strip of the core that the chain covers.
 
-Signals route on M1 to M7, and M8 and M9 carry power only. The block's
+Signals route on M1 to M7, and M8 and M9 carry power only. The detailed
+router draws no wire on M1, which holds the cells' pins, and reaches them
+with vias from M2. Each bank output that the design leaves unused gets an M4
+stub of 48 nm beyond its pin, so that the pin's metal meets the 44 nm
+horizontal width of M4 in the GDS, where the bank has no layout. The block's
 supply pins are its M8 and M9 straps, and the top feeds the block through
 the M9 straps.
 

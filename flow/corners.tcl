@@ -33,6 +33,7 @@ set sdc_file $::env(SDC_FILE)
 # Read the layout tool's own options for the tree and repair, where it has a hook
 set ::tree_options {}
 set ::repair_options {}
+set ::groute_setup_options {}
 set ::repair_design_options {}
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
   source $::env(LAYOUT_OPTIONS)

@@ -2,7 +2,50 @@
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
 open_stage 9_groute
-set_routing_layers -signal M1-M7 -clock M4-M7
+
+# Keep the router's wires off M1
+# M1 holds the cells' pins, and the router's rules do not see the cells' V0 cuts. A jog on
+# M1 from an access point to a via on the next M2 track widens the pin around its V0, which
+# the deck flags as V0.M1.AUX.3 (six cuts in run r13). From M2 up, vias land on the pins.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Extend the banks' unused output pins on M4 towards the lane
+# The bank has no layout, so its 36 nm pin shapes stand alone in the GDS, under the deck's
+# 44 nm horizontal width of M4 (M4.W.5). A stub of 48 nm beyond the pin edge gives 84 nm
+# of metal, enough for the technology LEF's M4 minimum area of 0.002 um2. The stubs are
+# drawn ahead of routing, so that the router routes round them and checks them.
+set m4 [[ord::get_db_tech] findLayer M4]
+set stubs 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin xMin] == [$outline xMin]} {
+      set end [expr {[$pin xMin] - 36}]
+    } elseif {[$pin xMax] == [$outline xMax]} {
+      set end [expr {[$pin xMax] + 36}]
+    } else {
+      error "route: [$inst getName]/[[$iterm getMTerm] getName] is not on the bank's edge"
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $m4 ROUTED
+    $encoder addPoint [expr {([$pin xMin] + [$pin xMax]) / 2}] $y
+    $encoder addITerm $iterm
+    $encoder addPoint $end $y
+    $encoder end
+    incr stubs
+  }
+}
+puts "route: $stubs unused bank pins extended on M4"
 
 # Count the violations in the router's report, and name the signal nets that they touch
 proc read_violations {report_file} {
@@ -23,9 +66,9 @@ proc read_violations {report_file} {
   return [list $count [lsort -unique $names]]
 }
 
-# Route on the global routes' layers and count what the checker leaves
+# Route from M2 and count what the checker leaves
 set drc_report $report_dir/10_route.drc
-detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 lassign [read_violations $drc_report] violations marked
 
 # Route the marked signal nets afresh, once
@@ -47,7 +90,7 @@ if {$violations > 0} {
   }
   puts "route: $violations violations on [llength $marked] nets, $taken signal nets routed again"
   if {$taken > 0} {
-    detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
     lassign [read_violations $drc_report] violations marked
   }
 }
