@@ -10,3 +10,7 @@ set ::repair_options {-skip_cell_moves}
 # Repair the nets under case analysis too, the scan enable and test mode trees, which
 # sign-off still holds to the slew limits.
 set ::repair_design_options {-case_ports}
+
+# Setup repair on global routes changes only the cells of failing paths, so that it does
+# not swap thresholds all over the die for its margin.
+set ::groute_setup_options {-few_cells}
