@@ -31,3 +31,9 @@ r13a,RTL freeze 77cf3c4,placement (bank grid of M5 straps),-63.5,-8838.2,-8.8,,n
 r13b,RTL freeze 77cf3c4,global route (reserve 0.10 on M4 to M7),12.2,0.0,5.6,0 over; 0 in reserve,not routed,,112968,,r13_bank_grid_and_signoff.rst
 r13c,RTL freeze 77cf3c4,detailed route fill and GDS,10.4,0.0,6.1,0 over; 0 in reserve,0,21390,125539,66.4,r13_bank_grid_and_signoff.rst
 r13,RTL freeze 77cf3c4,whole sign-off run on the r13c layout (SS/TT/FF; func and shift),16.2,0.0,5.9,0 over; 0 in reserve,33 deck markers (sampled),21390,125539,66.4,r13_bank_grid_and_signoff.rst
+r14a,RTL 6813069,placement (r13 grid),-25.3,-701.1,-8.9,,not routed,,112934,,r14_power_grid_and_route.rst
+r14b,RTL 6813069,detailed route (grid g6; bank M8 straps),9.7,0.0,5.6,0 over; 0 in reserve,34 router markers (M8 spacing),,112934,,r14_power_grid_and_route.rst
+r14c,RTL 6813069,detailed route fill and GDS (grid g10; setup margin 5 ps at global route),-3.7,-3.7,5.6,0 over; 0 in reserve,0,,112934,,r14_power_grid_and_route.rst
+r14d,RTL 6813069,detailed route fill and GDS (setup margin 15 ps at global route; marked nets routed again),15.3,0.0,4.7,0 over; 0 in reserve,0,,112934,,r14_power_grid_and_route.rst
+r14p,RTL freeze 77cf3c4,detailed route from r13b (stubs on unused bank pins; routing from M2) fill and GDS,9.6,0.0,5.4,0 over; 0 in reserve,0 deck markers (sampled),21390,125539,66.4,r14p_pin_metal_drc.rst
+r15,commit 28ab647,make signoff from a clean checkout: whole sign-off run on the r14d layout (SS/TT/FF; func and shift),25.1,0.0,3.8,0 over; 0 in reserve,33 deck markers (sampled),20379,126534,66.8,r15_make_signoff.rst
