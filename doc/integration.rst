@@ -8,10 +8,15 @@ every 24 us. The ports and protocols are specified in the Inverurie-VTX
 interface, and the floorplan and clocking in the Inverurie-VTX block
 specification.
 
-The block is not signed off yet. Every figure below comes from run r13, its
-last whole sign-off run, or from ``make views`` on the layout of that run.
-Power, IR drop and any path through a bank rest on the banks' typical-only
-Liberty view, so those figures are estimates.
+Every figure below comes from run r16, the release candidate, in which
+``make signoff`` rebuilt the block from a clean checkout, ran the whole
+sign-off and wrote the views from its own layout. The run ended with
+``SIGNOFF PASS``, and the project's own checks passed. The placed setup
+slack with ideal clocks (-48.4 ps after placement repair, against the flow's
+-35 ps target) is still listed as open, although the clock tree and routing
+stages recover it and the routed layout meets setup. Power, IR drop and any
+path through a bank rest on the banks' typical-only Liberty view, so those
+figures are estimates.
 
 Views
 -----
@@ -64,28 +69,29 @@ The northeast 30 x 30 um of the outline (x from 195.18 um, y from
 120.12 um) is kept for the die's process and temperature monitor. It holds
 no rows, cells or wiring of the block on M1 to M7, and the abstract has no
 obstruction there on those layers. The block's own supply straps cross it on
-M8 (one VSS and one VDD strap) and M9 (two of each), and only these are
-obstructed in the keep-out. A monitor placed there can use M1 to M7 and must
-stay clear of those straps on M8 and M9.
+M8 (nine VDD and ten VSS straps, the lowest of which enters it by 0.52 um)
+and on M9 (three of each), and only these 25 shapes are obstructed in the
+keep-out. A monitor placed there can use M1 to M7 and must stay clear of
+those straps on M8 and M9.
 
 Pins
 ~~~~
 
 Every signal pin sits on the die edge. Positions are pin centres in um from
-the southwest corner, in run r13.
+the southwest corner, in run r16.
 
 =================================  =====  =====  ===================
 Pins                               Edge   Layer  Position
 =================================  =====  =====  ===================
-``trk0_*`` (68)                    west   M4     y 75.08 to 121.26
-``trk1_*`` (68)                    west   M4     y 39.95 to 74.99
-``res_*`` (68)                     east   M4     y 36.49 to 54.54
-``apb_*`` (77)                     south  M5     x 91.02 to 107.92
+``trk0_*`` (68)                    west   M4     y 75.08 to 114.06
+``trk1_*`` (68)                    west   M4     y 41.10 to 74.99
+``res_*`` (68)                     east   M4     y 42.16 to 62.99
+``apb_*`` (77)                     south  M5     x 90.64 to 105.13
 ``clk``                            south  M5     x 112.57
-``pclk``                           south  M5     x 101.29
-``rst_n``                          south  M5     x 7.02
-``presetn``                        south  M5     x 88.52
-``test_mode``                      south  M5     x 53.20
+``pclk``                           south  M5     x 99.47
+``rst_n``                          south  M5     x 19.21
+``presetn``                        south  M5     x 88.14
+``test_mode``                      south  M5     x 59.05
 ``scan_in``, ``scan_out``,         south  M5     x 5.82 to 219.32
 ``scan_en`` (33)
 =================================  =====  =====  ===================
@@ -99,31 +105,34 @@ Supplies
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no ring. Its
 own grid runs from M1 and M2 rails through straps on M5, M6 and M7 up to a
 mesh on M8 and M9, and the straps of that mesh are the block's supply pins.
+Each bank has its own M5, M6 and M7 straps, which carry its current up to the
+M8 straps over it.
 
-=====  ==========  =====  =====  =====  ===================  ==================
-Layer  Direction   Width  Pitch  Count  First VSS, VDD edge  Extent
-=====  ==========  =====  =====  =====  ===================  ==================
-M9     vertical    1.6    21.6   11     x 3.36, 5.96         y 2.151 to 147.969
-M8     horizontal  1.6    21.6   7      y 3.36, 5.96         x 2.16 to 223.02
-=====  ==========  =====  =====  =====  ===================  ==================
+=====  ==========  =====  =====  ========  ===================  =================================
+Layer  Direction   Width  Pitch  Count     First VSS, VDD edge  Extent
+=====  ==========  =====  =====  ========  ===================  =================================
+M9     vertical    1.6    10.8   21, 21    x 3.36, 5.96         y 2.151 to 147.969
+M8     horizontal  0.96   3.0    49, 48    y 2.68, 4.18         x 2.16 to 223.02 (VSS), 223.56 (VDD)
+=====  ==========  =====  =====  ========  ===================  =================================
 
-Sizes are in um, and each count is per net. A VSS strap and a VDD strap stand
-1.0 um apart, and each pair repeats at the pitch. The straps stop about
-2.16 um inside the outline, and the abstract obstructs M8 and M9 around them
-up to the outline. Your grid can therefore reach them only from above, with
-straps on the pad layer over the instance and vias onto its M9 straps (in
-OpenROAD, a macro grid that connects ``Pad`` to ``M9``). Land on every M9
-strap of both nets, because the block's drop was measured with all 11 pin
-shapes of each net held at the supply.
+Sizes are in um, and counts are given for VSS and VDD. A VSS strap and a VDD
+strap stand 1.0 um apart on M9 and 0.54 um apart on M8, and each pair
+repeats at the pitch. The straps stop 1.62 to 2.16 um inside the outline,
+and the abstract obstructs M8 and M9 around them up to the outline. Your
+grid can therefore reach them only from above, with straps on the pad layer
+over the instance and vias onto its M9 straps (in OpenROAD, a macro grid
+that connects ``Pad`` to ``M9``). Land on every M9 strap of both nets,
+because the block's drop was measured with all 21 M9 pin shapes of each net
+held at the supply.
 
 The chip's static IR drop of 3% per rail is shared: 1.5% (10.5 mV of 0.7 V)
 inside the block, measured from its M9 pins, and 1.5% in your grid from the
-bumps to those pins. Run r13 drew 118.1 mW per instance at the workload's
-activity (about 169 mA per rail, an estimate) and measured 4.84% on VDD and
-4.22% on VSS inside the block, at the banks (also estimates). The block
-misses its own share there, so its grid over the bank columns at the west and
-east edges is still open, and the drop will be read again from the release
-run.
+bumps to those pins. Run r16 drew an estimated 118.1 mW per instance at the
+workload's activity, of which the twelve banks took 65.1 mW, so each rail
+carries about 169 mA. It measured 1.06% (7.44 mV) on VDD and 1.09% (7.60 mV)
+on VSS inside the block, both at a bank clock buffer beside the east bank
+column (205.8, 107.7 um). These drops are estimates too, and they are within
+the block's share.
 
 Clocks
 ------
@@ -141,25 +150,26 @@ own tree. Treat each instance's ``clk`` and ``pclk`` pins as sinks with the
 insertion delays of the timing models.
 
 =======================================================  ==================  ==================
-Figure (run r13)                                         SS                  FF
+Figure (run r16)                                         SS                  FF
 =======================================================  ==================  ==================
-``clk`` insertion delay, min to max (model, 20 ps slew)  255.9 to 336.2 ps   146.5 to 203.2 ps
-``clk`` mean arrival at the registers (sign-off)         299.6 ps            170.8 ps
-``clk`` skew at the registers (flow's routed report)     64.1 ps             48.8 ps
-``clk`` skew at the port registers (sign-off)            30.2 ps             27.8 ps
-``clk`` pin capacitance (model)                          2.52 fF             2.98 fF
-``pclk`` insertion delay, min to max (model)             104.6 to 122.9 ps   61.6 to 70.4 ps
-``pclk`` mean arrival at the registers (sign-off)        128.3 ps            70.5 ps
-``pclk`` pin capacitance (model)                         4.03 fF             4.49 fF
+``clk`` insertion delay, min to max (model, 20 ps slew)  248.4 to 335.7 ps   143.3 to 211.9 ps
+``clk`` mean arrival at the registers (sign-off)         297.4 ps            173.6 ps
+``clk`` skew at the registers (flow's routed report)     70.7 ps             59.4 ps
+``clk`` skew at the port registers (sign-off)            17.9 ps             22.8 ps
+``clk`` pin capacitance (model)                          2.59 fF             3.04 fF
+``pclk`` insertion delay, min to max (model)             106.7 to 121.4 ps   62.3 to 70.8 ps
+``pclk`` mean arrival at the registers (sign-off)        133.7 ps            73.4 ps
+``pclk`` pin capacitance (model)                         4.57 fF             5.03 fF
 =======================================================  ==================  ==================
 
 The port budgets count from the mean arrival at the block's registers. The
 registers of the track router, the event builder and the APB master must
 therefore be clocked at that mean arrival, which means that your tree must
-deliver ``clk`` to each instance's pin 299.6 ps (SS) or 170.8 ps (FF) ahead
-of those registers, and ``pclk`` 128.3 ps or 70.5 ps ahead. Sign-off's
-mean includes the 5% OCV derates and its own clock slew, so it differs from
-the middle of the model's range by a few ps.
+deliver ``clk`` to each instance's pin 297.4 ps (SS) or 173.6 ps (FF) ahead
+of those registers, and ``pclk`` 133.7 ps or 73.4 ps ahead. Sign-off's
+mean is taken over the registers and includes the 5% OCV derates and its own
+clock slew, so it differs from the middle of the model's range by 4 to 5 ps
+on ``clk`` and by up to 20 ps on ``pclk``.
 
 Resets
 ------
@@ -245,7 +255,7 @@ Scan
 ----
 
 Every register is a scan flop. Chains 0 to 14 hold ``clk`` registers
-(1,698 or 1,699 flops each in run r13) and chain 15 holds ``pclk`` registers
+(1,696 or 1,697 flops each in run r16) and chain 15 holds ``pclk`` registers
 (496 flops), so no chain mixes clocks. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
@@ -276,10 +286,11 @@ the result link in grant order. A result packet is two header beats, one
 beat for each vertex and the track indices, 12 to a beat.
 
 The links take no event until the core holds a configuration. After a core
-reset the core receives the APB side's committed set (the reset values unless
-a set was committed) about 110 ns after ``rst_n`` rises, and ``STATUS``
-bit 1 then reads 1. An event of 32 sweeps took 22,959 cycles in the
-testbench's 32-sweep run, against the 33,840 cycles of the 24 us share. With
-the result link ready, the first header beat leaves at most 128 cycles plus
-the event's annealing cycles after its last track beat. The packet formats,
-registers and error rules are given in the Inverurie-VTX interface.
+reset the core receives the APB side's committed set (the reset values
+unless a set was committed) about 110 ns after ``rst_n`` rises, and
+``STATUS`` bit 1 then reads 1. An event of 32 sweeps took 28,975 cycles in
+the testbench's 32-sweep run in run r16, against the 33,840 cycles of the
+24 us share. With the result link ready, the first header beat leaves at
+most 128 cycles plus the event's annealing cycles after its last track beat.
+The packet formats, registers and error rules are given in the
+Inverurie-VTX interface.
