@@ -12,8 +12,8 @@ Every figure below comes from run r16, the release candidate, in which
 ``make signoff`` rebuilt the block from a clean checkout, ran the whole
 sign-off and wrote the views from its own layout. The run ended with
 ``SIGNOFF PASS``, and the project's own checks passed. The placed setup
-slack with ideal clocks (-48.4 ps after placement repair, against the flow's
--35 ps target) is still listed as open, although the clock tree and routing
+slack with ideal clocks (-55.9 ps at SS, from ``make report`` on the same
+placement, against the flow's -35 ps target) is still listed as open, although the clock tree and routing
 stages recover it and the routed layout meets setup. Power, IR drop and any
 path through a bank rest on the banks' typical-only Liberty view, so those
 figures are estimates.
