@@ -54,3 +54,14 @@ default draw; run r14p drew a second set (``--seed 2``) on the same route
 stage. The continuous-integration script ran on the same commit from a clean
 clone with an empty home folder: 18 steps passed, none failed, in 70 minutes
 on a loaded machine, and it rebuilt the same ``final.def``.
+
+Release run
+-----------
+
+``signoff run signoff/vtx.toml --release -j 8 --out build/signoff/release``
+on the same build took 60 minutes:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -37,4 +37,4 @@ r14c,RTL 6813069,detailed route fill and GDS (grid g10; setup margin 5 ps at glo
 r14d,RTL 6813069,detailed route fill and GDS (setup margin 15 ps at global route; marked nets routed again),15.3,0.0,4.7,0 over; 0 in reserve,0,,112934,,r14_power_grid_and_route.rst
 r14p,RTL freeze 77cf3c4,detailed route from r13b (stubs on unused bank pins; routing from M2) fill and GDS,9.6,0.0,5.4,0 over; 0 in reserve,0 deck markers (sampled),21390,125539,66.4,r14p_pin_metal_drc.rst
 r15,commit 28ab647,make signoff from a clean checkout: whole sign-off run on the r14d layout (SS/TT/FF; func and shift),25.1,0.0,3.8,0 over; 0 in reserve,33 deck markers (sampled),20379,126534,66.8,r15_make_signoff.rst
-r16,commit 2136259,make signoff from a clean checkout: whole sign-off run (SS/TT/FF; func and shift),21.6,0.0,6.1,0 over; 0 in reserve,0 deck markers (sampled),20397,127266,66.9,r16_release_candidate.rst
+r16,commit 2136259,make signoff from a clean checkout and the release run: SIGNOFF PASS (SS/TT/FF; func and shift),21.6,0.0,6.1,0 over; 0 in reserve,0 deck markers (sampled),20397,127266,66.9,r16_release_candidate.rst
