@@ -428,14 +428,19 @@ comes out of the wrapper's output register two cycles after the read.
 Floorplan
 ---------
 
-The die is a 3:2 rectangle, wider than tall. Its area is set by the
-synthesized netlist with scan flops, plus taps and the twelve banks, at 63%
-utilization over the whole core, keep-out included, as sign-off counts it.
-The flow computes it from the netlist. For the 113,491-cell netlist of run
-r06 (17,258 um\ :sup:`2` of cells, 1,899 um\ :sup:`2` more for the scan
-flops, 1,053 um\ :sup:`2` of banks and about 110 um\ :sup:`2` of taps)
-the core is 220.86 x 145.80 um and the die 225.18 x 150.12 um, with a
-2.16 um margin. The die height is a multiple of two rows (0.54 um).
+The die is 225.18 x 150.12 um and the core 220.86 x 145.80 um, inside a
+2.16 um margin. The outline was derived once, at RTL freeze, and the
+floorplan script sets it as constants, so that a change of the RTL never
+moves it. The derivation took the 113,491-cell netlist of run r06, with
+17,258 um\ :sup:`2` of cells, 1,899 um\ :sup:`2` more for the scan flops,
+1,053 um\ :sup:`2` of banks and about 110 um\ :sup:`2` of taps, 20,320
+um\ :sup:`2` in all. At 63% utilization over the whole core, keep-out
+included, as sign-off counts it, that needs a core of 32,254
+um\ :sup:`2`. A 3:2 die of height H with the margin then solves
+(1.5 H - 4.32)(H - 4.32) = 32,254, so H = 150.24 um. The height is rounded
+to a multiple of two rows (0.54 um), which gives 150.12 um, and the width is
+1.5 times that. The floorplan log gives the starting utilization of each new
+netlist in this outline.
 The northeast 30 x 30 um is blocked for cells and for signal routing on M1
 to M7. It is kept for the die's process and temperature monitor.
 

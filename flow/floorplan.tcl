@@ -41,25 +41,20 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area - $scan_extra}]
 
-# Size a 3:2 die for 63% over the whole core, taps included
-# Taps stand 25 um apart in alternate rows, so each row has one every 50 um plus one at each end.
-set utilization 0.63
+# Fix the outline that was frozen with the RTL
+# The die was sized once from the netlist of run r06 at 63% utilization, as the plan derives.
+set width 225.18
+set height 150.12
 set margin 2.16
+
+# Estimate the taps: one every 50 um in each row, plus one at each end
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set tap_area_total 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_area [expr {($cell_area + $scan_extra + $macro_area + $tap_area_total) / $utilization}]
-  # (1.5 H - 2 m)(H - 2 m) = core area
-  set height [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 6.0 * (4.0 * $margin * $margin - $core_area))) / 3.0}]
-  set core_width [expr {1.5 * $height - 2 * $margin}]
-  set rows [expr {($height - 2 * $margin) / $row_height}]
-  set tap_area_total [expr {$rows * (ceil($core_width / 50.0) + 2) * $tap_area}]
-}
+set core_width [expr {$width - 2 * $margin}]
+set rows [expr {($height - 2 * $margin) / $row_height}]
+set tap_area_total [expr {$rows * (ceil($core_width / 50.0) + 2) * $tap_area}]
+set utilization [expr {($cell_area + $scan_extra + $macro_area + $tap_area_total) / ($core_width * ($height - 2 * $margin))}]
 
-# Round the die to whole rows and sites, keeping 3:2
-set height [expr {round($height / 0.54) * 0.54}]
-set width [expr {1.5 * $height}]
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
   -site asap7sc7p5t
@@ -72,8 +67,8 @@ set core_urx [expr {[$core xMax] / double($dbu)}]
 set core_ury [expr {[$core yMax] / double($dbu)}]
 puts [format "floorplan: cells %.1f um2 (+%.1f for scan), macros %.1f um2, taps about %.1f um2" \
   $cell_area $scan_extra $macro_area $tap_area_total]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $width $height \
-  [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}]]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.1f%%" $width $height \
+  [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}] [expr {100.0 * $utilization}]]
 
 # Signals stay on M2 to M7, below the supply mesh
 set_routing_layers -signal M2-M7 -clock M4-M7
