@@ -1,4 +1,4 @@
-// Two-stage carry-save multiplier with a shifted output
+// Three-stage carry-save multiplier with a shifted output
 
 module vtx_booth_mul #(
   parameter int A_WIDTH = 16,
@@ -8,7 +8,7 @@ module vtx_booth_mul #(
 ) (
   input  logic                   clk,
   input  logic [A_WIDTH-1:0]     a,
-  input  logic [B_WIDTH-1:0]     b,
+  input  logic [B_WIDTH-1:0]     b_early,
   input  logic [SHIFT_WIDTH-1:0] shift,
   output logic [OUT_WIDTH-1:0]   shifted,
   output logic                   overflow
@@ -48,21 +48,34 @@ module vtx_booth_mul #(
   endfunction
 
   logic [B_WIDTH+2:0]     b_extended;
+  logic [DIGITS-1:0]      digit_one;
+  logic [DIGITS-1:0]      digit_two;
+  logic [DIGITS-1:0]      digit_negative;
   logic [WIDTH-1:0]       tree [LEVELS+1][ROWS];
   logic [WIDTH-1:0]       sum_row;
   logic [WIDTH-1:0]       carry_row;
   logic [SHIFT_WIDTH-1:0] row_shift;
+  logic [SHIFT_WIDTH-1:0] product_shift;
   logic [WIDTH-1:0]       product;
   logic [WIDTH-1:0]       product_shifted;
   logic [OUT_WIDTH-1:0]   shifted_inverted;
   logic                   overflow_inverted;
 
-  assign b_extended = {2'b00, b, 1'b0};
+  assign b_extended = {2'b00, b_early, 1'b0};
+
+  // Encode b into radix-4 digits in the cycle before a arrives, so that the row selects start
+  // from registers
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DIGITS; i++) begin
+      digit_one[i] <= b_extended[2*i] ^ b_extended[2*i+1];
+      digit_two[i] <= (b_extended[2*i +: 3] == 3'b011) | (b_extended[2*i +: 3] == 3'b100);
+      digit_negative[i] <= b_extended[2*i+2] & ~(b_extended[2*i+1] & b_extended[2*i]);
+    end
+  end
 
   // Form one radix-4 row per digit of b. A negative row is the complement of its magnitude, and
   // the missing ones go into a row of their own.
   always_comb begin
-    logic [2:0]     triple;
     logic           one;
     logic           two;
     logic           negative;
@@ -72,10 +85,9 @@ module vtx_booth_mul #(
     int groups;
     negations = '0;
     for (int i = 0; i < DIGITS; i++) begin
-      triple = b_extended[2*i +: 3];
-      one = triple[0] ^ triple[1];
-      two = (triple == 3'b011) | (triple == 3'b100);
-      negative = triple[2] & ~(triple[1] & triple[0]);
+      one = digit_one[i];
+      two = digit_two[i];
+      negative = digit_negative[i];
       magnitude = one ? {1'b0, a} : (two ? {a, 1'b0} : '0);
       tree[0][i] = WIDTH'({~negative, magnitude ^ {MAG{negative}}}) << (2 * i);
       negations = negations | (WIDTH'(negative) << (2 * i));
@@ -109,9 +121,14 @@ module vtx_booth_mul #(
     row_shift <= shift;
   end
 
-  // Add the two rows, shift the product down and flag the bits above the output
-  assign product = sum_row + carry_row;
-  assign product_shifted = product >> row_shift;
+  // Add the two rows
+  always_ff @(posedge clk) begin
+    product <= sum_row + carry_row;
+    product_shift <= row_shift;
+  end
+
+  // Shift the product down and flag the bits above the output
+  assign product_shifted = product >> product_shift;
 
   // Hold the outputs inverted, so that the flops' inverted outputs give them without inverters
   always_ff @(posedge clk) begin

@@ -29,19 +29,19 @@ module vtx_lane
   output logic        gibbs_first
 );
 
-  // The bus is registered at the input. Phase 1 then runs in stages 1 to 10, with G in stage 9
-  // and Z in stage 10. The buffer is a delay line behind stage 9, read at position K + 9, which is
+  // The bus is registered at the input. Phase 1 then runs in stages 1 to 11, with G in stage 10
+  // and Z in stage 11. The buffer is a delay line behind stage 10, read at position K + 9, which is
   // where the first entry of a track stands when the reciprocal of its Z leaves the normalize
   // stage and vtx_recip.
   // te, sh2 and Z0 are taken from the input sample in later stages. This needs a sweep's first
-  // track to start at least 10 cycles after the previous sweep's last prototype, which the
+  // track to start at least 11 cycles after the previous sweep's last prototype, which the
   // turnaround always gives. Everything that differs between tracks travels with the track.
-  localparam int FRONT = 10;
+  localparam int FRONT = 11;
   localparam int LINE_WIDTH = 30;
   localparam int RECIP_STAGES = 8;
   localparam int LINE_BASE = RECIP_STAGES + 2;
   localparam int LINE_DEPTH = LINE_BASE + PROTOS - 1;
-  localparam int BACK = 7;
+  localparam int BACK = 8;
   localparam int TAG_WIDTH = 24;
 
   logic gated_clk;
@@ -119,42 +119,35 @@ module vtx_lane
   end
 
   // Carry the track's fields to where they are used
-  logic        sweep_start_8;
-  logic        first_9;
-  logic [11:0] distance_9;
-  logic        sign_9;
-  logic        last_10;
-  logic        sweep_first_10;
-  logic        sweep_last_10;
-  logic [7:0]  weight_10;
-  logic [15:0] bm_1;
-  logic [7:0]  weight_1;
+  logic        sweep_start_9;
+  logic        first_10;
+  logic [11:0] distance_10;
+  logic        sign_10;
+  logic        last_11;
+  logic        sweep_first_11;
+  logic        sweep_last_11;
+  logic [7:0]  weight_11;
 
-  vtx_delay #(.WIDTH(1), .DEPTH(8)) u_start_delay (
+  vtx_delay #(.WIDTH(1), .DEPTH(9)) u_start_delay (
     .clk (gated_clk),
     .d   (input_first & track_sweep_first),
-    .q   (sweep_start_8)
+    .q   (sweep_start_9)
   );
 
-  vtx_delay #(.WIDTH(14), .DEPTH(8)) u_distance_delay (
+  vtx_delay #(.WIDTH(14), .DEPTH(9)) u_distance_delay (
     .clk (gated_clk),
     .d   ({first, distance, sign}),
-    .q   ({first_9, distance_9, sign_9})
+    .q   ({first_10, distance_10, sign_10})
   );
 
-  vtx_delay #(.WIDTH(11), .DEPTH(10)) u_track_delay (
+  vtx_delay #(.WIDTH(11), .DEPTH(11)) u_track_delay (
     .clk (gated_clk),
     .d   ({input_last, track_sweep_first, track_sweep_last, track_weight}),
-    .q   ({last_10, sweep_first_10, sweep_last_10, weight_10})
+    .q   ({last_11, sweep_first_11, sweep_last_11, weight_11})
   );
 
-  vtx_delay #(.WIDTH(24), .DEPTH(1)) u_beta_delay (
-    .clk (gated_clk),
-    .d   ({track_bm, track_weight}),
-    .q   ({bm_1, weight_1})
-  );
-
-  // Square the distance and scale the weight by the inverse temperature (stages 2 and 3)
+  // Square the distance (stages 2 and 3) and scale the weight by the inverse temperature (stages 1
+  // and 2)
   logic [23:0] square;
   logic [23:0] weight_beta;
 
@@ -166,25 +159,25 @@ module vtx_lane
 
   vtx_mul #(.A_WIDTH(16), .B_WIDTH(8), .PIECES(2)) u_weight_beta (
     .clk     (gated_clk),
-    .a       (bm_1),
-    .b       (weight_1),
+    .a       (track_bm),
+    .b       (track_weight),
     .product (weight_beta)
   );
 
-  // Form A = E x bm as (w x bm) x d^2 and scale it to a12 with 12 fractional bits (stages 4 and 5)
+  // Form A = E x bm as (w x bm) x d^2 and scale it to a12 with 12 fractional bits (stages 4 to 6)
   logic [15:0] exponent_scaled;
   logic        exponent_over;
 
   vtx_booth_mul #(.A_WIDTH(24), .B_WIDTH(24), .SHIFT_WIDTH(6), .OUT_WIDTH(16)) u_exponent (
     .clk      (gated_clk),
-    .a        (weight_beta),
-    .b        (square),
+    .a        (square),
+    .b_early  (weight_beta),
     .shift    (track_shift),
     .shifted  (exponent_scaled),
     .overflow (exponent_over)
   );
 
-  // Look up the table (stage 6)
+  // Look up the table (stage 7)
   logic [5:0]  table_index;
   logic [16:0] table_base;
   logic [9:0]  table_step;
@@ -202,13 +195,13 @@ module vtx_lane
     saturated <= exponent_over;
   end
 
-  // Interpolate between table entries (stages 7 and 8)
+  // Interpolate between table entries (stages 8 and 9)
   logic [15:0] step_product;
-  logic [16:0] table_base_8;
-  logic [3:0]  integer_part_8;
-  logic        saturated_8;
+  logic [16:0] table_base_9;
+  logic [3:0]  integer_part_9;
+  logic        saturated_9;
 
-  vtx_mul #(.A_WIDTH(10), .B_WIDTH(6), .PIECES(1)) u_interpolate (
+  vtx_mul #(.A_WIDTH(10), .B_WIDTH(6), .PIECES(2)) u_interpolate (
     .clk     (gated_clk),
     .a       (table_step),
     .b       (remainder),
@@ -218,35 +211,35 @@ module vtx_lane
   vtx_delay #(.WIDTH(22), .DEPTH(2)) u_base_delay (
     .clk (gated_clk),
     .d   ({table_base, integer_part, saturated}),
-    .q   ({table_base_8, integer_part_8, saturated_8})
+    .q   ({table_base_9, integer_part_9, saturated_9})
   );
 
-  // Round the step, subtract it and shift by the integer part (stage 9)
+  // Round the step, subtract it and shift by the integer part (stage 10)
   logic [16:0] mantissa;
   logic [16:0] gibbs;
 
-  assign mantissa = table_base_8 - 17'((step_product + 16'd32) >> 6);
+  assign mantissa = table_base_9 - 17'((step_product + 16'd32) >> 6);
 
   always_ff @(posedge gated_clk) begin
-    gibbs <= saturated_8 ? 17'd0 : mantissa >> integer_part_8;
+    gibbs <= saturated_9 ? 17'd0 : mantissa >> integer_part_9;
   end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       gibbs_first <= 1'b0;
     end else begin
-      gibbs_first <= front_valid[8] & sweep_start_8;
+      gibbs_first <= front_valid[9] & sweep_start_9;
     end
   end
 
-  // Add G into the partition function, from Z0 at the first prototype (stage 10)
+  // Add G into the partition function, from Z0 at the first prototype (stage 11)
   logic [20:0] partition;
   logic [3:0]  last_k;
 
   always_ff @(posedge gated_clk) begin
-    if (front_valid[9]) begin
-      partition <= (first_9 ? 21'(track_z0) : partition) + 21'(gibbs);
-      last_k <= first_9 ? 4'd0 : last_k + 4'd1;
+    if (front_valid[10]) begin
+      partition <= (first_10 ? 21'(track_z0) : partition) + 21'(gibbs);
+      last_k <= first_10 ? 4'd0 : last_k + 4'd1;
     end
   end
 
@@ -267,18 +260,18 @@ module vtx_lane
     end
   end
 
-  // Normalize Z to a 16-bit mantissa (stage 11)
+  // Normalize Z to a 16-bit mantissa (stage 12)
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       normal_valid <= 1'b0;
     end else begin
-      normal_valid <= front_valid[FRONT] & last_10;
+      normal_valid <= front_valid[FRONT] & last_11;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     normal_mantissa <= 16'({partition, 15'd0} >> leading_one);
-    normal_tag <= {leading_one, weight_10, track_sh2, sweep_first_10, sweep_last_10, last_k};
+    normal_tag <= {leading_one, weight_11, track_sh2, sweep_first_11, sweep_last_11, last_k};
   end
 
   // A track with Z = 0 has G = 0 for every prototype, so its P is 0 whatever the reciprocal of
@@ -306,7 +299,7 @@ module vtx_lane
   // Shift G, |d| and the sign of d along the delay line. Every position holds the complement of
   // the one before, so that each flop's inverted output drives the next without an inverter.
   always_ff @(posedge gated_clk) begin
-    line[1] <= ~{gibbs, distance_9, sign_9};
+    line[1] <= ~{gibbs, distance_10, sign_10};
     for (int p = 2; p <= LINE_DEPTH; p++) begin
       line[p] <= ~line[p-1];
     end
@@ -449,14 +442,14 @@ module vtx_lane
   logic [32:0] gibbs_recip;
   logic [19:0] weighted_distance;
 
-  vtx_mul #(.A_WIDTH(17), .B_WIDTH(16), .PIECES(2)) u_gibbs_recip (
+  vtx_mul #(.A_WIDTH(17), .B_WIDTH(16), .PIECES(4)) u_gibbs_recip (
     .clk     (gated_clk),
     .a       (read_gibbs),
     .b       (read_recip),
     .product (gibbs_recip)
   );
 
-  vtx_mul #(.A_WIDTH(12), .B_WIDTH(8), .PIECES(1)) u_weighted_distance (
+  vtx_mul #(.A_WIDTH(12), .B_WIDTH(8), .PIECES(2)) u_weighted_distance (
     .clk     (gated_clk),
     .a       (read_distance),
     .b       (read_weight),
@@ -487,22 +480,22 @@ module vtx_lane
   logic [23:0] zeroth;
   logic [35:0] first_full;
 
-  vtx_mul #(.A_WIDTH(16), .B_WIDTH(8), .PIECES(1)) u_zeroth (
+  vtx_mul #(.A_WIDTH(16), .B_WIDTH(8), .PIECES(2)) u_zeroth (
     .clk     (gated_clk),
     .a       (posterior),
     .b       (weight_3),
     .product (zeroth)
   );
 
-  vtx_mul #(.A_WIDTH(16), .B_WIDTH(20), .PIECES(2)) u_first (
+  vtx_mul #(.A_WIDTH(16), .B_WIDTH(20), .PIECES(4)) u_first (
     .clk     (gated_clk),
     .a       (posterior),
     .b       (weighted_distance_3),
     .product (first_full)
   );
 
-  // Form P u^2 = t0 E and round it to nearest even at 2^sh2 (stages P6 and P7)
-  vtx_mul_round #(.A_WIDTH(36), .B_WIDTH(20), .PIECES(2), .SHIFT_WIDTH(5), .OUT_WIDTH(31)) u_second (
+  // Form P u^2 = t0 E and round it to nearest even at 2^sh2 (stages P6 to P8)
+  vtx_mul_round #(.A_WIDTH(36), .B_WIDTH(20), .PIECES(4), .SHIFT_WIDTH(5), .OUT_WIDTH(31)) u_second (
     .clk     (gated_clk),
     .a       (first_full),
     .b       (weighted_distance_5),
@@ -510,31 +503,36 @@ module vtx_lane
     .rounded (mo_t2)
   );
 
-  // Round the first moment to nearest even at 2^6 with the sign of d (stage P6), then hold it
-  // inverted for the bus (stage P7). A negative term adds 33 to the complement of P u, which is
-  // 32 - P u, and a tie leaves zeros below bit 6 and then loses its LSB.
+  // Round the first moment to nearest even at 2^6 with the sign of d (stages P6 and P7), then
+  // hold it inverted for the bus (stage P8). A negative term adds 33 to the complement of P u,
+  // which is 32 - P u, and a tie leaves zeros below bit 6 and then loses its LSB.
   logic [36:0] first_biased;
+  logic [30:0] first_high;
   logic        first_tie;
   logic [30:0] first_term;
   logic [30:0] first_term_inverted;
-  logic [23:0] zeroth_7;
+  logic [23:0] zeroth_8;
 
   assign first_biased = (sign_5 ? ~{1'b0, first_full} : {1'b0, first_full}) + (sign_5 ? 37'd33 : 37'd32);
-  assign first_tie = first_biased[5:0] == '0;
 
   always_ff @(posedge gated_clk) begin
-    first_term <= {first_biased[36:7], first_biased[6] & !first_tie};
+    first_high <= first_biased[36:6];
+    first_tie <= first_biased[5:0] == '0;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    first_term <= {first_high[30:1], first_high[0] & !first_tie};
     first_term_inverted <= ~first_term;
   end
 
-  vtx_delay #(.WIDTH(24), .DEPTH(2)) u_zeroth_delay (
+  vtx_delay #(.WIDTH(24), .DEPTH(3)) u_zeroth_delay (
     .clk (gated_clk),
     .d   (zeroth),
-    .q   (zeroth_7)
+    .q   (zeroth_8)
   );
 
   // Drive the moment bus from the last stage's registers
-  assign mo_t0 = 31'(zeroth_7);
+  assign mo_t0 = 31'(zeroth_8);
   assign mo_t1 = ~first_term_inverted;
   assign mo_valid = back_valid[BACK];
 

@@ -1,4 +1,4 @@
-// Two-stage multiplier with rounding
+// Three-stage multiplier with rounding
 
 module vtx_mul_round #(
   parameter int A_WIDTH = 16,
@@ -22,7 +22,9 @@ module vtx_mul_round #(
   logic [PART_WIDTH-1:0]   part [PIECES];
   logic [SHIFT_WIDTH-1:0]  part_shift;
   logic [WIDTH-1:0]        half;
+  logic [WIDTH-1:0]        sum;
   logic [WIDTH-1:0]        total;
+  logic [SHIFT_WIDTH-1:0]  total_shift;
   logic [WIDTH-1:0]        low_mask;
   logic [OUT_WIDTH-1:0]    kept;
   logic                    tie;
@@ -42,16 +44,21 @@ module vtx_mul_round #(
   assign half = (part_shift == '0) ? '0 : (WIDTH'(1) << (part_shift - 1'b1));
 
   always_comb begin
-    total = half;
+    sum = half;
     for (int i = 0; i < PIECES; i++) begin
-      total = total + (WIDTH'(part[i]) << (i * SLICE));
+      sum = sum + (WIDTH'(part[i]) << (i * SLICE));
     end
   end
 
+  always_ff @(posedge clk) begin
+    total <= sum;
+    total_shift <= part_shift;
+  end
+
   // Round half to even: a tie leaves only zeros below the output LSB, and the LSB is then cleared
-  assign low_mask = (WIDTH'(1) << part_shift) - 1'b1;
-  assign kept = OUT_WIDTH'(total >> part_shift);
-  assign tie = (part_shift != '0) && ((total & low_mask) == '0);
+  assign low_mask = (WIDTH'(1) << total_shift) - 1'b1;
+  assign kept = OUT_WIDTH'(total >> total_shift);
+  assign tie = (total_shift != '0) && ((total & low_mask) == '0);
 
   // Hold the result inverted, so that the flop's inverted output gives it without an inverter
   always_ff @(posedge clk) begin

@@ -12,10 +12,10 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import vtx_arith as va  # noqa: E402
 
 # lane latencies, cycle 0 = bc_first at the lane inputs
-GIBBS_LATENCY = 10
-MOMENT_LATENCY = 27
+GIBBS_LATENCY = 11
+MOMENT_LATENCY = 29
 # idle cycles a new sweep needs after the last prototype of the previous one
-SWEEP_GAP = 10
+SWEEP_GAP = 11
 
 Z_MIN, Z_MAX = -2048, 2047
 
