@@ -278,23 +278,23 @@ broadcast registers                    2
 lane front end to first Gibbs weight   12 or fewer
 turnaround at one prototype            29 or fewer        32
 turnaround at 16 prototypes            about 14           32
-fill                                   K + 25 or fewer
+fill                                   K + 21 or fewer    K + 25
 =====================================  =================  ===================
 
 Prototype 0 becomes final K - 1 cycles before the last accumulate, so the
 turnaround shrinks as K grows. The unit bench of the engine measures a
-turnaround of 28 - K cycles after a sweep of K prototypes (27 at one
-prototype, 12 at 16) and a fill of K + 20 cycles, at three lanes as at six. The header counts the last
-accumulate in both the sweep and the turnaround, so each sweep after the
-first adds its turnaround less one cycle. The start, from the first
-broadcast word to the first Gibbs weight, and the final update after the
-last accumulate add 26 cycles together. An event of N sweeps with
-K\ :sub:`s` prototypes in sweep s therefore takes
+turnaround of 29 - K cycles after a sweep of K prototypes (28 at one
+prototype, 13 at 16) and a fill of K + 21 cycles, at three lanes as at six.
+The header counts the last accumulate in both the sweep and the turnaround,
+so each sweep after the first adds its turnaround less one cycle. The start,
+from the first broadcast word to the first Gibbs weight, and the final
+update after the last accumulate add 27 cycles together. An event of N
+sweeps with K\ :sub:`s` prototypes in sweep s therefore takes
 
-    sum over s of ((384 / ``LANES``) x K\ :sub:`s` + K\ :sub:`s` + 20)
-    + sum over s < N - 1 of (27 - K\ :sub:`s`) + 26
+    sum over s of ((384 / ``LANES``) x K\ :sub:`s` + K\ :sub:`s` + 21)
+    + sum over s < N - 1 of (28 - K\ :sub:`s`) + 27
 
-    = (384 / ``LANES``) x sum K\ :sub:`s` + K\ :sub:`N-1` + 47 N - 1 cycles.
+    = (384 / ``LANES``) x sum K\ :sub:`s` + K\ :sub:`N-1` + 49 N - 1 cycles.
 
 The split rule sets the largest sum. A prototype splits at most every second
 sweep, so K\ :sub:`s` is at most 2 K\ :sub:`s-2`, and never more than 16.
@@ -302,13 +302,12 @@ The fastest growth is 1, 2, 2, 4, 4, 8 and 8 prototypes in sweeps 0 to 6,
 then 16 in the remaining 25 sweeps, which sums to 429. At six lanes an event
 of 32 sweeps then takes at most
 
-    64 x 429 + 16 + 47 x 32 - 1 = 27,456 + 1,519 = 28,975 cycles,
+    64 x 429 + 16 + 49 x 32 - 1 = 27,456 + 1,583 = 29,039 cycles,
 
-against 33,800. The testbench run ``sweeps32`` grows exactly this fast and
-measures 28,975 cycles (``make signoff-function`` after run r13). The totals
-that the unit bench of the engine prints for its six events also fit the
-formula exactly, at six and at three lanes. With three lanes the same event takes 56,431 cycles, so only six
-lanes meet the 24 us share.
+against 33,800. The testbench run ``sweeps32`` grows exactly this fast. The
+totals that the unit bench of the engine prints for its six events also fit
+the formula exactly, at six and at three lanes. With three lanes the same
+event takes 56,495 cycles, so only six lanes meet the 24 us share.
 
 Lane pipeline
 -------------
@@ -320,15 +319,42 @@ consecutive cycles.
 Phase 1 forms d, E = w d\ :sup:`2`, the exponent a12, the table lookup and
 interpolation and the Gibbs weight G, and adds G into Z. It writes G, d and E
 (or what the lane needs to form them again) into a buffer. Every multiplier
-is split over two stages, and phase 1 takes at most 12 stages from the
-broadcast register to G.
+is split over two stages or more, and phase 1 takes at most 12 stages from
+the broadcast register to G.
+
+=======  ====================================================================
+Stage    Work
+=======  ====================================================================
+0        input registers: the track's z and w, the sweep fields, the position
+1        d and its sign; w x bm, slices of bm
+2        w x bm, sum; d\ :sup:`2`, products of the halves
+3        d\ :sup:`2`, sum; radix-4 digits of w x bm
+4        rows of (w x bm) x d\ :sup:`2`, reduced to two
+5        the two rows added
+6        shift to a12 with 12 fractional bits, flag of the bits above
+7        table lookup
+8 and 9  interpolation product, in slices of 3 bits, and its sum
+10       G: rounded step subtracted, shift by the integer part
+11       Z: G added
+12       normalized Z, the reciprocal's input
+=======  ====================================================================
+
+Each multiplier slice holds 2 to 5 rows, and every final add, shift and
+round has a stage of its own. The lane samples te, sh2 and Z0 with a track's
+first prototype and reads them again up to stage 12, so a sweep's first
+track must reach the lane at least 11 cycles after the previous sweep's last
+prototype, which the turnaround always gives.
 
 Phase 2 starts when Z of the track is complete. It takes recip(Z) and then,
 for each k in order, reads G and d from the buffer and forms P, t0, t1 and
-t2. Phase 2 never reads the broadcast bus, because the next sweep's positions
+t2. The buffer read is stage P0, G x recip(Z) in slices of 4 bits and its sum
+take P1 and P2, the shift to P takes P3, t0 and P u take P4 and P5, and
+the product for t2 takes P6 and P7 and is rounded in P8. The first moment
+is rounded in P6 and truncated in P7, and every term leaves on the moment
+bus from a register of P8. Phase 2 never reads the broadcast bus, because the next sweep's positions
 are broadcast while the last track of a sweep is still in phase 2. The buffer
 holds 16 prototypes plus the reciprocal's latency. Phase 2 of track i runs
-while phase 1 of track i + 1 fills the buffer. A lane is about 32 stages in
+while phase 1 of track i + 1 fills the buffer. A lane is about 30 stages in
 all.
 
 Reduction and accumulation

@@ -16,7 +16,7 @@ module vtx_booth_mul #(
 
   localparam int WIDTH = A_WIDTH + B_WIDTH;
   localparam int DIGITS = B_WIDTH / 2 + 1;
-  localparam int ROWS = DIGITS + 2;
+  localparam int ROWS = DIGITS;
   localparam int MAG = A_WIDTH + 1;
 
   function automatic int rows_after(input int rows);
@@ -34,18 +34,6 @@ module vtx_booth_mul #(
   endfunction
 
   localparam int LEVELS = level_count(ROWS);
-
-  // Correct for the sign bit of every row, which is stored inverted
-  function automatic logic [WIDTH-1:0] sign_correction();
-    logic [WIDTH-1:0] total;
-    total = '0;
-    for (int i = 0; i < DIGITS; i++) begin
-      if (MAG + 2 * i < WIDTH) begin
-        total = total - (WIDTH'(1) << (MAG + 2 * i));
-      end
-    end
-    return total;
-  endfunction
 
   logic [B_WIDTH+2:0]     b_extended;
   logic [DIGITS-1:0]      digit_one;
@@ -74,26 +62,32 @@ module vtx_booth_mul #(
   end
 
   // Form one radix-4 row per digit of b. A negative row is the complement of its magnitude, and
-  // the missing ones go into a row of their own.
+  // its missing one goes into the free low bits of the next row. The sign extensions are folded
+  // into each row's top bits, {~s, s, s} for the first row and {1, ~s} for the others, which
+  // stand for the sign bits and the constant that corrects them. The top digit of an unsigned b
+  // is never negative, so no one is left over.
   always_comb begin
     logic           one;
     logic           two;
     logic           negative;
+    logic           carried;
     logic [MAG-1:0] magnitude;
-    logic [WIDTH-1:0] negations;
     int rows;
     int groups;
-    negations = '0;
+    carried = 1'b0;
     for (int i = 0; i < DIGITS; i++) begin
       one = digit_one[i];
       two = digit_two[i];
       negative = digit_negative[i];
       magnitude = one ? {1'b0, a} : (two ? {a, 1'b0} : '0);
-      tree[0][i] = WIDTH'({~negative, magnitude ^ {MAG{negative}}}) << (2 * i);
-      negations = negations | (WIDTH'(negative) << (2 * i));
+      if (i == 0) begin
+        tree[0][i] = WIDTH'({~negative, negative, negative, magnitude ^ {MAG{negative}}});
+      end else begin
+        tree[0][i] = (WIDTH'({1'b1, ~negative, magnitude ^ {MAG{negative}}}) << (2 * i))
+                     | (WIDTH'(carried) << (2 * i - 2));
+      end
+      carried = negative;
     end
-    tree[0][DIGITS] = negations;
-    tree[0][DIGITS+1] = sign_correction();
 
     // Reduce the rows three to two until two are left
     rows = ROWS;
