@@ -48,6 +48,7 @@ module vtx_proto
   localparam logic [6:0] LAST_TRACK = 7'(TRACK_SLOTS - 1);
 
   localparam int TAG_WIDTH = 4 + 6 + 1;
+  localparam int GROUPS = 4;
 
   // Prototype file
   logic [PROTOS-1:0][11:0] file_y;
@@ -87,18 +88,24 @@ module vtx_proto
   logic [TAG_WIDTH-1:0]    s2_tag;
 
   logic                    recip_valid;
-  logic [8:0]              recip_one;
-  logic [8:0]              recip_two;
-  logic [8:0]              recip_negative;
+  logic [2*GROUPS-1:0][7:0] digit_one;
+  logic [2*GROUPS-1:0][7:0] digit_two;
+  logic [2*GROUPS-1:0][7:0] digit_negative;
+  logic [2*GROUPS-1:0][8:0] recip_one;
+  logic [2*GROUPS-1:0][8:0] recip_two;
+  logic [2*GROUPS-1:0][8:0] recip_negative;
   logic [TAG_WIDTH-1:0]    recip_tag;
   logic [TAG_WIDTH:0]      back_tag;
   logic [TAG_WIDTH-1:0]    back_rest;
   logic [3:0]              r_k;
   logic [5:0]              r_zeros;
   logic                    r_zero;
+  logic [6:0]              back_ts_shift;
+  logic                    back_bound_over;
+  logic [6:0]              pass_ts_limit;
   logic [6:0]              r_ts_shift;
+  logic                    r_bound_over;
   logic [55:0]             ts_scaled;
-  logic [4:0]              pass_ts_top;
   logic [4:0]              ts_top;
   logic                    pass_ts_zero;
 
@@ -120,9 +127,12 @@ module vtx_proto
   logic                    s12_zero;
   logic                    s12_tc;
   logic [55:0]             s12_product;
+  logic [5:0]              s12_shift;
+  logic [55:0]             s12_above;
   logic [5:0]              round_shift;
+  logic [55:0]             above_shift;
   logic [55:0]             shifted;
-  logic [55:0]             sticky_mask;
+  logic [55:0]             flipped;
 
   logic                    s13_valid;
   logic [3:0]              s13_k;
@@ -199,7 +209,7 @@ module vtx_proto
     if (fin_valid && fin_k == 4'd0) begin
       pass_sh2 <= bc_sh2;
       pass_ts <= current_ts;
-      pass_ts_top <= ts_top;
+      pass_ts_limit <= 7'd70 - 7'(ts_top);
       pass_ts_zero <= current_ts == 32'd0;
     end
   end
@@ -239,21 +249,24 @@ module vtx_proto
     s2_tag <= {s1_k, s1_zeros, s1_zero};
   end
 
-  // Stages 3 to 10: reciprocal of the mantissa
-  vtx_proto_recip u_recip (
+  // Stages 3 to 10: reciprocal of the mantissa, with a copy of its digits for each slice of
+  // the two multipliers
+  vtx_proto_recip #(.COPIES(2 * GROUPS)) u_recip (
     .clk          (clk),
     .rst_n        (rst_n),
     .in_valid     (s2_valid),
     .in_mantissa  (s2_mantissa),
     .out_valid    (recip_valid),
-    .out_one      (recip_one[7:0]),
-    .out_two      (recip_two[7:0]),
-    .out_negative (recip_negative[7:0])
+    .out_one      (digit_one),
+    .out_two      (digit_two),
+    .out_negative (digit_negative)
   );
 
-  assign recip_one[8] = 1'b1;
-  assign recip_two[8] = 1'b0;
-  assign recip_negative[8] = 1'b0;
+  for (genvar copy = 0; copy < 2 * GROUPS; copy++) begin : g_digit
+    assign recip_one[copy] = {1'b1, digit_one[copy]};
+    assign recip_two[copy] = {1'b0, digit_two[copy]};
+    assign recip_negative[copy] = {1'b0, digit_negative[copy]};
+  end
 
   // Read M1 and M2 back from the accumulator two cycles before the reciprocal is ready
   vtx_delay #(.WIDTH(TAG_WIDTH + 1), .DEPTH(6)) u_back_delay (
@@ -265,31 +278,36 @@ module vtx_proto
   assign {back_valid, back_rest} = back_tag;
   assign back_k = back_rest[TAG_WIDTH-1 -: 4];
 
-  vtx_delay #(.WIDTH(TAG_WIDTH), .DEPTH(2)) u_tag_delay (
+  // Form the threshold's shift here and carry it with the tag, so that stage 11 starts
+  // from a register
+  assign back_ts_shift = 7'd69 - 7'(back_rest[TAG_WIDTH-5 -: 6]) - 7'(pass_sh2);
+  assign back_bound_over = !pass_ts_zero & (back_ts_shift >= pass_ts_limit);
+
+  vtx_delay #(.WIDTH(TAG_WIDTH + 8), .DEPTH(2)) u_tag_delay (
     .clk (clk),
-    .d   (back_rest),
-    .q   (recip_tag)
+    .d   ({back_bound_over, back_ts_shift, back_rest}),
+    .q   ({r_bound_over, r_ts_shift, recip_tag})
   );
 
   assign {r_k, r_zeros, r_zero} = recip_tag;
 
   // Stage 11: M1 x R0 and M2 x R0 in carry-save form
-  vtx_proto_mul #(.A_WIDTH(40), .DIGITS(9), .A_SIGNED(1'b1)) u_shift_mul (
+  vtx_proto_mul #(.A_WIDTH(40), .DIGITS(9), .A_SIGNED(1'b1), .GROUPS(GROUPS)) u_shift_mul (
     .clk        (clk),
     .a          (back_m1),
-    .b_one      (recip_one),
-    .b_two      (recip_two),
-    .b_negative (recip_negative),
+    .b_one      (recip_one[GROUPS-1:0]),
+    .b_two      (recip_two[GROUPS-1:0]),
+    .b_negative (recip_negative[GROUPS-1:0]),
     .sum        (shift_sum),
     .carry      (shift_carry)
   );
 
-  vtx_proto_mul #(.A_WIDTH(40), .DIGITS(9), .A_SIGNED(1'b0), .WIDTH(57)) u_tc_mul (
+  vtx_proto_mul #(.A_WIDTH(40), .DIGITS(9), .A_SIGNED(1'b0), .WIDTH(57), .GROUPS(GROUPS)) u_tc_mul (
     .clk        (clk),
     .a          (back_m2),
-    .b_one      (recip_one),
-    .b_two      (recip_two),
-    .b_negative (recip_negative),
+    .b_one      (recip_one[2*GROUPS-1:GROUPS]),
+    .b_two      (recip_two[2*GROUPS-1:GROUPS]),
+    .b_negative (recip_negative[2*GROUPS-1:GROUPS]),
     .sum        (tc_sum),
     .carry      (tc_carry)
   );
@@ -308,7 +326,6 @@ module vtx_proto
 
   // The bound is (TS << (16 + e0 - sh2 + 14)) >> 14, one left shift for both signs of the
   // exponent. It reaches 2^56 exactly when the leading one of TS lands at bit 70.
-  assign r_ts_shift = 7'd69 - 7'(r_zeros) - 7'(pass_sh2);
   assign ts_scaled = 56'(({70'd0, pass_ts} << r_ts_shift) >> 14);
 
   always_ff @(posedge clk) begin
@@ -316,7 +333,7 @@ module vtx_proto
     s11_zeros <= r_zeros;
     s11_zero <= r_zero;
     s11_bound <= ts_scaled;
-    s11_bound_over <= !pass_ts_zero & ((8'(pass_ts_top) + 8'(r_ts_shift)) >= 8'd70);
+    s11_bound_over <= r_bound_over;
   end
 
   // Stage 12: add the M1 rows, and compare the M2 rows with the bound. V - bound - 1 lies
@@ -324,27 +341,35 @@ module vtx_proto
   // ~bound is not negative.
   assign tc_below = 1'((tc_sum + tc_carry + ~{1'b0, s11_bound}) >> 56);
 
+  // Mark the bits at and above the rounding shift 48 - zeros
+  assign round_shift = 6'd48 - s11_zeros;
+  assign above_shift = 56'hFF_FFFF_FFFF_FFFF << round_shift;
+
   always_ff @(posedge clk) begin
     s12_k <= s11_k;
     s12_zeros <= s11_zeros;
+    s12_shift <= round_shift;
+    s12_above <= above_shift;
     s12_zero <= s11_zero;
     s12_product <= shift_sum + shift_carry;
     s12_tc <= !s11_bound_over & !tc_below;
   end
 
   // Stage 13: shift for rounding to nearest even, and the file read. M1 x R0 is signed, so the
-  // shift is arithmetic and rounds towards minus infinity before the round bit is added.
-  assign round_shift = 6'd48 - s12_zeros;
-  assign shifted = 56'($signed(s12_product) >>> round_shift);
-  assign sticky_mask = ~(56'hFF_FFFF_FFFF_FFFF << round_shift);
+  // shift is arithmetic and rounds towards minus infinity before the round bit is added. The
+  // range test, the round bit and the sticky bits take masks of the shift rather than the
+  // shifted value.
+  assign shifted = 56'($signed(s12_product) >>> s12_shift);
+  assign flipped = s12_product ^ {56{s12_product[55]}};
 
   always_ff @(posedge clk) begin
     s13_k <= s12_k;
     s13_negative <= s12_product[55];
     s13_zero <= s12_zero;
     s13_quotient <= shifted[14:1];
-    s13_big <= shifted[55:14] != {42{shifted[55]}};
-    s13_round_up <= shifted[0] & (shifted[1] | |(s12_product & sticky_mask));
+    s13_big <= |(flipped & (s12_above << 14));
+    s13_round_up <= |(s12_product & s12_above & ~(s12_above << 1))
+                  & (shifted[1] | |(s12_product & ~s12_above));
     s13_tc <= s12_tc;
     s13_y <= file_y[file_index];
     s13_sibling <= file_sibling[file_index];

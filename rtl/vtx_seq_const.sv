@@ -31,9 +31,22 @@ module vtx_seq_const
   } state_t;
 
   state_t      state;
+  state_t      state_next;
   logic [4:0]  step;
-  logic        stepping;
+  logic [4:0]  step_next;
   logic        last_step;
+  logic        cool_load;
+  logic        threshold_load;
+  logic        divide_load;
+  logic        outlier_load;
+  logic        multiplying;
+  logic        dividing;
+  logic        cool_end;
+  logic        threshold_end;
+  logic        table_state;
+  logic        lookup_state;
+  logic        product_state;
+  logic        weight_state;
   logic [31:0] multiplicand;
   logic [47:0] product;
   logic [32:0] product_sum;
@@ -44,14 +57,19 @@ module vtx_seq_const
   logic [32:0] remainder_less;
   logic [4:0]  leading_zeros;
   logic [4:0]  exponent;
+  logic [5:0]  outlier_shift;
+  logic [27:0] outlier_limit;
   logic [47:0] exponent_product;
+  logic        outlier_over;
   logic [16:0] a12;
   logic [16:0] table_value;
   logic [9:0]  table_step;
-  logic [15:0] step_product;
   logic [16:0] table_entry;
   logic [9:0]  table_difference;
-  logic [15:0] table_product;
+  logic [5:0]  fraction;
+  logic [12:0] product_low;
+  logic [12:0] product_high;
+  logic [22:0] weight_scaled;
   logic [16:0] mantissa;
   logic [3:0]  whole;
 
@@ -68,7 +86,6 @@ module vtx_seq_const
   assign exponent = 5'd31 - leading_zeros;
 
   // Each phase loads in step 0 and works one bit a cycle in steps 1 to 16
-  assign stepping = step != 5'd0;
   assign last_step = step == 5'd16;
 
   // Add the multiplicand where the multiplier bit is set
@@ -80,115 +97,143 @@ module vtx_seq_const
   assign remainder_shifted = {remainder, 1'b1};
   assign remainder_less = remainder_shifted - {1'b0, divisor};
 
-  // Split the exponent into integer part, table index and remainder
-  assign exponent_product = product >> ({1'b0, beta_exponent} + 6'd4);
+  // Split the exponent into integer part, table index and remainder. The shift and the
+  // limit above which a12 saturates are set up with the exponent, so that the shift and the
+  // range test run side by side.
+  assign exponent_product = product >> outlier_shift;
+  assign outlier_over = |(product[47:20] & outlier_limit);
   assign table_value = EXP_TAB[a12[11:6]];
   assign table_step = EXP_DIF[a12[11:6]];
-  assign step_product = 16'(table_difference) * 16'(a12[5:0]);
   assign whole = a12[15:12];
 
+  // Take the interpolation as table_entry - (table_difference x fraction + 32) / 64, rounded
+  // down, in one subtraction of two partial products
+  assign weight_scaled = {table_entry, 6'd31} - 23'(product_low) - {7'd0, product_high, 3'd0};
+
   // Step through the phases
+  always_comb begin
+    state_next = state;
+    step_next = step;
+    case (state)
+      IDLE: begin
+        step_next = 5'd0;
+        if (start) begin
+          state_next = COOL;
+        end
+      end
+      COOL, THRESHOLD, DIVIDE, OUTLIER: begin
+        step_next = last_step ? 5'd0 : step + 5'd1;
+        if (last_step) begin
+          state_next = state_t'(state + 4'd1);
+        end
+      end
+      TABLE: begin
+        state_next = LOOKUP;
+      end
+      LOOKUP: begin
+        state_next = PRODUCT;
+      end
+      PRODUCT: begin
+        state_next = WEIGHT;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // Decode the next state into one flag for each load, step and end, so that the wide
+  // registers below take their enables and selects straight from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= 5'd0;
       done <= 1'b0;
+      cool_load <= 1'b0;
+      threshold_load <= 1'b0;
+      divide_load <= 1'b0;
+      outlier_load <= 1'b0;
+      multiplying <= 1'b0;
+      dividing <= 1'b0;
+      cool_end <= 1'b0;
+      threshold_end <= 1'b0;
+      table_state <= 1'b0;
+      lookup_state <= 1'b0;
+      product_state <= 1'b0;
+      weight_state <= 1'b0;
     end else begin
-      done <= 1'b0;
-      case (state)
-        IDLE: begin
-          step <= 5'd0;
-          if (start) begin
-            state <= COOL;
-          end
-        end
-        COOL, THRESHOLD, DIVIDE, OUTLIER: begin
-          step <= last_step ? 5'd0 : step + 5'd1;
-          if (last_step) begin
-            state <= state_t'(state + 4'd1);
-          end
-        end
-        TABLE: begin
-          state <= LOOKUP;
-        end
-        LOOKUP: begin
-          state <= PRODUCT;
-        end
-        PRODUCT: begin
-          state <= WEIGHT;
-        end
-        WEIGHT: begin
-          state <= IDLE;
-          done <= 1'b1;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
+      step <= step_next;
+      done <= state == WEIGHT;
+      cool_load <= (state_next == COOL) & (step_next == 5'd0);
+      threshold_load <= (state_next == THRESHOLD) & (step_next == 5'd0);
+      divide_load <= (state_next == DIVIDE) & (step_next == 5'd0);
+      outlier_load <= (state_next == OUTLIER) & (step_next == 5'd0);
+      multiplying <= ((state_next == COOL) | (state_next == THRESHOLD) | (state_next == OUTLIER))
+                   & (step_next != 5'd0);
+      dividing <= (state_next == DIVIDE) & (step_next != 5'd0);
+      cool_end <= (state_next == COOL) & (step_next == 5'd16);
+      threshold_end <= (state_next == THRESHOLD) & (step_next == 5'd16);
+      table_state <= state_next == TABLE;
+      lookup_state <= state_next == LOOKUP;
+      product_state <= state_next == PRODUCT;
+      weight_state <= state_next == WEIGHT;
     end
   end
 
-  // Next temperature, never below 1
+  // Next temperature, never below 1, then the threshold and the outlier product
   always_ff @(posedge clk) begin
-    if (state == COOL) begin
-      if (!stepping) begin
-        multiplicand <= temperature;
-        product <= {32'd0, cool};
-      end else begin
-        product <= product_next;
-      end
-      if (last_step) begin
-        next_temperature <= (product_next[47:16] == 32'd0) ? 32'd1 : product_next[47:16];
-      end
-    end else if (state == THRESHOLD) begin
-      if (!stepping) begin
-        multiplicand <= next_temperature;
-        product <= {32'd0, TS_FACTOR};
-      end else begin
-        product <= product_next;
-      end
-      if (last_step) begin
-        threshold <= product_next[47:16];
-      end
-    end else if (state == OUTLIER) begin
-      if (!stepping) begin
-        multiplicand <= cutoff;
-        product <= {32'd0, beta_mantissa};
-      end else begin
-        product <= product_next;
-      end
+    if (cool_load) begin
+      multiplicand <= temperature;
+      product <= {32'd0, cool};
+    end else if (threshold_load) begin
+      multiplicand <= next_temperature;
+      product <= {32'd0, TS_FACTOR};
+    end else if (outlier_load) begin
+      multiplicand <= cutoff;
+      product <= {32'd0, beta_mantissa};
+    end else if (multiplying) begin
+      product <= product_next;
+    end
+    if (cool_end) begin
+      next_temperature <= (product_next[47:16] == 32'd0) ? 32'd1 : product_next[47:16];
+    end
+    if (threshold_end) begin
+      threshold <= product_next[47:16];
     end
   end
 
   // Inverse temperature
   always_ff @(posedge clk) begin
-    if (state == DIVIDE) begin
-      if (!stepping) begin
-        divisor <= temperature << leading_zeros;
-        remainder <= 32'h7FFF_FFFF;
-        beta_exponent <= exponent;
-        moment_shift <= (exponent == 5'd0) ? 5'd0 : exponent - 5'd1;
-      end else begin
-        remainder <= remainder_less[32] ? remainder_shifted[31:0] : remainder_less[31:0];
-        beta_mantissa <= {beta_mantissa[14:0], !remainder_less[32]};
-      end
+    if (divide_load) begin
+      divisor <= temperature << leading_zeros;
+      remainder <= 32'h7FFF_FFFF;
+      beta_exponent <= exponent;
+      outlier_shift <= {1'b0, exponent} + 6'd4;
+      outlier_limit <= 28'hFFF_FFFF << exponent;
+      moment_shift <= (exponent == 5'd0) ? 5'd0 : exponent - 5'd1;
+    end else if (dividing) begin
+      remainder <= remainder_less[32] ? remainder_shifted[31:0] : remainder_less[31:0];
+      beta_mantissa <= {beta_mantissa[14:0], !remainder_less[32]};
     end
   end
 
   // Outlier weight from the table
   always_ff @(posedge clk) begin
-    if (state == TABLE) begin
-      a12 <= (exponent_product[47:16] != 32'd0) ? 17'h1_0000 : {1'b0, exponent_product[15:0]};
+    if (table_state) begin
+      a12 <= outlier_over ? 17'h1_0000 : {1'b0, exponent_product[15:0]};
     end
-    if (state == LOOKUP) begin
+    if (lookup_state) begin
       table_entry <= table_value;
       table_difference <= table_step;
+      fraction <= a12[5:0];
     end
-    if (state == PRODUCT) begin
-      table_product <= step_product;
+    if (product_state) begin
+      product_low <= 13'(table_difference) * 13'(fraction[2:0]);
+      product_high <= 13'(table_difference) * 13'(fraction[5:3]);
     end
-    if (state == WEIGHT) begin
-      mantissa <= table_entry - 17'((table_product + 16'd32) >> 6);
+    if (weight_state) begin
+      mantissa <= weight_scaled[22:6];
     end
   end
 
