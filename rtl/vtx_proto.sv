@@ -103,7 +103,8 @@ module vtx_proto
   logic [6:0]              back_ts_shift;
   logic                    back_bound_over;
   logic [6:0]              pass_ts_limit;
-  logic [6:0]              r_ts_shift;
+  logic [6:0]              early_ts_shift;
+  logic [3:0][6:0]         r_ts_shift;
   logic                    r_bound_over;
   logic [55:0]             ts_scaled;
   logic [4:0]              ts_top;
@@ -283,11 +284,20 @@ module vtx_proto
   assign back_ts_shift = 7'd69 - 7'(back_rest[TAG_WIDTH-5 -: 6]) - 7'(pass_sh2);
   assign back_bound_over = !pass_ts_zero & (back_ts_shift >= pass_ts_limit);
 
-  vtx_delay #(.WIDTH(TAG_WIDTH + 8), .DEPTH(2)) u_tag_delay (
+  vtx_delay #(.WIDTH(TAG_WIDTH + 1), .DEPTH(2)) u_tag_delay (
     .clk (clk),
-    .d   ({back_bound_over, back_ts_shift, back_rest}),
-    .q   ({r_bound_over, r_ts_shift, recip_tag})
+    .d   ({back_bound_over, back_rest}),
+    .q   ({r_bound_over, recip_tag})
   );
+
+  // Register the shift once for each quarter of the bound, which keeps the fan-out of each
+  // flop to one quarter of the shifter
+  always_ff @(posedge clk) begin
+    early_ts_shift <= back_ts_shift;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      r_ts_shift[quarter] <= early_ts_shift;
+    end
+  end
 
   assign {r_k, r_zeros, r_zero} = recip_tag;
 
@@ -326,7 +336,9 @@ module vtx_proto
 
   // The bound is (TS << (16 + e0 - sh2 + 14)) >> 14, one left shift for both signs of the
   // exponent. It reaches 2^56 exactly when the leading one of TS lands at bit 70.
-  assign ts_scaled = 56'(({70'd0, pass_ts} << r_ts_shift) >> 14);
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_bound
+    assign ts_scaled[14*quarter +: 14] = 14'(({70'd0, pass_ts} << r_ts_shift[quarter]) >> (14 + 14 * quarter));
+  end
 
   always_ff @(posedge clk) begin
     s11_k <= r_k;
