@@ -45,24 +45,29 @@ module inverurie_vtx
 
   // Resets
   logic core_rst_n;
-  logic core_closed;
+  logic core_rst_ahead_n;
+  logic core_closed_next;
   logic apb_rst_n;
   logic apb_closed;
 
   vtx_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n),
-    .closed    (core_closed)
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (core_rst_n),
+    .rst_ahead_n (core_rst_ahead_n),
+    .closed      (),
+    .closed_next (core_closed_next)
   );
 
   vtx_reset_sync u_apb_reset (
-    .clk       (pclk),
-    .rst_in_n  (presetn),
-    .test_mode (test_mode),
-    .rst_out_n (apb_rst_n),
-    .closed    (apb_closed)
+    .clk         (pclk),
+    .rst_in_n    (presetn),
+    .test_mode   (test_mode),
+    .rst_out_n   (apb_rst_n),
+    .rst_ahead_n (),
+    .closed      (apb_closed),
+    .closed_next ()
   );
 
   // Configuration crossing
@@ -149,39 +154,39 @@ module inverurie_vtx
   logic [1:0]       link_granted;
 
   vtx_link_rx u_link0 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .closed    (core_closed),
-    .enable    (cfg_valid),
-    .granted   (link_granted[0]),
-    .s_tdata   (trk0_tdata),
-    .s_tvalid  (trk0_tvalid),
-    .s_tlast   (trk0_tlast),
-    .s_tuser   (trk0_tuser),
-    .s_tready  (trk0_tready),
-    .out_data  (link_data[0]),
-    .out_last  (link_last[0]),
-    .out_user  (link_user[0]),
-    .out_valid (link_valid[0]),
-    .out_ready (link_ready[0])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .closed_next (core_closed_next),
+    .enable      (cfg_valid),
+    .granted     (link_granted[0]),
+    .s_tdata     (trk0_tdata),
+    .s_tvalid    (trk0_tvalid),
+    .s_tlast     (trk0_tlast),
+    .s_tuser     (trk0_tuser),
+    .s_tready    (trk0_tready),
+    .out_data    (link_data[0]),
+    .out_last    (link_last[0]),
+    .out_user    (link_user[0]),
+    .out_valid   (link_valid[0]),
+    .out_ready   (link_ready[0])
   );
 
   vtx_link_rx u_link1 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .closed    (core_closed),
-    .enable    (cfg_valid),
-    .granted   (link_granted[1]),
-    .s_tdata   (trk1_tdata),
-    .s_tvalid  (trk1_tvalid),
-    .s_tlast   (trk1_tlast),
-    .s_tuser   (trk1_tuser),
-    .s_tready  (trk1_tready),
-    .out_data  (link_data[1]),
-    .out_last  (link_last[1]),
-    .out_user  (link_user[1]),
-    .out_valid (link_valid[1]),
-    .out_ready (link_ready[1])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .closed_next (core_closed_next),
+    .enable      (cfg_valid),
+    .granted     (link_granted[1]),
+    .s_tdata     (trk1_tdata),
+    .s_tvalid    (trk1_tvalid),
+    .s_tlast     (trk1_tlast),
+    .s_tuser     (trk1_tuser),
+    .s_tready    (trk1_tready),
+    .out_data    (link_data[1]),
+    .out_last    (link_last[1]),
+    .out_user    (link_user[1]),
+    .out_valid   (link_valid[1]),
+    .out_ready   (link_ready[1])
   );
 
   // Input merger
@@ -569,9 +574,9 @@ module inverurie_vtx
   // Output assembler
   vtx_out u_out (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_ahead_n     (core_rst_ahead_n),
     .test_enable     (scan_en),
-    .closed          (core_closed),
+    .closed_next     (core_closed_next),
     .ev_ready        (ev_ready),
     .ev_take         (ev_take),
     .ev_slot         (ev_slot),

@@ -3,7 +3,7 @@
 module vtx_link_rx (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        closed,
+  input  logic        closed_next,
   input  logic        enable,
   input  logic        granted,
   input  logic [63:0] s_tdata,
@@ -21,6 +21,7 @@ module vtx_link_rx (
   localparam int DEPTH = 4;
 
   logic        ready_q;
+  logic        port_ready;
   logic        pin_valid;
   logic [65:0] pin_beat;
   logic [65:0] entry [DEPTH];
@@ -29,10 +30,11 @@ module vtx_link_rx (
   logic [2:0]  count;
   logic [2:0]  count_next;
   logic [2:0]  fill;
+  logic        ready_next;
   logic        pop;
 
-  // Hide ready at the port while the logic behind it resets
-  assign s_tready = ready_q & !closed;
+  // Drive ready at the pin straight from a flop
+  assign s_tready = port_ready;
 
   // Register the beat at the pin
   always_ff @(posedge clk) begin
@@ -77,11 +79,22 @@ module vtx_link_rx (
   // merger off this path. A link whose packet is not open holds at most two beats.
   assign fill = count + {2'b0, pin_valid} + {2'b0, ready_q};
 
+  assign ready_next = enable & (fill <= (granted ? 3'd3 : 3'd1));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= enable & (fill <= (granted ? 3'd3 : 3'd1));
+      ready_q <= ready_next;
+    end
+  end
+
+  // Hide ready at the port while the logic behind it resets
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= ready_next & !closed_next;
     end
   end
 

@@ -4,9 +4,9 @@ module vtx_out
   import vtx_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_ahead_n,
   input  logic              test_enable,
-  input  logic              closed,
+  input  logic              closed_next,
   input  logic              ev_ready,
   output logic              ev_take,
   input  logic              ev_slot,
@@ -44,6 +44,7 @@ module vtx_out
     FLUSH
   } phase_t;
 
+  logic              rst_n;
   logic              gated_clk;
   logic              busy;
   logic              running;
@@ -59,6 +60,13 @@ module vtx_out
   logic [53:0]       header1;
   logic [15:0][11:0] vertex_y;
   logic [15:0][16:0] vertex_m0;
+
+  // Copy the core reset into a local flop, so that its wide net stays inside the unit
+  // The copy is loaded from the synchronizer's stage ahead of the logic reset, and so
+  // changes in the same cycles as the reset of every other unit.
+  always_ff @(posedge clk) begin
+    rst_n <= rst_ahead_n;
+  end
 
   // Run the clock from the offer of an event until its packet has left
   assign busy = !rst_n | running | ev_ready | ev_take | out_done;
@@ -326,6 +334,7 @@ module vtx_out
   logic [3:0]  nearest_vertex;
   logic [7:0]  nearest_w;
   logic [11:0] nearest_distance;
+  logic [11:0] nearest_factor;
 
   assign nearer = distance_first | (distance < best_distance);
 
@@ -349,6 +358,7 @@ module vtx_out
     nearest_w <= distance_w;
     nearest_vertex <= nearer ? distance_vertex : best_vertex;
     nearest_distance <= nearer ? distance : best_distance;
+    nearest_factor <= nearer ? distance : best_distance;
   end
 
   // Square the distance, then weight it, each over two stages
@@ -362,11 +372,23 @@ module vtx_out
   logic        energy_last_track;
   logic [3:0]  energy_vertex;
 
-  vtx_square #(.WIDTH(12)) u_square (
-    .clk    (gated_clk),
-    .a      (nearest_distance),
-    .square (squared)
-  );
+  // Square each half of the distance and multiply the halves
+  // The product of the halves reads its own copy of the distance, which halves the load
+  // on each distance flop. This first stage misses the clock when all three share one copy.
+  logic [11:0] high_square;
+  logic [11:0] low_square;
+  logic [11:0] halves_product;
+
+  always_ff @(posedge gated_clk) begin
+    high_square <= 12'(nearest_distance[11:6]) * 12'(nearest_distance[11:6]);
+    low_square <= 12'(nearest_distance[5:0]) * 12'(nearest_distance[5:0]);
+    halves_product <= 12'(nearest_factor[11:6]) * 12'(nearest_factor[5:0]);
+  end
+
+  // Add the product of the halves twice
+  always_ff @(posedge gated_clk) begin
+    squared <= {high_square, low_square} + (24'(halves_product) << 7);
+  end
 
   vtx_mul #(.A_WIDTH(24), .B_WIDTH(8), .PIECES(4)) u_weight (
     .clk     (gated_clk),
@@ -527,67 +549,88 @@ module vtx_out
     end
   end
 
-  // Result link: output register with a skid register behind it. The port's ready steers
-  // the output register directly, so that the data leave from flops beside the pins.
+  // Result link: a port register with a skid register behind it
+  // Both outcomes of the port's ready are formed from flops, and res_tready only selects
+  // between them at the port register, the skid flags and the port's valid flop. The emit
+  // stage reads its own copy of the skid flag to keep the wide offer mux off its path.
   logic        out_valid;
   logic [65:0] out_beat;
   logic [65:0] skid_beat;
   logic        skid_valid;
+  logic        port_valid;
   logic        transfer;
-  logic        out_free;
-  logic        push_up;
+  logic        offer_valid;
+  logic [65:0] offer_beat;
+  logic        load_ready;
+  logic        load_stall;
+  logic [65:0] beat_stall;
+  logic [65:0] beat_change;
+  logic        skid_full;
+  logic        valid_ready;
+  logic        valid_stall;
+  logic        skid_ready;
+  logic        skid_stall;
+  logic        valid_next;
 
-  assign emit_ready = !skid_valid;
-  assign transfer = res_tvalid & res_tready;
-  assign out_free = !out_valid | transfer;
-  assign push_up = emit_valid & !skid_valid;
+  assign emit_ready = !skid_full;
+  assign transfer = port_valid & res_tready;
+
+  // Offer the skid register first, else the emit register
+  assign offer_valid = skid_valid | emit_valid;
+  assign offer_beat = skid_valid ? skid_beat : emit_beat;
+
+  // Prepare the next state for a taken beat and for a stalled one
+  assign load_ready = offer_valid & (!out_valid | port_valid);
+  assign load_stall = offer_valid & !out_valid;
+  assign beat_stall = load_stall ? offer_beat : out_beat;
+  assign beat_change = (load_ready ? offer_beat : out_beat) ^ beat_stall;
+  assign valid_ready = load_ready | (out_valid & !port_valid);
+  assign valid_stall = out_valid | offer_valid;
+  assign skid_ready = offer_valid & out_valid & !port_valid;
+  assign skid_stall = offer_valid & out_valid;
+
+  // Pick the outcome by the port's ready
+  assign valid_next = res_tready ? valid_ready : valid_stall;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (skid_valid) begin
-      if (out_free) begin
-        out_valid <= 1'b1;
-        skid_valid <= 1'b0;
-      end
-    end else if (push_up) begin
-      if (out_free) begin
-        out_valid <= 1'b1;
-      end else begin
-        skid_valid <= 1'b1;
-      end
-    end else if (transfer) begin
-      out_valid <= 1'b0;
+      skid_full <= 1'b0;
+      port_valid <= 1'b0;
+    end else begin
+      out_valid <= valid_next;
+      skid_valid <= res_tready ? skid_ready : skid_stall;
+      skid_full <= res_tready ? skid_ready : skid_stall;
+      port_valid <= valid_next & !closed_next;
     end
   end
 
-  // Load the skid register whenever it is free, so that ready reaches only the output register
+  // Load the skid register whenever it is free
   always_ff @(posedge gated_clk) begin
     if (!skid_valid) begin
       skid_beat <= emit_beat;
     end
   end
 
+  // Flip the bits that a taken beat changes, so that ready needs no inverted copy
   always_ff @(posedge gated_clk) begin
-    if (out_free && (skid_valid || push_up)) begin
-      out_beat[63:0] <= skid_valid ? skid_beat[63:0] : emit_beat[63:0];
-    end
+    out_beat[63:0] <= beat_stall[63:0] ^ (beat_change[63:0] & {64{res_tready}});
   end
 
   // Reset the framing bits, so that no control output is unknown after reset
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       out_beat[65:64] <= 2'b00;
-    end else if (out_free && (skid_valid || push_up)) begin
-      out_beat[65:64] <= skid_valid ? skid_beat[65:64] : emit_beat[65:64];
+    end else begin
+      out_beat[65:64] <= beat_stall[65:64] ^ (beat_change[65:64] & {2{res_tready}});
     end
   end
 
   assign last_transfer = transfer & out_beat[64];
 
-  // Hide valid at the port while the logic behind it resets
-  assign res_tvalid = out_valid & !closed;
+  // Drive the port from flops; port_valid stays low while the logic behind it resets
+  assign res_tvalid = port_valid;
   assign res_tdata = out_beat[63:0];
   assign res_tlast = out_beat[64];
   assign res_tuser = out_beat[65];

@@ -5,12 +5,15 @@ module vtx_reset_sync (
   input  logic rst_in_n,
   input  logic test_mode,
   output logic rst_out_n,
-  output logic closed
+  output logic rst_ahead_n,
+  output logic closed,
+  output logic closed_next
 );
 
   logic sync_n;
   logic early_n;
   logic logic_n;
+  logic closing;
   logic closed_q;
 
   // Bring both edges of the pin onto the clock
@@ -27,8 +30,10 @@ module vtx_reset_sync (
   end
 
   // Close the ports from one cycle before entry to one cycle after exit
+  assign closing = !sync_n | !early_n | !logic_n;
+
   always_ff @(posedge clk) begin
-    closed_q <= !sync_n | !early_n | !logic_n;
+    closed_q <= closing;
   end
 
   // Leave the ports open in test mode for capture
@@ -36,5 +41,11 @@ module vtx_reset_sync (
   // flop, so the tester controls it, and the pin then reaches nothing but the first stage.
   assign rst_out_n = logic_n;
   assign closed = closed_q & !test_mode;
+
+  // Give the next cycle's reset and flag to units that register their own copy
+  // A unit that copies rst_ahead_n into a local flop sees the same reset edges as
+  // rst_out_n, and a port flop loaded from closed_next follows closed exactly.
+  assign rst_ahead_n = early_n;
+  assign closed_next = closing & !test_mode;
 
 endmodule

@@ -25,6 +25,7 @@ module tb_merger;
   // DUT: reset synchronizer, two receivers, merger and twelve banks
   logic             rst_n;
   logic             closed;
+  logic             closed_next;
   logic [1:0]       link_valid;
   logic [1:0][63:0] link_data;
   logic [1:0]       link_last;
@@ -50,30 +51,32 @@ module tb_merger;
   logic [11:0][19:0] read_data;
 
   vtx_reset_sync u_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_pin_n),
-    .test_mode (1'b0),
-    .rst_out_n (rst_n),
-    .closed    (closed)
+    .clk         (clk),
+    .rst_in_n    (rst_pin_n),
+    .test_mode   (1'b0),
+    .rst_out_n   (rst_n),
+    .rst_ahead_n (),
+    .closed      (closed),
+    .closed_next (closed_next)
   );
 
   for (genvar l = 0; l < 2; l++) begin : g_link
     vtx_link_rx u_link (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .closed    (closed),
-      .enable    (cfg_valid),
-      .granted   (link_granted[l]),
-      .s_tdata   (trk_tdata[l]),
-      .s_tvalid  (trk_tvalid[l]),
-      .s_tlast   (trk_tlast[l]),
-      .s_tuser   (trk_tuser[l]),
-      .s_tready  (trk_tready[l]),
-      .out_data  (link_data[l]),
-      .out_last  (link_last[l]),
-      .out_user  (link_user[l]),
-      .out_valid (link_valid[l]),
-      .out_ready (link_ready[l])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .closed_next (closed_next),
+      .enable      (cfg_valid),
+      .granted     (link_granted[l]),
+      .s_tdata     (trk_tdata[l]),
+      .s_tvalid    (trk_tvalid[l]),
+      .s_tlast     (trk_tlast[l]),
+      .s_tuser     (trk_tuser[l]),
+      .s_tready    (trk_tready[l]),
+      .out_data    (link_data[l]),
+      .out_last    (link_last[l]),
+      .out_user    (link_user[l]),
+      .out_valid   (link_valid[l]),
+      .out_ready   (link_ready[l])
     );
   end
 

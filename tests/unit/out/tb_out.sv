@@ -15,7 +15,9 @@ module tb_out;
 
   // DUT: reset synchronizer, assembler and twelve banks
   logic              rst_n;
+  logic              rst_ahead_n;
   logic              closed;
+  logic              closed_next;
   logic              ev_ready;
   logic              ev_take;
   logic              ev_slot;
@@ -49,18 +51,20 @@ module tb_out;
   logic [19:0]       load_data;
 
   vtx_reset_sync u_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_pin_n),
-    .test_mode (1'b0),
-    .rst_out_n (rst_n),
-    .closed    (closed)
+    .clk         (clk),
+    .rst_in_n    (rst_pin_n),
+    .test_mode   (1'b0),
+    .rst_out_n   (rst_n),
+    .rst_ahead_n (rst_ahead_n),
+    .closed      (closed),
+    .closed_next (closed_next)
   );
 
   vtx_out u_out (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_ahead_n     (rst_ahead_n),
     .test_enable     (1'b0),
-    .closed          (closed),
+    .closed_next     (closed_next),
     .ev_ready        (ev_ready),
     .ev_take         (ev_take),
     .ev_slot         (ev_slot),

@@ -10,16 +10,20 @@ module tb_reset;
   logic rst_pin_n = 1'b0;
   logic test_mode = 1'b0;
   logic rst_n;
+  logic rst_ahead_n;
   logic closed;
+  logic closed_next;
 
   always #(PERIOD / 2) clk = !clk;
 
   vtx_reset_sync u_dut (
-    .clk       (clk),
-    .rst_in_n  (rst_pin_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_n),
-    .closed    (closed)
+    .clk         (clk),
+    .rst_in_n    (rst_pin_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (rst_n),
+    .rst_ahead_n (rst_ahead_n),
+    .closed      (closed),
+    .closed_next (closed_next)
   );
 
   int errors = 0;
@@ -36,10 +40,14 @@ module tb_reset;
   // Record both outputs in every cycle
   logic history_reset [$];
   logic history_closed [$];
+  logic history_ahead [$];
+  logic history_next [$];
 
   always @(posedge clk) begin
     history_reset.push_back(rst_n);
     history_closed.push_back(closed);
+    history_ahead.push_back(rst_ahead_n);
+    history_next.push_back(closed_next);
   end
 
   // Closed covers the reset with one cycle on each side, and nothing more
@@ -68,6 +76,16 @@ module tb_reset;
     for (int i = first_closed; i <= last_closed; i++) begin
       check(history_closed[i], $sformatf("pulse of %0d cycles: closed dropped in cycle %0d", pulse, i));
     end
+
+    // Each early output shows in one cycle what its registered twin shows in the next
+    for (int i = 0; i + 1 < history_reset.size(); i++) begin
+      check(history_ahead[i] == history_reset[i + 1],
+            $sformatf("pulse of %0d cycles: rst_ahead_n %b in cycle %0d, reset %b in the next", pulse,
+                      history_ahead[i], i, history_reset[i + 1]));
+      check(history_next[i] == history_closed[i + 1],
+            $sformatf("pulse of %0d cycles: closed_next %b in cycle %0d, closed %b in the next", pulse,
+                      history_next[i], i, history_closed[i + 1]));
+    end
   endtask
 
   initial begin
@@ -79,6 +97,8 @@ module tb_reset;
     for (int pulse = 2; pulse <= 20; pulse++) begin
       history_reset.delete();
       history_closed.delete();
+      history_ahead.delete();
+      history_next.delete();
       #($urandom % PERIOD);
       rst_pin_n = 1'b0;
       #(pulse * PERIOD);
@@ -93,10 +113,12 @@ module tb_reset;
     #1;
     check(rst_n == 1'b1, "test mode: reset follows the pin at once");
     check(closed == 1'b0, "test mode: port closed at once");
+    check(closed_next == 1'b0, "test mode: port closing at once");
     repeat (5) @(posedge clk);
     #1;
     check(rst_n == 1'b0, "test mode: synchronized reset not asserted after five cycles");
     check(closed == 1'b0, "test mode: port closed during reset");
+    check(closed_next == 1'b0, "test mode: port closing during reset");
     rst_pin_n = 1'b1;
     #1;
     check(rst_n == 1'b0, "test mode: reset follows the pin on release");
