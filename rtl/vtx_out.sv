@@ -45,6 +45,8 @@ module vtx_out
   } phase_t;
 
   logic              rst_n;
+  logic              pipe_rst_n;
+  logic              count_rst_n;
   logic              gated_clk;
   logic              busy;
   logic              running;
@@ -61,11 +63,13 @@ module vtx_out
   logic [15:0][11:0] vertex_y;
   logic [15:0][16:0] vertex_m0;
 
-  // Copy the core reset into a local flop, so that its wide net stays inside the unit
-  // The copy is loaded from the synchronizer's stage ahead of the logic reset, and so
+  // Copy the core reset into local flops for the control, the track pipeline and the count
+  // Each copy is loaded from the synchronizer's stage ahead of the logic reset, and so
   // changes in the same cycles as the reset of every other unit.
   always_ff @(posedge clk) begin
     rst_n <= rst_ahead_n;
+    pipe_rst_n <= rst_ahead_n;
+    count_rst_n <= rst_ahead_n;
   end
 
   // Run the clock from the offer of an event until its packet has left
@@ -91,7 +95,6 @@ module vtx_out
       out_done <= 1'b0;
       reset_flag <= 1'b1;
       event_number <= 8'd0;
-      events_sent <= 32'd0;
     end else begin
       ev_take <= take;
       out_done <= last_transfer;
@@ -101,8 +104,16 @@ module vtx_out
         event_number <= event_number + 8'd1;
       end else if (out_done) begin
         running <= 1'b0;
-        events_sent <= events_sent + 32'd1;
       end
+    end
+  end
+
+  // Count the results sent in full
+  always_ff @(posedge gated_clk) begin
+    if (!count_rst_n) begin
+      events_sent <= 32'd0;
+    end else if (out_done) begin
+      events_sent <= events_sent + 32'd1;
     end
   end
 
@@ -139,7 +150,7 @@ module vtx_out
   assign issue_last_vertex = issue_vertex == 4'(vertex_total - 5'd1);
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       issue_wait <= 2'd2;
       issue_track <= 9'd0;
       issue_bank <= 3'd0;
@@ -185,7 +196,7 @@ module vtx_out
   assign issue_read = issue & (issue_vertex == 4'd0);
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       bank_read <= 12'd0;
     end else begin
       for (int i = 0; i < 2 * SLOT_BANKS; i++) begin
@@ -220,7 +231,7 @@ module vtx_out
   assign tag_issue.vertex = issue_vertex;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       tag_valid <= '0;
     end else begin
       tag_valid <= {tag_valid[TAG_DELAY-2:0], issue};
@@ -246,7 +257,7 @@ module vtx_out
   logic [19:0]      bank_word;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       read_select <= '0;
     end else begin
       read_select <= {read_select[0], bank_read};
@@ -277,7 +288,7 @@ module vtx_out
   logic [11:0] select_y;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       select_valid <= 1'b0;
     end else begin
       select_valid <= tag_valid[TAG_DELAY-1];
@@ -309,7 +320,7 @@ module vtx_out
   assign difference_down = select_y - select_z;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       distance_valid <= 1'b0;
     end else begin
       distance_valid <= select_valid;
@@ -346,7 +357,7 @@ module vtx_out
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       nearest_valid <= 1'b0;
     end else begin
       nearest_valid <= distance_valid & distance_last;
@@ -373,21 +384,24 @@ module vtx_out
   logic [3:0]  energy_vertex;
 
   // Square each half of the distance and multiply the halves
-  // The product of the halves reads its own copy of the distance, which halves the load
-  // on each distance flop. This first stage misses the clock when all three share one copy.
+  // The product of the halves is taken in two slices of the low half and reads its own copy
+  // of the distance, which halves the load on each distance flop. With one copy and a whole
+  // 6 x 6 product, this first stage misses the clock.
   logic [11:0] high_square;
   logic [11:0] low_square;
-  logic [11:0] halves_product;
+  logic [8:0]  cross_upper;
+  logic [8:0]  cross_lower;
 
   always_ff @(posedge gated_clk) begin
     high_square <= 12'(nearest_distance[11:6]) * 12'(nearest_distance[11:6]);
     low_square <= 12'(nearest_distance[5:0]) * 12'(nearest_distance[5:0]);
-    halves_product <= 12'(nearest_factor[11:6]) * 12'(nearest_factor[5:0]);
+    cross_upper <= 9'(nearest_factor[11:6]) * 9'(nearest_factor[5:3]);
+    cross_lower <= 9'(nearest_factor[11:6]) * 9'(nearest_factor[2:0]);
   end
 
   // Add the product of the halves twice
   always_ff @(posedge gated_clk) begin
-    squared <= {high_square, low_square} + (24'(halves_product) << 7);
+    squared <= {high_square, low_square} + (24'(cross_upper) << 10) + (24'(cross_lower) << 7);
   end
 
   vtx_mul #(.A_WIDTH(24), .B_WIDTH(8), .PIECES(4)) u_weight (
@@ -399,7 +413,7 @@ module vtx_out
 
   // Carry the tags beside the four multiplier stages
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       energy_valid_line <= 4'd0;
     end else begin
       energy_valid_line <= {energy_valid_line[2:0], nearest_valid};
@@ -441,7 +455,7 @@ module vtx_out
   assign pack_push = energy_valid & ((pack_index == 4'd11) | energy_last_track);
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n || take) begin
+    if (!pipe_rst_n || take) begin
       pack <= 60'd0;
       pack_index <= 4'd0;
     end else if (energy_valid) begin
@@ -456,30 +470,33 @@ module vtx_out
   end
 
   // Hold finished track beats in two places, which the issue credits keep free
+  // The places form a ring, so that a pop moves only the read pointer and the emit
+  // stage stays off the enables of the wide entries.
   logic [1:0]  fifo_count;
   logic [60:0] fifo_entry [2];
+  logic [60:0] fifo_head;
   logic        fifo_valid;
-  logic [1:0]  fifo_write_index;
+  logic        fifo_read;
+  logic        fifo_write;
 
   assign fifo_valid = fifo_count != 2'd0;
-  assign fifo_write_index = fifo_count - {1'b0, fifo_pop};
+  assign fifo_head = fifo_entry[fifo_read];
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n || take) begin
+    if (!pipe_rst_n || take) begin
       fifo_count <= 2'd0;
+      fifo_read <= 1'b0;
+      fifo_write <= 1'b0;
     end else begin
       fifo_count <= fifo_count + {1'b0, pack_push} - {1'b0, fifo_pop};
+      fifo_read <= fifo_read ^ fifo_pop;
+      fifo_write <= fifo_write ^ pack_push;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (pack_push && fifo_write_index == 2'd0) begin
-      fifo_entry[0] <= {energy_last_track, pack_next};
-    end else if (fifo_pop) begin
-      fifo_entry[0] <= fifo_entry[1];
-    end
-    if (pack_push && fifo_write_index == 2'd1) begin
-      fifo_entry[1] <= {energy_last_track, pack_next};
+    if (pack_push) begin
+      fifo_entry[fifo_write] <= {energy_last_track, pack_next};
     end
   end
 
@@ -526,7 +543,7 @@ module vtx_out
         TRACK: begin
           if (fifo_valid) begin
             emit_valid <= 1'b1;
-            if (fifo_entry[0][60]) begin
+            if (fifo_head[60]) begin
               phase <= FLUSH;
             end
           end
@@ -544,33 +561,38 @@ module vtx_out
         HEADER0: emit_beat <= {1'b1, 1'b0, 11'd0, header0};
         HEADER1: emit_beat <= {1'b0, 1'b0, 10'd0, header1};
         VERTEX: emit_beat <= {1'b0, vertex_last && track_total == 9'd0, 31'd0, vertex_m0[emit_vertex], emit_vertex, vertex_y[emit_vertex]};
-        default: emit_beat <= {1'b0, fifo_entry[0][60], 4'd0, fifo_entry[0][59:0]};
+        default: emit_beat <= {1'b0, fifo_head[60], 4'd0, fifo_head[59:0]};
       endcase
     end
   end
 
   // Result link: a port register with a skid register behind it
-  // Both outcomes of the port's ready are formed from flops, and res_tready only selects
-  // between them at the port register, the skid flags and the port's valid flop. The emit
-  // stage reads its own copy of the skid flag to keep the wide offer mux off its path.
-  logic        out_valid;
-  logic [65:0] out_beat;
-  logic [65:0] skid_beat;
-  logic        skid_valid;
-  logic        port_valid;
-  logic        transfer;
-  logic        offer_valid;
-  logic [65:0] offer_beat;
-  logic        load_ready;
-  logic        load_stall;
-  logic [65:0] beat_stall;
-  logic [65:0] beat_change;
-  logic        skid_full;
-  logic        valid_ready;
-  logic        valid_stall;
-  logic        skid_ready;
-  logic        skid_stall;
-  logic        valid_next;
+  // The next state is prepared from flops for both values of res_tready, which then only
+  // selects at the port register, the skid flags and the port's valid flop. The port
+  // register loads in four groups, each enabled from its own copy of the output valid flag,
+  // so that ready meets no single wide enable net. The emit stage reads its own copy of the
+  // skid flag to keep the wide offer mux off its path.
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = 17;
+
+  logic              out_valid;
+  logic [GROUPS-1:0] out_valid_copy;
+  logic [65:0]       out_beat;
+  logic [65:0]       skid_beat;
+  logic              skid_valid;
+  logic              skid_full;
+  logic              port_valid;
+  logic              transfer;
+  logic              offer_valid;
+  logic [65:0]       offer_beat;
+  logic              load_ready;
+  logic              valid_ready;
+  logic              valid_stall;
+  logic              skid_ready;
+  logic              skid_stall;
+  logic              valid_next;
+  logic              skid_next;
+  logic [GROUPS-1:0] group_load;
 
   assign emit_ready = !skid_full;
   assign transfer = port_valid & res_tready;
@@ -579,11 +601,8 @@ module vtx_out
   assign offer_valid = skid_valid | emit_valid;
   assign offer_beat = skid_valid ? skid_beat : emit_beat;
 
-  // Prepare the next state for a taken beat and for a stalled one
+  // Prepare the next flags for a taken beat and for a stalled one
   assign load_ready = offer_valid & (!out_valid | port_valid);
-  assign load_stall = offer_valid & !out_valid;
-  assign beat_stall = load_stall ? offer_beat : out_beat;
-  assign beat_change = (load_ready ? offer_beat : out_beat) ^ beat_stall;
   assign valid_ready = load_ready | (out_valid & !port_valid);
   assign valid_stall = out_valid | offer_valid;
   assign skid_ready = offer_valid & out_valid & !port_valid;
@@ -591,17 +610,20 @@ module vtx_out
 
   // Pick the outcome by the port's ready
   assign valid_next = res_tready ? valid_ready : valid_stall;
+  assign skid_next = res_tready ? skid_ready : skid_stall;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_valid_copy <= '0;
       skid_valid <= 1'b0;
       skid_full <= 1'b0;
       port_valid <= 1'b0;
     end else begin
       out_valid <= valid_next;
-      skid_valid <= res_tready ? skid_ready : skid_stall;
-      skid_full <= res_tready ? skid_ready : skid_stall;
+      out_valid_copy <= {GROUPS{valid_next}};
+      skid_valid <= skid_next;
+      skid_full <= skid_next;
       port_valid <= valid_next & !closed_next;
     end
   end
@@ -613,17 +635,27 @@ module vtx_out
     end
   end
 
-  // Flip the bits that a taken beat changes, so that ready needs no inverted copy
+  // Load the port register when it is free or its beat is taken
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_load[g] = offer_valid & (!out_valid_copy[g] | transfer);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    out_beat[63:0] <= beat_stall[63:0] ^ (beat_change[63:0] & {64{res_tready}});
+    for (int i = 0; i < 64; i++) begin
+      if (group_load[i / GROUP_BITS]) begin
+        out_beat[i] <= offer_beat[i];
+      end
+    end
   end
 
   // Reset the framing bits, so that no control output is unknown after reset
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       out_beat[65:64] <= 2'b00;
-    end else begin
-      out_beat[65:64] <= beat_stall[65:64] ^ (beat_change[65:64] & {2{res_tready}});
+    end else if (group_load[GROUPS-1]) begin
+      out_beat[65:64] <= offer_beat[65:64];
     end
   end
 
