@@ -93,3 +93,16 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Lane clock gates: idle windows before and after an event, with edge probes bound into the gate cells
+[[extra_bench]]
+top = "vtx_gate_tb"
+files = [
+  "tb/models/fakeram7_64x28.sv",
+  "tb/models/ICGx1_ASAP7_75t_R.sv",
+  "tb/vtx_tb_track_link.sv",
+  "tb/vtx_tb_apb.sv",
+  "tests/extra/vtx_gate_probe.sv",
+  "tests/extra/vtx_gate_tb.sv",
+]
+plusargs = ["+case=tiny_a", "+case=two_vertex"]
