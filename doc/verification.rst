@@ -123,17 +123,25 @@ These are the places where a fault could pass the tests as they stand.
   in which each sweep reads the 64 words, and the sums are exact. The third
   makes the merger grant one cycle earlier after an idle period, which the
   interface leaves free.
-- Three of the 20 control mutants survive, beside three that sign-off
-  proves equivalent, and no test can catch them. A lane's clock gate held
-  enabled only costs power. The next temperature written in every step of
-  its multiplication, not only the last, is read only after the last. The
-  last-accumulate marker firing on every final moment of a sweep leaves the
-  sweep and turnaround counts as they are, because the last firing wins and
-  the next first Gibbs weight comes at least 12 cycles later. A fourth
-  survivor of the same draw, a status handshake restarted before its
-  acknowledge falls, let ``EVENTS`` lag by up to 12.5 ``pclk`` cycles, and
-  the lag check of the ``stress`` run now catches it (8.8 cycles on the
-  RTL).
+- Two of the 20 control mutants survive, beside three that sign-off proves
+  equivalent, and no test can catch them. The next temperature written in
+  every step of its multiplication, not only the last, is read only after
+  the last. The last-accumulate marker firing on every final moment of a
+  sweep leaves the sweep and turnaround counts as they are, because the last
+  firing wins and the next first Gibbs weight comes at least 12 cycles
+  later. A further survivor of the same draw, a status handshake restarted
+  before its acknowledge falls, let ``EVENTS`` lag by up to 12.5 ``pclk``
+  cycles, and the lag check of the ``stress`` run now catches it (8.8 cycles
+  on the RTL).
+- A lane's clock gate held enabled is not seen at the ports, but the lane's
+  gated clock then runs while the engine is idle. The lane clock gate
+  testbench (``tests/extra/vtx_gate_tb.sv``), which sign-off runs as an
+  extra bench, binds an edge counter into every clock gate cell. It requires
+  no edge of any lane's gated clock in 1000 idle cycles before and after an
+  event, and at least one edge in every lane while the event runs, so it
+  catches a gate held enabled as well as one held off. Sign-off counts an
+  extra bench only outside a release, so the release bar sees this mutant as
+  a survivor of the top-level testbench (17 of 20 control mutants caught).
 - A holding register of the configuration crossing that followed the
   committed set in every ``pclk`` cycle passes every simulation, because the
   core captures within a few nanoseconds. Only the sign-off crossing check
