@@ -461,7 +461,7 @@ module vtx_lane
   logic [15:0] posterior_shifted;
   logic [15:0] posterior;
   logic [19:0] weighted_distance_3;
-  logic [19:0] weighted_distance_5;
+  logic [19:0] weighted_distance_4;
 
   assign posterior_shifted = 16'(gibbs_recip >> exponent_2);
 
@@ -470,10 +470,10 @@ module vtx_lane
     weighted_distance_3 <= weighted_distance;
   end
 
-  vtx_delay #(.WIDTH(20), .DEPTH(2)) u_weighted_distance_delay (
+  vtx_delay #(.WIDTH(20), .DEPTH(1)) u_weighted_distance_delay (
     .clk (gated_clk),
     .d   (weighted_distance_3),
-    .q   (weighted_distance_5)
+    .q   (weighted_distance_4)
   );
 
   // Form t0 = w P and P u (stages P4 and P5)
@@ -495,10 +495,10 @@ module vtx_lane
   );
 
   // Form P u^2 = t0 E and round it to nearest even at 2^sh2 (stages P6 to P8)
-  vtx_mul_round #(.A_WIDTH(36), .B_WIDTH(20), .PIECES(4), .SHIFT_WIDTH(5), .OUT_WIDTH(31)) u_second (
+  vtx_mul_round #(.A_WIDTH(36), .B_WIDTH(20), .SHIFT_WIDTH(5), .OUT_WIDTH(31)) u_second (
     .clk     (gated_clk),
     .a       (first_full),
-    .b       (weighted_distance_5),
+    .b_early (weighted_distance_4),
     .shift   (sh2_5),
     .rounded (mo_t2)
   );

@@ -1,58 +1,51 @@
-// Three-stage multiplier with rounding
+// Three-stage radix-4 multiplier with rounding
 
 module vtx_mul_round #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16,
-  parameter int PIECES = 2,
   parameter int SHIFT_WIDTH = 5,
   parameter int OUT_WIDTH = 16
 ) (
   input  logic                   clk,
   input  logic [A_WIDTH-1:0]     a,
-  input  logic [B_WIDTH-1:0]     b,
+  input  logic [B_WIDTH-1:0]     b_early,
   input  logic [SHIFT_WIDTH-1:0] shift,
   output logic [OUT_WIDTH-1:0]   rounded
 );
 
-  localparam int SLICE = (B_WIDTH + PIECES - 1) / PIECES;
-  localparam int PART_WIDTH = A_WIDTH + SLICE;
-  localparam int WIDTH = A_WIDTH + B_WIDTH + 1;
+  localparam int WIDTH = A_WIDTH + B_WIDTH;
 
-  logic [PIECES*SLICE-1:0] b_padded;
-  logic [PART_WIDTH-1:0]   part [PIECES];
-  logic [SHIFT_WIDTH-1:0]  part_shift;
-  logic [WIDTH-1:0]        half;
-  logic [WIDTH-1:0]        sum;
-  logic [WIDTH-1:0]        total;
-  logic [SHIFT_WIDTH-1:0]  total_shift;
-  logic [WIDTH-1:0]        low_mask;
-  logic [OUT_WIDTH-1:0]    kept;
-  logic                    tie;
-  logic [OUT_WIDTH-1:0]    rounded_inverted;
+  logic [WIDTH-1:0]       sum_row;
+  logic [WIDTH-1:0]       carry_row;
+  logic [SHIFT_WIDTH-1:0] row_shift;
+  logic [SHIFT_WIDTH-1:0] total_shift;
+  logic [WIDTH-1:0]       half;
+  logic [WIDTH-1:0]       total;
+  logic [WIDTH-1:0]       low_mask;
+  logic [OUT_WIDTH-1:0]   kept;
+  logic                   tie;
+  logic [OUT_WIDTH-1:0]   rounded_inverted;
 
-  assign b_padded = (PIECES*SLICE)'(b);
-
-  // Multiply by each slice of b
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PIECES; i++) begin
-      part[i] <= PART_WIDTH'(a) * PART_WIDTH'(b_padded[i*SLICE +: SLICE]);
-    end
-    part_shift <= shift;
-  end
-
-  // Add the shifted partial products and half an output LSB
-  assign half = (part_shift == '0) ? '0 : (WIDTH'(1) << (part_shift - 1'b1));
-
-  always_comb begin
-    sum = half;
-    for (int i = 0; i < PIECES; i++) begin
-      sum = sum + (WIDTH'(part[i]) << (i * SLICE));
-    end
-  end
+  // Reduce the rows of a x b to two
+  vtx_booth_rows #(.A_WIDTH(A_WIDTH), .B_WIDTH(B_WIDTH)) u_rows (
+    .clk       (clk),
+    .a         (a),
+    .b_early   (b_early),
+    .sum_row   (sum_row),
+    .carry_row (carry_row)
+  );
 
   always_ff @(posedge clk) begin
-    total <= sum;
-    total_shift <= part_shift;
+    row_shift <= shift;
+  end
+
+  // Add the two rows and half an output LSB. The product stays below 2^WIDTH - 2^A_WIDTH and
+  // half an LSB below 2^A_WIDTH, so the sum needs no bit above the product's.
+  assign half = (row_shift == '0) ? '0 : (WIDTH'(1) << (row_shift - 1'b1));
+
+  always_ff @(posedge clk) begin
+    total <= sum_row + carry_row + half;
+    total_shift <= row_shift;
   end
 
   // Round half to even: a tie leaves only zeros below the output LSB, and the LSB is then cleared

@@ -7,6 +7,7 @@ rtl/vtx_recip.sv
 rtl/vtx_mul.sv
 rtl/vtx_proto_mul.sv
 rtl/vtx_proto_recip.sv
+rtl/vtx_booth_rows.sv
 rtl/vtx_booth_mul.sv
 rtl/vtx_mul_round.sv
 rtl/vtx_delay.sv
