@@ -44,13 +44,15 @@ module inverurie_vtx
   assign scan_out = 16'd0;
 
   // Resets
-  logic core_rst_n;
+  // Core reset copies: 0 for the links, merger, crossing and sums, 1 for the banks,
+  // 2 for the lanes and 3 for the prototype unit and the sequencer
+  logic [3:0] core_rst_n;
   logic core_rst_ahead_n;
   logic core_closed_next;
   logic apb_rst_n;
   logic apb_closed;
 
-  vtx_reset_sync u_core_reset (
+  vtx_reset_sync #(.COPIES(4)) u_core_reset (
     .clk         (clk),
     .rst_in_n    (rst_n),
     .test_mode   (test_mode),
@@ -133,7 +135,7 @@ module inverurie_vtx
     .apb_over_count    (apb_over_count),
     .apb_events_sent   (apb_events_sent),
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_rst_n[0]),
     .cfg_valid         (cfg_valid),
     .cfg_t_start       (cfg_t_start),
     .cfg_t_stop        (cfg_t_stop),
@@ -155,7 +157,7 @@ module inverurie_vtx
 
   vtx_link_rx u_link0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[0]),
     .closed_next (core_closed_next),
     .enable      (cfg_valid),
     .granted     (link_granted[0]),
@@ -173,7 +175,7 @@ module inverurie_vtx
 
   vtx_link_rx u_link1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[0]),
     .closed_next (core_closed_next),
     .enable      (cfg_valid),
     .granted     (link_granted[1]),
@@ -204,7 +206,7 @@ module inverurie_vtx
 
   vtx_merger u_merger (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[0]),
     .test_enable   (scan_en),
     .link_valid    (link_valid),
     .link_data     (link_data),
@@ -242,7 +244,7 @@ module inverurie_vtx
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     vtx_bank u_bank (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (core_rst_n[1]),
       .owner      (bank_owner[b / SLOT_BANKS]),
       .load_write (load_write[b]),
       .load_addr  (load_addr[b % SLOT_BANKS]),
@@ -275,7 +277,7 @@ module inverurie_vtx
   logic [6:0] bc_track;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n[0]) begin
       stage_bc[0].valid <= 1'b0;
       stage_bc[1].valid <= 1'b0;
     end else begin
@@ -312,7 +314,7 @@ module inverurie_vtx
     // multipliers even though the zero weight cancels it.
     vtx_lane u_lane (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (core_rst_n[2]),
       .test_enable    (scan_en),
       .bc_valid       (stage_bc[1].valid),
       .bc_k           (stage_bc[1].k),
@@ -353,7 +355,7 @@ module inverurie_vtx
 
   vtx_reduce #(.LANES(LANES), .SIGNED(0)) u_reduce_m0 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[0]),
     .in_valid  (mo_valid[0]),
     .in_k      (mo_k[0]),
     .in_first  (mo_first[0]),
@@ -368,7 +370,7 @@ module inverurie_vtx
 
   vtx_reduce #(.LANES(LANES), .SIGNED(1)) u_reduce_m1 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[0]),
     .in_valid  (mo_valid[0]),
     .in_k      (mo_k[0]),
     .in_first  (mo_first[0]),
@@ -383,7 +385,7 @@ module inverurie_vtx
 
   vtx_reduce #(.LANES(LANES), .SIGNED(0)) u_reduce_m2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[0]),
     .in_valid  (mo_valid[0]),
     .in_k      (mo_k[0]),
     .in_first  (mo_first[0]),
@@ -413,7 +415,7 @@ module inverurie_vtx
 
   vtx_accum u_accum (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[0]),
     .test_enable (scan_en),
     .sum_valid   (sum_valid[0]),
     .sum_k       (sum_k[0]),
@@ -451,7 +453,7 @@ module inverurie_vtx
 
   vtx_proto #(.LANES(LANES)) u_proto (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[3]),
     .test_enable    (scan_en),
     .ev_start       (ev_start),
     .nx_valid       (nx_valid),
@@ -509,7 +511,7 @@ module inverurie_vtx
 
   vtx_seq #(.LANES(LANES)) u_seq (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[3]),
     .cfg_t_start     (cfg_t_start),
     .cfg_t_stop      (cfg_t_stop),
     .cfg_cool        (cfg_cool),

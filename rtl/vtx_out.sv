@@ -578,6 +578,7 @@ module vtx_out
   logic              out_valid;
   logic [GROUPS-1:0] out_valid_copy;
   logic [65:0]       out_beat;
+  logic              out_last;
   logic [65:0]       skid_beat;
   logic              skid_valid;
   logic              skid_full;
@@ -651,15 +652,18 @@ module vtx_out
   end
 
   // Reset the framing bits, so that no control output is unknown after reset
+  // A copy of the last flag serves the logic here, so that the port flop drives the pin alone.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       out_beat[65:64] <= 2'b00;
+      out_last <= 1'b0;
     end else if (group_load[GROUPS-1]) begin
       out_beat[65:64] <= offer_beat[65:64];
+      out_last <= offer_beat[64];
     end
   end
 
-  assign last_transfer = transfer & out_beat[64];
+  assign last_transfer = transfer & out_last;
 
   // Drive the port from flops; port_valid stays low while the logic behind it resets
   assign res_tvalid = port_valid;

@@ -1,20 +1,22 @@
 // Reset synchronizer
 
-module vtx_reset_sync (
-  input  logic clk,
-  input  logic rst_in_n,
-  input  logic test_mode,
-  output logic rst_out_n,
-  output logic rst_ahead_n,
-  output logic closed,
-  output logic closed_next
+module vtx_reset_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_in_n,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] rst_out_n,
+  output logic              rst_ahead_n,
+  output logic              closed,
+  output logic              closed_next
 );
 
-  logic sync_n;
-  logic early_n;
-  logic logic_n;
-  logic closing;
-  logic closed_q;
+  logic              sync_n;
+  logic              early_n;
+  logic [COPIES-1:0] logic_n;
+  logic              closing;
+  logic              closed_q;
 
   // Bring both edges of the pin onto the clock
   vtx_sync #(.WIDTH(1), .STAGES(2)) u_sync (
@@ -24,13 +26,15 @@ module vtx_reset_sync (
   );
 
   // Delay the logic reset one cycle behind the port-closed flag
+  // The last stage is built in several equal flops, each for its own group of units, to
+  // keep every reset net within reach of one cycle.
   always_ff @(posedge clk) begin
     early_n <= sync_n;
-    logic_n <= early_n;
+    logic_n <= {COPIES{early_n}};
   end
 
   // Close the ports from one cycle before entry to one cycle after exit
-  assign closing = !sync_n | !early_n | !logic_n;
+  assign closing = !sync_n | !early_n | !logic_n[0];
 
   always_ff @(posedge clk) begin
     closed_q <= closing;
