@@ -186,3 +186,96 @@ Second review
      - Writes fill pending registers, and a commit checks the whole set and
        sends it at once.
      - Testbench run ``apb`` (configuration committed during an event).
+
+Review of the pipeline of release 1.1
+-------------------------------------
+
+The lanes gained a stage in each phase, for the synthesis estimate and the
+placed timing at 709 ps. A reader who had only the requirements and the
+changed plan worked five cases through it: a sweep at 1 and at 16
+prototypes, a split in the turnaround, the worst event of 32 sweeps and a
+reset in the middle of a sweep. The cycle arithmetic, the broadcast order
+after a split, the read-back of M1 and M2 and the event bound of 29,039
+cycles were found correct. The findings below were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR18
+     - low
+     - The budget table gave about 14 cycles of turnaround at 16
+       prototypes, where 29 - K gives 13.
+     - The table gives 13.
+     - Unit bench of the engine (longest turnaround after a sweep of 16
+       prototypes: 13 cycles).
+   * - DR19
+     - medium
+     - The least gap between sweeps was given as 11 cycles in the lane
+       pipeline and as 10 in the broadcast bus, while the lane reads te,
+       sh2 and Z0 again up to stage 12.
+     - One figure, 11 cycles, in the broadcast bus section, beside the gap
+       of 50 cycles that the turnaround gives.
+     - Lane unit bench, whose sweeps follow each other at the least gap. It
+       fails with a gap of 10 and passes with 11.
+   * - DR20
+     - low
+     - The plan said that phase 2 never reads the bus because the next
+       sweep's positions are broadcast while the last track is in phase 2.
+       The last term leaves 21 - K cycles before the next sweep's first
+       word, so the reason was false.
+     - The bus carries the next track while phase 2 works on the previous
+       one, which is the reason.
+     - Lane unit bench, with sh2 changing at every sweep and all 32 values
+       of te.
+   * - DR21
+     - low
+     - The buffer depth was given as 16 prototypes plus the reciprocal's
+       latency, with no number.
+     - 25 entries: 16 prototypes, the normalize stage and the eight stages
+       of the reciprocal.
+     - Lane unit bench at every K from 1 to 16.
+   * - DR22
+     - medium
+     - The worst event of 32 sweeps had its old figure of 28,975 cycles
+       removed, and the new bound had no measurement.
+     - The bound is 29,039 cycles with 49 cycles a sweep besides the
+       accumulates.
+     - Testbench run ``sweeps32``, which grows at the split rule's limit,
+       and the sweep check of sign-off.
+   * - DR23
+     - low
+     - The 27 cycles of start and final update were not split, so the
+       formula's constant could not be checked part by part.
+     - The plan gives 12 cycles for the start and 15 for the final update.
+     - Unit bench of the engine, whose six events fit the formula exactly
+       at three and at six lanes.
+   * - DR24
+     - low
+     - The lane's stage table said that every multiplier slice holds 2 to 5
+       rows, while stage 4 reduces all 13 radix-4 rows of (w x bm) x
+       d\ :sup:`2`.
+     - The text names both kinds of multiplier, slices and carry-save
+       radix-4 rows.
+     - Synthesis estimate of each run, and the placed paths of run r17.
+   * - DR25
+     - medium
+     - A reset in the middle of a sweep was described only for the
+       accumulator. A term still in flight could reach the next event.
+     - The lanes' clock gates are enabled in reset, so every valid bit of
+       the lanes, the reduction trees, the accumulator and the prototype
+       unit is cleared.
+     - Testbench runs ``resets`` and ``resets +seed=5``, which reset the
+       core at random times during events and compare the next results
+       with the model.
+   * - DR26
+     - low
+     - The outline was derived from the netlist of run r06, before the new
+       stages, so the new netlist starts above 63% utilization.
+     - The floorplan log gives the starting utilization of each netlist.
+     - Floorplan of run r17.

@@ -222,13 +222,14 @@ Resets
 Both resets are active low, may be asserted and released at any time, and
 act through synchronizers of plain flops, so the block's logic sees both
 edges on its own clock. A port-closed flag rises one cycle before the logic
-behind a port enters reset and falls one cycle after it leaves. It is ANDed
-into every ready and valid output after the port flop, so no transfer is
-taken or offered at the edge where the logic resets. While ``test_mode`` is
-high, the port-closed flags are held low so that scan capture sees the ports.
-The logic reset still comes from each synchronizer's last flop, which is a
-scan flop, so the reset pins reach nothing but the synchronizers' first stage
-in every mode.
+behind a port enters reset and falls one cycle after it leaves. Every ready
+and valid output is driven straight from a flop whose next value already has
+the flag's next value applied, so no transfer is taken or offered at the
+edge where the logic resets. While ``test_mode`` is high, the port-closed
+flags are held low so that scan capture sees the ports. The logic reset
+comes from the synchronizer's last stage, four scan flops of equal value,
+one for each group of units, so the reset pins reach nothing but the
+synchronizers' first stage in every mode.
 
 ============  ==============  =================================================
 Reset         Minimum length  What it does

@@ -277,18 +277,20 @@ prototype unit                         14 or fewer
 broadcast registers                    2
 lane front end to first Gibbs weight   12 or fewer
 turnaround at one prototype            29 or fewer        32
-turnaround at 16 prototypes            about 14           32
+turnaround at 16 prototypes            13                 32
 fill                                   K + 21 or fewer    K + 25
 =====================================  =================  ===================
 
 Prototype 0 becomes final K - 1 cycles before the last accumulate, so the
-turnaround shrinks as K grows. The unit bench of the engine measures a
+turnaround shrinks as K grows. The fill limit of K + 25 is the one that the
+testbench applies to the header's count. The unit bench of the engine measures a
 turnaround of 29 - K cycles after a sweep of K prototypes (28 at one
 prototype, 13 at 16) and a fill of K + 21 cycles, at three lanes as at six.
 The header counts the last accumulate in both the sweep and the turnaround,
 so each sweep after the first adds its turnaround less one cycle. The start,
 from the first broadcast word to the first Gibbs weight, and the final
-update after the last accumulate add 27 cycles together. An event of N
+update after the last accumulate add 27 cycles together, 12 for the start
+and 15 for the final update. An event of N
 sweeps with K\ :sub:`s` prototypes in sweep s therefore takes
 
     sum over s of ((384 / ``LANES``) x K\ :sub:`s` + K\ :sub:`s` + 21)
@@ -339,21 +341,21 @@ Stage    Work
 12       normalized Z, the reciprocal's input
 =======  ====================================================================
 
-Each multiplier slice holds 2 to 5 rows, and every final add, shift and
-round has a stage of its own. The lane samples te, sh2 and Z0 with a track's
-first prototype and reads them again up to stage 12, so a sweep's first
-track must reach the lane at least 11 cycles after the previous sweep's last
-prototype, which the turnaround always gives.
+The multipliers are built of slices of 2 to 5 bits, or of radix-4 rows
+reduced to two in carry-save form, and the exponent's final add, its shift
+and the t2 rounding each have a stage of their own.
 
 Phase 2 starts when Z of the track is complete. It takes recip(Z) and then,
 for each k in order, reads G and d from the buffer and forms P, t0, t1 and
 t2. The buffer read is stage P0, G x recip(Z) in slices of 4 bits and its sum
-take P1 and P2, the shift to P takes P3, t0 and P u take P4 and P5, and
-the product for t2 takes P6 and P7 and is rounded in P8. The first moment
+take P1 and P2, the shift to P takes P3, t0 and P u (with u = w \|d\|) take
+P4 and P5, and the product P u x u for t2 is reduced to two rows in P6,
+added in P7 and rounded in P8. The first moment
 is rounded in P6 and truncated in P7, and every term leaves on the moment
-bus from a register of P8. Phase 2 never reads the broadcast bus, because the next sweep's positions
-are broadcast while the last track of a sweep is still in phase 2. The buffer
-holds 16 prototypes plus the reciprocal's latency. Phase 2 of track i runs
+bus from a register of P8. Phase 2 never reads the broadcast bus, because the bus carries the next track
+while phase 2 works on the previous one. The buffer holds 25 entries: the 16
+prototypes of a track and the 9 cycles from a track's last G to its
+reciprocal, one for the normalize stage and eight for the reciprocal. Phase 2 of track i runs
 while phase 1 of track i + 1 fills the buffer. A lane is about 30 stages in
 all.
 
@@ -396,10 +398,11 @@ Signal              Bits   Meaning
 ==================  =====  ===================================================
 
 The sweep fields are held for the whole sweep, and a lane samples them with
-each new track. The first track of a sweep reaches the lanes at least 10
-cycles after the last prototype of the sweep before, and a track that
-follows one with more prototypes waits for the difference. The turnaround
-always gives both. Track data (z, w) reach each lane in the cycle of
+each new track, and reads te, sh2 and Z0 again up to stage 12. The first
+track of a sweep must therefore reach the lanes at least 11 cycles after
+the last prototype of the sweep before, and a track that follows one with
+more prototypes must wait for the difference. The turnaround always gives
+both, since the gap is 50 cycles at every K. Track data (z, w) reach each lane in the cycle of
 ``bc_first``. The sequencer issues the bank read for a track in the cycle in
 which ``vtx_proto`` emits k = 0, and the two broadcast registers match the
 bank's two-cycle read latency. A masked track slot arrives with w = 0.
