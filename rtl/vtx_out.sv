@@ -378,7 +378,7 @@ module vtx_out
   logic [3:0]  energy_valid_line;
   logic [3:0]  energy_last_line;
   logic [3:0]  energy_vertex_line [4];
-  logic [7:0]  square_w_line [2];
+  logic [7:0]  square_w;
   logic        energy_valid;
   logic        energy_last_track;
   logic [3:0]  energy_vertex;
@@ -404,12 +404,21 @@ module vtx_out
     squared <= {high_square, low_square} + (24'(cross_upper) << 10) + (24'(cross_lower) << 7);
   end
 
-  vtx_mul #(.A_WIDTH(24), .B_WIDTH(8), .PIECES(4)) u_weight (
-    .clk     (gated_clk),
-    .a       (squared),
-    .b       (square_w_line[1]),
-    .product (energy)
+  // Weight the square in radix-4 rows, with the digits of w encoded a cycle ahead
+  logic [31:0] energy_sum;
+  logic [31:0] energy_carry;
+
+  vtx_booth_rows #(.A_WIDTH(24), .B_WIDTH(8)) u_weight (
+    .clk       (gated_clk),
+    .a         (squared),
+    .b_early   (square_w),
+    .sum_row   (energy_sum),
+    .carry_row (energy_carry)
   );
+
+  always_ff @(posedge gated_clk) begin
+    energy <= energy_sum + energy_carry;
+  end
 
   // Carry the tags beside the four multiplier stages
   always_ff @(posedge gated_clk) begin
@@ -426,8 +435,7 @@ module vtx_out
     for (int i = 1; i < 4; i++) begin
       energy_vertex_line[i] <= energy_vertex_line[i-1];
     end
-    square_w_line[0] <= nearest_w;
-    square_w_line[1] <= square_w_line[0];
+    square_w <= nearest_w;
   end
 
   assign energy_valid = energy_valid_line[3];

@@ -5,5 +5,6 @@ rtl/vtx_sync.sv
 rtl/vtx_clock_gate.sv
 rtl/vtx_reset_sync.sv
 rtl/vtx_mul.sv
+rtl/vtx_booth_rows.sv
 rtl/vtx_bank.sv
 rtl/vtx_out.sv
