@@ -139,8 +139,11 @@ These are the places where a fault could pass the tests as they stand.
   extra bench, binds an edge counter into every clock gate cell. It requires
   no edge of any lane's gated clock in 1000 idle cycles before and after an
   event, and at least one edge in every lane while the event runs, so it
-  catches a gate held enabled as well as one held off. Sign-off counts an
-  extra bench only outside a release, so the release bar sees this mutant as
+  catches a gate held enabled as well as one held off. It also requires as
+  many watched gates as the ``ID`` register gives lanes, and fails with a
+  counter that finds no gate (0 of 6 watched). The bench reaches into the
+  clock gate cells by a bind, which the top-level testbench never does.
+  Sign-off counts an extra bench only outside a release, so the release bar sees this mutant as
   a survivor of the top-level testbench (17 of 20 control mutants caught).
 - A holding register of the configuration crossing that followed the
   committed set in every ``pclk`` cycle passes every simulation, because the
