@@ -129,12 +129,12 @@ estimate_parasitics -placement
 report_stage 8_cts_built
 
 # Repair setup at SS and hold at FF, both corners loaded
-# A 5 ps hold margin covers what a block loses against its own timing at the top.
+# Setup keeps 30 ps in hand toward the routed margin of 35 ps. A 5 ps hold margin covers what a block loses against its own timing at the top.
 join_bands cts
 detailed_placement
 estimate_parasitics -placement
 repair_design_all 10
-repair_timing -setup -setup_margin 10 {*}$::repair_options
+repair_timing -setup -setup_margin 30 {*}$::repair_options
 repair_timing -hold -hold_margin 5 {*}$::repair_options
 # Find the nets that hold a constant: tie outputs, and outputs of gates whose inputs all hold one
 proc constant_nets {} {

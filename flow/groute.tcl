@@ -22,13 +22,13 @@ estimate_parasitics -global_routing
 report_stage 9_groute_first
 
 # Repair setup and hold on the routed wires, then route the changes again
-# Setup is repaired 15 ps past zero, because detailed routing took 6 ps from the global
-# route's estimate (run r14: +2.4 ps at global route, -3.7 ps routed). Repair that resized
-# every cell for that margin took the SLVT share to 26.5% (run r15), so the layout tool's
-# hook limits it to the cells of failing paths.
+# Setup is repaired 40 ps past zero, for the routed margin of 35 ps (5% of the period) with
+# room for detailed routing, which took 6 ps from the global route's estimate in run r14.
+# Repair that resized every cell for a margin took the SLVT share to 26.5% (run r15), so the
+# layout tool's hook limits it to the cells of paths inside the margin.
 global_route -start_incremental
 repair_design_all 10
-repair_timing -setup -setup_margin 15 {*}$::repair_options {*}$::groute_setup_options
+repair_timing -setup -setup_margin 40 {*}$::repair_options {*}$::groute_setup_options
 
 # Repair hold from the scan and APB input pins with more in hand
 # Sign-off counts the port budgets from the register nearest the mean clock arrival at all
