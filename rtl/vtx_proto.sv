@@ -49,6 +49,7 @@ module vtx_proto
 
   localparam int TAG_WIDTH = 4 + 6 + 1;
   localparam int GROUPS = 4;
+  localparam logic signed [13:0] SHIFT_LIMIT = 14'(SHIFT_BOUND);
 
   // Prototype file
   logic [PROTOS-1:0][11:0] file_y;
@@ -79,6 +80,7 @@ module vtx_proto
   logic [3:0]              s1_k;
   logic [39:0]             s1_m0;
   logic [5:0]              s1_zeros;
+  logic [3:0][5:0]         s1_shift;
   logic                    s1_zero;
   logic [5:0]              leading_zeros;
   logic [15:0]             normalized;
@@ -103,8 +105,9 @@ module vtx_proto
   logic [6:0]              back_ts_shift;
   logic                    back_bound_over;
   logic [6:0]              pass_ts_limit;
-  logic [6:0]              early_ts_shift;
-  logic [3:0][6:0]         r_ts_shift;
+  logic [3:0][6:0]         early_ts_shift;
+  logic [62:0]             coarse_bound;
+  logic [3:0][2:0]         fine_ts_shift;
   logic                    r_bound_over;
   logic [55:0]             ts_scaled;
   logic [4:0]              ts_top;
@@ -149,11 +152,15 @@ module vtx_proto
   logic                    s13_separated;
 
   // Decision
-  logic signed [14:0]      shift_value;
+  logic signed [13:0]      quotient_value;
   logic signed [15:0]      moved_sum;
+  logic signed [15:0]      moved_sum_low;
+  logic signed [15:0]      moved_sum_high;
+  logic signed [12:0]      still_low;
+  logic signed [12:0]      still_high;
+  logic                    moved_over;
+  logic                    moved_under;
   logic signed [11:0]      moved;
-  logic signed [12:0]      moved_low;
-  logic signed [12:0]      moved_high;
   logic [11:0]             split_low;
   logic [11:0]             split_high;
   logic                    separated_next;
@@ -239,11 +246,16 @@ module vtx_proto
     s1_k <= fin_k;
     s1_m0 <= fin_m0;
     s1_zeros <= leading_zeros;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      s1_shift[quarter] <= leading_zeros;
+    end
     s1_zero <= fin_m0 == 40'd0;
   end
 
-  // Stage 2: normalize M0 to a 16-bit mantissa
-  assign normalized = 16'((s1_m0 << s1_zeros) >> 24);
+  // Stage 2: normalize M0 to a 16-bit mantissa, each quarter with its own copy of the shift
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_normalize
+    assign normalized[4*quarter +: 4] = 4'((s1_m0 << s1_shift[quarter]) >> (24 + 4 * quarter));
+  end
 
   always_ff @(posedge clk) begin
     s2_mantissa <= s1_zero ? 16'h8000 : normalized;
@@ -290,12 +302,22 @@ module vtx_proto
     .q   ({r_bound_over, recip_tag})
   );
 
-  // Register the shift once for each quarter of the bound, which keeps the fan-out of each
-  // flop to one quarter of the shifter
+  // Shift the threshold by whole bytes a cycle ahead of stage 11, then by the last three bits.
+  // Each quarter of either shift takes its own copy of the amount to bound the fan-out of
+  // each flop.
   always_ff @(posedge clk) begin
-    early_ts_shift <= back_ts_shift;
     for (int quarter = 0; quarter < 4; quarter++) begin
-      r_ts_shift[quarter] <= early_ts_shift;
+      early_ts_shift[quarter] <= back_ts_shift;
+      fine_ts_shift[quarter] <= early_ts_shift[quarter][2:0];
+    end
+  end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_coarse
+    localparam int LOW = 16 * quarter;
+    localparam int SIZE = (quarter == 3) ? 15 : 16;
+
+    always_ff @(posedge clk) begin
+      coarse_bound[LOW +: SIZE] <= SIZE'(({70'd0, pass_ts} << {early_ts_shift[quarter][6:3], 3'b000}) >> (7 + LOW));
     end
   end
 
@@ -337,7 +359,7 @@ module vtx_proto
   // The bound is (TS << (16 + e0 - sh2 + 14)) >> 14, one left shift for both signs of the
   // exponent. It reaches 2^56 exactly when the leading one of TS lands at bit 70.
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_bound
-    assign ts_scaled[14*quarter +: 14] = 14'(({70'd0, pass_ts} << r_ts_shift[quarter]) >> (14 + 14 * quarter));
+    assign ts_scaled[14*quarter +: 14] = 14'((70'(coarse_bound) << fine_ts_shift[quarter]) >> (7 + 14 * quarter));
   end
 
   always_ff @(posedge clk) begin
@@ -406,32 +428,43 @@ module vtx_proto
     end
   end
 
-  // Move the prototype by the rounded shift. A shift outside 14 bits always clamps.
-  assign shift_value = 15'(signed'(s13_quotient)) + 15'(s13_round_up);
-  assign moved_sum = 16'(signed'(s13_y)) + 16'(shift_value);
+  // Move the prototype by the rounded shift. A shift outside 14 bits always clamps. The two
+  // halves of a split are summed beside the move and clamped by its range, rather than formed
+  // from the clamped move, and the round bit enters every sum as a carry.
+  assign moved_sum = 16'(signed'(s13_y)) + 16'(signed'(s13_quotient)) + 16'(s13_round_up);
+  assign moved_sum_low = 16'(signed'(s13_y)) + 16'(signed'(s13_quotient)) + 16'(s13_round_up) - 16'(DELTA);
+  assign moved_sum_high = 16'(signed'(s13_y)) + 16'(signed'(s13_quotient)) + 16'(s13_round_up) + 16'(DELTA);
+  assign still_low = 13'(signed'(s13_y)) - 13'(DELTA);
+  assign still_high = 13'(signed'(s13_y)) + 13'(DELTA);
+  assign moved_over = s13_big ? !s13_negative : (moved_sum > 16'sd2047);
+  assign moved_under = s13_big ? s13_negative : (moved_sum < -16'sd2048);
 
   always_comb begin
     if (s13_zero) begin
       moved = s13_y;
-    end else if (s13_big) begin
-      moved = s13_negative ? -12'sd2048 : 12'sd2047;
-    end else if (moved_sum > 16'sd2047) begin
+      split_low = clamp_position(still_low);
+      split_high = clamp_position(still_high);
+    end else if (moved_over) begin
       moved = 12'sd2047;
-    end else if (moved_sum < -16'sd2048) begin
+      split_low = 12'(2047 - DELTA);
+      split_high = 12'sd2047;
+    end else if (moved_under) begin
       moved = -12'sd2048;
+      split_low = -12'sd2048;
+      split_high = 12'(-2048 + DELTA);
     end else begin
       moved = moved_sum[11:0];
+      split_low = clamp_position(moved_sum_low[12:0]);
+      split_high = clamp_position(moved_sum_high[12:0]);
     end
   end
 
-  assign moved_low = 13'(moved) - 13'(DELTA);
-  assign moved_high = 13'(moved) + 13'(DELTA);
-  assign split_low = clamp_position(moved_low);
-  assign split_high = clamp_position(moved_high);
-
-  // Apply the split rule
+  // Apply the split rule. The bound on the shift is tested on the quotient, one lower where
+  // the round bit is set, so that no sum lies in this path.
+  assign quotient_value = signed'(s13_quotient);
   assign separated_next = s13_separated;
-  assign small_shift = !s13_big & (shift_value <= 15'(SHIFT_BOUND)) & (shift_value >= -15'(SHIFT_BOUND));
+  assign small_shift = !s13_big & (s13_round_up ? (quotient_value <= SHIFT_LIMIT - 14'sd1) & (quotient_value >= -SHIFT_LIMIT - 14'sd1)
+                                                : (quotient_value <= SHIFT_LIMIT) & (quotient_value >= -SHIFT_LIMIT));
   assign split = s13_valid & !pass_last & (count < 5'd16) & !s13_zero & s13_tc
                & small_shift & separated_next;
   assign count_next = count + 5'(split);
