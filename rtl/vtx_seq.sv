@@ -127,7 +127,7 @@ module vtx_seq
   logic                    track_read;
   logic [LANES-1:0]        keep_next;
   logic                    upper_now;
-  logic [5:0]              read_track;
+  logic [9:0]              read_base;
   logic                    read_upper;
 
   assign launch = !running & !ev_ready & (slot_state[anneal_slot] == LOADED);
@@ -293,7 +293,7 @@ module vtx_seq
   // Mask the track slots past the event's count, a cycle after the read
   // and so in line with the bank's read data
   always_ff @(posedge clk) begin
-    read_track <= bc_track[5:0];
+    read_base <= 10'(bc_track[5:0]) * 10'(SLOT_BANKS) + (upper_now ? 10'(LANES) : 10'd0);
     read_upper <= upper_now;
     lane_keep <= keep_next;
     lane_upper <= read_upper;
@@ -302,7 +302,7 @@ module vtx_seq
   for (genvar lane = 0; lane < LANES; lane++) begin : g_keep
     logic [9:0] track_number;
 
-    assign track_number = 10'(read_track) * 10'(SLOT_BANKS) + 10'(lane) + (read_upper ? 10'(LANES) : 10'd0);
+    assign track_number = read_base + 10'(lane);
     assign keep_next[lane] = track_number < 10'(track_count);
   end
 

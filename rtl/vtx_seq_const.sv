@@ -35,11 +35,11 @@ module vtx_seq_const
   logic [4:0]  step;
   logic [4:0]  step_next;
   logic        last_step;
-  logic        cool_load;
-  logic        threshold_load;
+  logic [2:0]  cool_load;
+  logic [2:0]  threshold_load;
   logic        divide_load;
-  logic        outlier_load;
-  logic        multiplying;
+  logic [2:0]  outlier_load;
+  logic [2:0]  multiplying;
   logic        dividing;
   logic        cool_end;
   logic        threshold_end;
@@ -143,17 +143,18 @@ module vtx_seq_const
   end
 
   // Decode the next state into one flag for each load, step and end, so that the wide
-  // registers below take their enables and selects straight from flops
+  // registers below take their enables and selects straight from flops. The flags of the
+  // product come once for each 16 bits of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= 5'd0;
       done <= 1'b0;
-      cool_load <= 1'b0;
-      threshold_load <= 1'b0;
+      cool_load <= '0;
+      threshold_load <= '0;
       divide_load <= 1'b0;
-      outlier_load <= 1'b0;
-      multiplying <= 1'b0;
+      outlier_load <= '0;
+      multiplying <= '0;
       dividing <= 1'b0;
       cool_end <= 1'b0;
       threshold_end <= 1'b0;
@@ -165,12 +166,12 @@ module vtx_seq_const
       state <= state_next;
       step <= step_next;
       done <= state == WEIGHT;
-      cool_load <= (state_next == COOL) & (step_next == 5'd0);
-      threshold_load <= (state_next == THRESHOLD) & (step_next == 5'd0);
+      cool_load <= {3{(state_next == COOL) & (step_next == 5'd0)}};
+      threshold_load <= {3{(state_next == THRESHOLD) & (step_next == 5'd0)}};
       divide_load <= (state_next == DIVIDE) & (step_next == 5'd0);
-      outlier_load <= (state_next == OUTLIER) & (step_next == 5'd0);
-      multiplying <= ((state_next == COOL) | (state_next == THRESHOLD) | (state_next == OUTLIER))
-                   & (step_next != 5'd0);
+      outlier_load <= {3{(state_next == OUTLIER) & (step_next == 5'd0)}};
+      multiplying <= {3{((state_next == COOL) | (state_next == THRESHOLD) | (state_next == OUTLIER))
+                        & (step_next != 5'd0)}};
       dividing <= (state_next == DIVIDE) & (step_next != 5'd0);
       cool_end <= (state_next == COOL) & (step_next == 5'd16);
       threshold_end <= (state_next == THRESHOLD) & (step_next == 5'd16);
@@ -183,17 +184,25 @@ module vtx_seq_const
 
   // Next temperature, never below 1, then the threshold and the outlier product
   always_ff @(posedge clk) begin
-    if (cool_load) begin
-      multiplicand <= temperature;
-      product <= {32'd0, cool};
-    end else if (threshold_load) begin
-      multiplicand <= next_temperature;
-      product <= {32'd0, TS_FACTOR};
-    end else if (outlier_load) begin
-      multiplicand <= cutoff;
-      product <= {32'd0, beta_mantissa};
-    end else if (multiplying) begin
-      product <= product_next;
+    for (int slice = 0; slice < 3; slice++) begin
+      if (cool_load[slice]) begin
+        product[16*slice +: 16] <= (slice == 0) ? cool : 16'd0;
+      end else if (threshold_load[slice]) begin
+        product[16*slice +: 16] <= (slice == 0) ? TS_FACTOR : 16'd0;
+      end else if (outlier_load[slice]) begin
+        product[16*slice +: 16] <= (slice == 0) ? beta_mantissa : 16'd0;
+      end else if (multiplying[slice]) begin
+        product[16*slice +: 16] <= product_next[16*slice +: 16];
+      end
+    end
+    for (int half = 0; half < 2; half++) begin
+      if (cool_load[half]) begin
+        multiplicand[16*half +: 16] <= temperature[16*half +: 16];
+      end else if (threshold_load[half]) begin
+        multiplicand[16*half +: 16] <= next_temperature[16*half +: 16];
+      end else if (outlier_load[half]) begin
+        multiplicand[16*half +: 16] <= cutoff[16*half +: 16];
+      end
     end
     if (cool_end) begin
       next_temperature <= (product_next[47:16] == 32'd0) ? 32'd1 : product_next[47:16];
