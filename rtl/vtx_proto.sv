@@ -131,15 +131,17 @@ module vtx_proto
   logic                    s12_zero;
   logic                    s12_tc;
   logic [55:0]             s12_product;
+  logic [55:0]             s12_product_copy;
   logic [5:0]              s12_shift;
   logic [55:0]             s12_above;
   logic [5:0]              round_shift;
   logic [55:0]             above_shift;
   logic [55:0]             shifted;
-  logic [55:0]             flipped;
+  logic [55:0]             big_mask;
 
   logic                    s13_valid;
   logic [3:0]              s13_k;
+  logic                    s13_pass_last;
   logic                    s13_negative;
   logic                    s13_zero;
   logic [13:0]             s13_quotient;
@@ -386,24 +388,27 @@ module vtx_proto
     s12_above <= above_shift;
     s12_zero <= s11_zero;
     s12_product <= shift_sum + shift_carry;
+    s12_product_copy <= shift_sum + shift_carry;
     s12_tc <= !s11_bound_over & !tc_below;
   end
 
   // Stage 13: shift for rounding to nearest even, and the file read. M1 x R0 is signed, so the
   // shift is arithmetic and rounds towards minus infinity before the round bit is added. The
   // range test, the round bit and the sticky bits take masks of the shift rather than the
-  // shifted value.
+  // shifted value, and a copy of the product of their own. The range test looks for all ones
+  // or all zeros under the mask, which spares the sign bit a fan-out to every bit.
   assign shifted = 56'($signed(s12_product) >>> s12_shift);
-  assign flipped = s12_product ^ {56{s12_product[55]}};
+  assign big_mask = s12_above << 14;
 
   always_ff @(posedge clk) begin
     s13_k <= s12_k;
-    s13_negative <= s12_product[55];
+    s13_pass_last <= 5'(s12_k) == sweep_count - 5'd1;
+    s13_negative <= s12_product_copy[55];
     s13_zero <= s12_zero;
     s13_quotient <= shifted[14:1];
-    s13_big <= |(flipped & (s12_above << 14));
-    s13_round_up <= |(s12_product & s12_above & ~(s12_above << 1))
-                  & (shifted[1] | |(s12_product & ~s12_above));
+    s13_big <= !(&(s12_product_copy | ~big_mask) | !(|(s12_product_copy & big_mask)));
+    s13_round_up <= |(s12_product_copy & s12_above & ~(s12_above << 1))
+                  & (shifted[1] | |(s12_product_copy & ~s12_above));
     s13_tc <= s12_tc;
     s13_y <= file_y[file_index];
     s13_sibling <= file_sibling[file_index];
@@ -473,7 +478,7 @@ module vtx_proto
   assign keep_sibling = split ? count[3:0] : s13_sibling;
   assign keep_has_sibling = split | s13_has_sibling;
   assign keep_separated = split ? 1'b0 : separated_next;
-  assign pass_end = s13_valid & (5'(s13_k) == sweep_count - 5'd1);
+  assign pass_end = s13_valid & s13_pass_last;
 
   // Write the file: entry k gets its update, entry count the appended half.
   // The append slot is also written when there is no split, which is harmless
