@@ -44,10 +44,9 @@ module vtx_seq_const
   logic        cool_end;
   logic        threshold_end;
   logic        table_state;
-  logic        lookup_state;
-  logic        product_state;
   logic        weight_state;
   logic [31:0] multiplicand;
+  logic [31:0] cooled;
   logic [47:0] product;
   logic [32:0] product_sum;
   logic [47:0] product_next;
@@ -66,6 +65,12 @@ module vtx_seq_const
   logic [9:0]  table_step;
   logic [16:0] table_entry;
   logic [9:0]  table_difference;
+  logic [12:0] triple_table [64];
+  logic [12:0] five_table [64];
+  logic [12:0] seven_table [64];
+  logic [12:0] table_triple;
+  logic [12:0] table_five;
+  logic [12:0] table_seven;
   logic [5:0]  fraction;
   logic [12:0] product_low;
   logic [12:0] product_high;
@@ -88,6 +93,10 @@ module vtx_seq_const
   // Each phase loads in step 0 and works one bit a cycle in steps 1 to 16
   assign last_step = step == 5'd16;
 
+  // Keep the next temperature at 1 or more. The product is stored as it comes and raised a
+  // cycle later, which keeps the zero test out of the last step of the product.
+  assign cooled = (next_temperature == 32'd0) ? 32'd1 : next_temperature;
+
   // Add the multiplicand where the multiplier bit is set
   assign product_sum = {1'b0, product[47:16]} + (product[0] ? {1'b0, multiplicand} : 33'd0);
   assign product_next = {product_sum, product[15:1]};
@@ -105,6 +114,30 @@ module vtx_seq_const
   assign table_value = EXP_TAB[a12[11:6]];
   assign table_step = EXP_DIF[a12[11:6]];
   assign whole = a12[15:12];
+
+  // Tabulate three, five and seven times each step, so that a product by three bits of the
+  // fraction is a choice among multiples
+  for (genvar entry = 0; entry < 64; entry++) begin : g_multiple
+    assign triple_table[entry] = 13'(EXP_DIF[entry]) * 13'd3;
+    assign five_table[entry] = 13'(EXP_DIF[entry]) * 13'd5;
+    assign seven_table[entry] = 13'(EXP_DIF[entry]) * 13'd7;
+  end
+
+  // Choose the multiple of the step for three bits of the fraction
+  function automatic logic [12:0] step_multiple(input logic [2:0] bits, input logic [9:0] single,
+                                                input logic [12:0] triple, input logic [12:0] five,
+                                                input logic [12:0] seven);
+    case (bits)
+      3'd1: return 13'(single);
+      3'd2: return {2'd0, single, 1'b0};
+      3'd3: return triple;
+      3'd4: return {1'b0, single, 2'd0};
+      3'd5: return five;
+      3'd6: return {triple[11:0], 1'b0};
+      3'd7: return seven;
+      default: return 13'd0;
+    endcase
+  endfunction
 
   // Take the interpolation as table_entry - (table_difference x fraction + 32) / 64, rounded
   // down, in one subtraction of two partial products
@@ -159,8 +192,6 @@ module vtx_seq_const
       cool_end <= 1'b0;
       threshold_end <= 1'b0;
       table_state <= 1'b0;
-      lookup_state <= 1'b0;
-      product_state <= 1'b0;
       weight_state <= 1'b0;
     end else begin
       state <= state_next;
@@ -176,8 +207,6 @@ module vtx_seq_const
       cool_end <= (state_next == COOL) & (step_next == 5'd16);
       threshold_end <= (state_next == THRESHOLD) & (step_next == 5'd16);
       table_state <= state_next == TABLE;
-      lookup_state <= state_next == LOOKUP;
-      product_state <= state_next == PRODUCT;
       weight_state <= state_next == WEIGHT;
     end
   end
@@ -199,13 +228,15 @@ module vtx_seq_const
       if (cool_load[half]) begin
         multiplicand[16*half +: 16] <= temperature[16*half +: 16];
       end else if (threshold_load[half]) begin
-        multiplicand[16*half +: 16] <= next_temperature[16*half +: 16];
+        multiplicand[16*half +: 16] <= cooled[16*half +: 16];
       end else if (outlier_load[half]) begin
         multiplicand[16*half +: 16] <= cutoff[16*half +: 16];
       end
     end
     if (cool_end) begin
-      next_temperature <= (product_next[47:16] == 32'd0) ? 32'd1 : product_next[47:16];
+      next_temperature <= product_next[47:16];
+    end else if (threshold_load[0]) begin
+      next_temperature <= cooled;
     end
     if (threshold_end) begin
       threshold <= product_next[47:16];
@@ -232,15 +263,22 @@ module vtx_seq_const
     if (table_state) begin
       a12 <= outlier_over ? 17'h1_0000 : {1'b0, exponent_product[15:0]};
     end
-    if (lookup_state) begin
-      table_entry <= table_value;
-      table_difference <= table_step;
-      fraction <= a12[5:0];
-    end
-    if (product_state) begin
-      product_low <= 13'(table_difference) * 13'(fraction[2:0]);
-      product_high <= 13'(table_difference) * 13'(fraction[5:3]);
-    end
+  end
+
+  // Look up and multiply in every cycle. a12 changes only in TABLE, so the values are
+  // settled in LOOKUP and PRODUCT as the phases expect, and no enable fans out to them.
+  always_ff @(posedge clk) begin
+    table_entry <= table_value;
+    table_difference <= table_step;
+    table_triple <= triple_table[a12[11:6]];
+    table_five <= five_table[a12[11:6]];
+    table_seven <= seven_table[a12[11:6]];
+    fraction <= a12[5:0];
+    product_low <= step_multiple(fraction[2:0], table_difference, table_triple, table_five, table_seven);
+    product_high <= step_multiple(fraction[5:3], table_difference, table_triple, table_five, table_seven);
+  end
+
+  always_ff @(posedge clk) begin
     if (weight_state) begin
       mantissa <= weight_scaled[22:6];
     end
