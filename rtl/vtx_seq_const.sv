@@ -35,19 +35,18 @@ module vtx_seq_const
   logic [4:0]  step;
   logic [4:0]  step_next;
   logic        last_step;
-  logic        cool_load;
-  logic        threshold_load;
+  logic [2:0]  cool_load;
+  logic [2:0]  threshold_load;
   logic        divide_load;
-  logic        outlier_load;
-  logic        multiplying;
+  logic [2:0]  outlier_load;
+  logic [2:0]  multiplying;
   logic        dividing;
   logic        cool_end;
   logic        threshold_end;
   logic        table_state;
-  logic        lookup_state;
-  logic        product_state;
   logic        weight_state;
   logic [31:0] multiplicand;
+  logic [31:0] cooled;
   logic [47:0] product;
   logic [32:0] product_sum;
   logic [47:0] product_next;
@@ -66,6 +65,12 @@ module vtx_seq_const
   logic [9:0]  table_step;
   logic [16:0] table_entry;
   logic [9:0]  table_difference;
+  logic [12:0] triple_table [64];
+  logic [12:0] five_table [64];
+  logic [12:0] seven_table [64];
+  logic [12:0] table_triple;
+  logic [12:0] table_five;
+  logic [12:0] table_seven;
   logic [5:0]  fraction;
   logic [12:0] product_low;
   logic [12:0] product_high;
@@ -88,6 +93,10 @@ module vtx_seq_const
   // Each phase loads in step 0 and works one bit a cycle in steps 1 to 16
   assign last_step = step == 5'd16;
 
+  // Keep the next temperature at 1 or more. The product is stored as it comes and raised a
+  // cycle later, which keeps the zero test out of the last step of the product.
+  assign cooled = (next_temperature == 32'd0) ? 32'd1 : next_temperature;
+
   // Add the multiplicand where the multiplier bit is set
   assign product_sum = {1'b0, product[47:16]} + (product[0] ? {1'b0, multiplicand} : 33'd0);
   assign product_next = {product_sum, product[15:1]};
@@ -105,6 +114,30 @@ module vtx_seq_const
   assign table_value = EXP_TAB[a12[11:6]];
   assign table_step = EXP_DIF[a12[11:6]];
   assign whole = a12[15:12];
+
+  // Tabulate three, five and seven times each step, so that a product by three bits of the
+  // fraction is a choice among multiples
+  for (genvar entry = 0; entry < 64; entry++) begin : g_multiple
+    assign triple_table[entry] = 13'(EXP_DIF[entry]) * 13'd3;
+    assign five_table[entry] = 13'(EXP_DIF[entry]) * 13'd5;
+    assign seven_table[entry] = 13'(EXP_DIF[entry]) * 13'd7;
+  end
+
+  // Choose the multiple of the step for three bits of the fraction
+  function automatic logic [12:0] step_multiple(input logic [2:0] bits, input logic [9:0] single,
+                                                input logic [12:0] triple, input logic [12:0] five,
+                                                input logic [12:0] seven);
+    case (bits)
+      3'd1: return 13'(single);
+      3'd2: return {2'd0, single, 1'b0};
+      3'd3: return triple;
+      3'd4: return {1'b0, single, 2'd0};
+      3'd5: return five;
+      3'd6: return {triple[11:0], 1'b0};
+      3'd7: return seven;
+      default: return 13'd0;
+    endcase
+  endfunction
 
   // Take the interpolation as table_entry - (table_difference x fraction + 32) / 64, rounded
   // down, in one subtraction of two partial products
@@ -143,60 +176,67 @@ module vtx_seq_const
   end
 
   // Decode the next state into one flag for each load, step and end, so that the wide
-  // registers below take their enables and selects straight from flops
+  // registers below take their enables and selects straight from flops. The flags of the
+  // product come once for each 16 bits of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= 5'd0;
       done <= 1'b0;
-      cool_load <= 1'b0;
-      threshold_load <= 1'b0;
+      cool_load <= '0;
+      threshold_load <= '0;
       divide_load <= 1'b0;
-      outlier_load <= 1'b0;
-      multiplying <= 1'b0;
+      outlier_load <= '0;
+      multiplying <= '0;
       dividing <= 1'b0;
       cool_end <= 1'b0;
       threshold_end <= 1'b0;
       table_state <= 1'b0;
-      lookup_state <= 1'b0;
-      product_state <= 1'b0;
       weight_state <= 1'b0;
     end else begin
       state <= state_next;
       step <= step_next;
       done <= state == WEIGHT;
-      cool_load <= (state_next == COOL) & (step_next == 5'd0);
-      threshold_load <= (state_next == THRESHOLD) & (step_next == 5'd0);
+      cool_load <= {3{(state_next == COOL) & (step_next == 5'd0)}};
+      threshold_load <= {3{(state_next == THRESHOLD) & (step_next == 5'd0)}};
       divide_load <= (state_next == DIVIDE) & (step_next == 5'd0);
-      outlier_load <= (state_next == OUTLIER) & (step_next == 5'd0);
-      multiplying <= ((state_next == COOL) | (state_next == THRESHOLD) | (state_next == OUTLIER))
-                   & (step_next != 5'd0);
+      outlier_load <= {3{(state_next == OUTLIER) & (step_next == 5'd0)}};
+      multiplying <= {3{((state_next == COOL) | (state_next == THRESHOLD) | (state_next == OUTLIER))
+                        & (step_next != 5'd0)}};
       dividing <= (state_next == DIVIDE) & (step_next != 5'd0);
       cool_end <= (state_next == COOL) & (step_next == 5'd16);
       threshold_end <= (state_next == THRESHOLD) & (step_next == 5'd16);
       table_state <= state_next == TABLE;
-      lookup_state <= state_next == LOOKUP;
-      product_state <= state_next == PRODUCT;
       weight_state <= state_next == WEIGHT;
     end
   end
 
   // Next temperature, never below 1, then the threshold and the outlier product
   always_ff @(posedge clk) begin
-    if (cool_load) begin
-      multiplicand <= temperature;
-      product <= {32'd0, cool};
-    end else if (threshold_load) begin
-      multiplicand <= next_temperature;
-      product <= {32'd0, TS_FACTOR};
-    end else if (outlier_load) begin
-      multiplicand <= cutoff;
-      product <= {32'd0, beta_mantissa};
-    end else if (multiplying) begin
-      product <= product_next;
+    for (int slice = 0; slice < 3; slice++) begin
+      if (cool_load[slice]) begin
+        product[16*slice +: 16] <= (slice == 0) ? cool : 16'd0;
+      end else if (threshold_load[slice]) begin
+        product[16*slice +: 16] <= (slice == 0) ? TS_FACTOR : 16'd0;
+      end else if (outlier_load[slice]) begin
+        product[16*slice +: 16] <= (slice == 0) ? beta_mantissa : 16'd0;
+      end else if (multiplying[slice]) begin
+        product[16*slice +: 16] <= product_next[16*slice +: 16];
+      end
+    end
+    for (int half = 0; half < 2; half++) begin
+      if (cool_load[half]) begin
+        multiplicand[16*half +: 16] <= temperature[16*half +: 16];
+      end else if (threshold_load[half]) begin
+        multiplicand[16*half +: 16] <= cooled[16*half +: 16];
+      end else if (outlier_load[half]) begin
+        multiplicand[16*half +: 16] <= cutoff[16*half +: 16];
+      end
     end
     if (cool_end) begin
-      next_temperature <= (product_next[47:16] == 32'd0) ? 32'd1 : product_next[47:16];
+      next_temperature <= product_next[47:16];
+    end else if (threshold_load[0]) begin
+      next_temperature <= cooled;
     end
     if (threshold_end) begin
       threshold <= product_next[47:16];
@@ -223,15 +263,22 @@ module vtx_seq_const
     if (table_state) begin
       a12 <= outlier_over ? 17'h1_0000 : {1'b0, exponent_product[15:0]};
     end
-    if (lookup_state) begin
-      table_entry <= table_value;
-      table_difference <= table_step;
-      fraction <= a12[5:0];
-    end
-    if (product_state) begin
-      product_low <= 13'(table_difference) * 13'(fraction[2:0]);
-      product_high <= 13'(table_difference) * 13'(fraction[5:3]);
-    end
+  end
+
+  // Look up and multiply in every cycle. a12 changes only in TABLE, so the values are
+  // settled in LOOKUP and PRODUCT as the phases expect, and no enable fans out to them.
+  always_ff @(posedge clk) begin
+    table_entry <= table_value;
+    table_difference <= table_step;
+    table_triple <= triple_table[a12[11:6]];
+    table_five <= five_table[a12[11:6]];
+    table_seven <= seven_table[a12[11:6]];
+    fraction <= a12[5:0];
+    product_low <= step_multiple(fraction[2:0], table_difference, table_triple, table_five, table_seven);
+    product_high <= step_multiple(fraction[5:3], table_difference, table_triple, table_five, table_seven);
+  end
+
+  always_ff @(posedge clk) begin
     if (weight_state) begin
       mantissa <= weight_scaled[22:6];
     end
