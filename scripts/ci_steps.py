@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Steps of continuous integration (make ci) and of the whole sign-off (make signoff)."""
 
+import os
 import re
 import subprocess
 import sys
@@ -9,30 +10,77 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 PENDING = ROOT / "signoff" / "pending"
-SLACK_REPORT = ROOT / "build" / "flow" / "reports" / "7_place.slack"
+FLOW = "build/flow"
+SLACK_REPORT = ROOT / FLOW / "reports" / "7_place.slack"
+LOG_DIR = ROOT / "build" / "ci"
 
+# Thread counts: the layout keeps the flow's own THREADS, the rest is sized to fit beside it
+LAYOUT_THREADS = int(os.environ.get("THREADS", "8"))
+SIGNOFF_FUNCTION_JOBS = int(os.environ.get("CI_SIGNOFF_JOBS", "6"))
+SIGNOFF_LAYOUT_JOBS = 6
+CHECK_THREADS = 4
+
+# Built results that a step takes as they stand, so that a check never re-judges the stages
+# of the flow while another step is building on them (make -o skips the stage stamps)
+KEEP_SYNTH = ["-o", f"{FLOW}/synth/synth.v"]
+KEEP_PLACED = ["-o", f"{FLOW}/4_scan_swap.odb", "-o", f"{FLOW}/7_place.odb"]
+KEEP_FINAL = ["-o", f"{FLOW}/11_final.odb", "-o", f"{FLOW}/final.gds"]
+ROUTED_NETLIST = ["CHECK_STAGE=final", "CHECK_TARGET=final"]
+
+
+class Step:
+    def __init__(self, key, name, command, needs=(), cores=1):
+        self.key = key
+        self.name = name
+        self.command = command
+        self.needs = needs
+        self.cores = cores
+
+
+def check(name, *arguments):
+    return [sys.executable, "scripts/ci_steps.py", "check", name, *arguments]
+
+
+# CI steps in order of priority, the longest chain first (flow, GDS, layout sign-off), each after
+# the steps that it needs; a check that reads a stage's reports runs whether that stage passed
+# or not, as its own verdict says more
 CI_STEPS = [
-    ("model tests", ["make", "model-test"]),
-    ("unit benches", ["make", "unit-test"]),
-    ("testbench, coverage and mutants by sign-off", ["make", "signoff-function"]),
-    ("testbench runs from unknown start values", ["make", "bench4"]),
-    ("flow through placement", ["make", "report"]),
-    ("placed slack against the pending list", "placed"),
-    ("floorplan and scan targets", ["make", "check-floorplan"]),
-    ("own checks on bad inputs", ["make", "test"]),
-    ("early sign-off on the placed design", ["make", "signoff-early"]),
-    ("flow through detailed routing and the GDS", ["make", "final"]),
-    ("routed slack and router violations against the pending list", "routed"),
-    ("macros, supplies and routing of the routed design by sign-off",
-     ["signoff", "run", "signoff/vtx.toml", "--only", "macros,grid,routing", "--out", "build/signoff-layout"]),
-    ("SLVT share of the routed netlist", ["make", "check-vt"]),
-    ("hand-off views", ["make", "views"]),
-    ("view checks on bad inputs", ["make", "test-views"]),
-    ("equivalence of the routed netlist with the RTL",
-     ["make", "equivalence", "CHECK_STAGE=final", "CHECK_TARGET=final"]),
-    ("scan shift through every chain of the routed netlist",
-     ["make", "scan-sim", "CHECK_STAGE=final", "CHECK_TARGET=final"]),
-    ("four-state run after reset", "xprop"),
+    Step("synth", "synthesis", ["make", "synth"], cores=LAYOUT_THREADS),
+    Step("place", "flow through placement", ["make", *KEEP_SYNTH, "place"], ("synth",), LAYOUT_THREADS),
+    Step("route", "flow through detailed routing", ["make", *KEEP_PLACED, f"{FLOW}/11_final.odb"],
+         ("place",), LAYOUT_THREADS),
+    Step("gds", "GDS merge", ["make", "-o", f"{FLOW}/11_final.odb", f"{FLOW}/final.gds"], ("route",)),
+    Step("layout_signoff", "macros, supplies and routing of the routed design by sign-off",
+         ["signoff", "run", "signoff/vtx.toml", "--only", "macros,grid,routing", "-j", str(SIGNOFF_LAYOUT_JOBS),
+          "--out", "build/signoff-layout"], ("route", "gds"), SIGNOFF_LAYOUT_JOBS),
+    Step("signoff_function", "testbench, coverage and mutants by sign-off",
+         ["make", "signoff-function", f"SIGNOFF_JOBS={SIGNOFF_FUNCTION_JOBS}"], cores=SIGNOFF_FUNCTION_JOBS),
+    Step("report", "placed timing report", ["make", *KEEP_PLACED, "report"], ("place",), LAYOUT_THREADS),
+    Step("placed", "placed slack against the pending list", check("placed"), ("report?",)),
+    Step("routed", "routed slack and router violations against the pending list", check("routed"), ("route?",)),
+    Step("netlist", "routed netlist for the checks",
+         ["make", "-o", "final", "check-netlist", *ROUTED_NETLIST, f"THREADS={CHECK_THREADS}"], ("route",), CHECK_THREADS),
+    Step("scan", "scan shift through every chain of the routed netlist",
+         ["make", "-o", "check-netlist", "scan-sim", *ROUTED_NETLIST, f"THREADS={LAYOUT_THREADS}"],
+         ("netlist",), LAYOUT_THREADS),
+    Step("equivalence", "equivalence of the routed netlist with the RTL",
+         ["make", "-o", "check-netlist", "equivalence", *ROUTED_NETLIST, f"THREADS={LAYOUT_THREADS}"],
+         ("netlist",), LAYOUT_THREADS),
+    Step("views", "hand-off views", ["make", *KEEP_FINAL, "views"], ("route",), LAYOUT_THREADS),
+    Step("test_views", "view checks on bad inputs", ["make", "-o", "views", "test-views"], ("views",)),
+    Step("early", "early sign-off on the placed design",
+         ["signoff", "run", "signoff/vtx.toml", "--early", f"{FLOW}/7_place.def", "-j", str(CHECK_THREADS),
+          "--out", "build/signoff-early"], ("place",), CHECK_THREADS),
+    Step("floorplan", "floorplan and scan targets", ["make", *KEEP_PLACED, "check-floorplan"], ("place",)),
+    Step("test", "own checks on bad inputs", ["make", *KEEP_PLACED, "test"], ("place", "signoff_function?")),
+    Step("vt", "SLVT share of the routed netlist", ["make", "-o", f"{FLOW}/final.gds", "check-vt"], ("route",)),
+    Step("picture", "layout picture", ["make", "-o", f"{FLOW}/11_final.odb", "runs/layout.png"], ("route",)),
+    Step("xprop", "four-state run after reset", check("xprop", *KEEP_SYNTH, f"THREADS={CHECK_THREADS}"),
+         ("synth",), CHECK_THREADS),
+    Step("bench4", "testbench runs from unknown start values", ["make", "bench4", f"THREADS={CHECK_THREADS}"],
+         cores=CHECK_THREADS),
+    Step("unit", "unit benches", ["make", "unit-test"], cores=4),
+    Step("model", "model tests", ["make", "model-test"]),
 ]
 
 # The whole build from a clean checkout, one whole sign-off run, then the own scripts
@@ -84,7 +132,7 @@ def check_placed_slack():
 
 def check_routed():
     # Fail on negative routed slack or a router violation that the pending list doesn't carry
-    reports = ROOT / "build" / "flow" / "reports"
+    reports = ROOT / FLOW / "reports"
     keys = pending_keys()
     ok = True
     slack_file = reports / "10_route.slack"
@@ -113,10 +161,10 @@ def check_routed():
     return ok
 
 
-def check_xprop():
+def check_xprop(make_arguments=()):
     # The RTL must pass and the reset-less RTL must be caught; a netlist miss passes only while
     # the pending list carries it
-    run = subprocess.run(["make", "xprop-sim"], cwd=ROOT, capture_output=True, text=True)
+    run = subprocess.run(["make", *make_arguments, "xprop-sim"], cwd=ROOT, capture_output=True, text=True)
     print(run.stdout[-4000:], end="")
     names = {"RTL": "RTL", "netlist": "netlist", "netlist late APB reset": "netlist late",
              "RTL without the result valid reset": "RTL bad"}
@@ -155,17 +203,17 @@ def whole_signoff():
     return verdict in ("PASS", "OPEN")
 
 
-def main():
-    steps = SIGNOFF_STEPS if sys.argv[1:] == ["signoff"] else CI_STEPS
-    checks = {"placed": check_placed_slack, "routed": check_routed, "xprop": check_xprop,
-              "signoff": whole_signoff}
+CHECKS = {"placed": check_placed_slack, "routed": check_routed, "xprop": check_xprop, "signoff": whole_signoff}
+
+
+def run_in_order(steps):
     passed = 0
     failed = 0
     for name, command in steps:
         start = time.time()
         print(f"ci: step '{name}'", flush=True)
         if isinstance(command, str):
-            ok = checks[command]()
+            ok = CHECKS[command]()
         else:
             ok = subprocess.run(command, cwd=ROOT).returncode == 0
         minutes = (time.time() - start) / 60
@@ -176,6 +224,90 @@ def main():
             failed += 1
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
+
+
+def run_side_by_side(steps, cores):
+    # Start every step whose needs are met while its cores fit, and print each log whole as it ends
+    LOG_DIR.mkdir(parents=True, exist_ok=True)
+    begin = time.time()
+    waiting = list(steps)
+    running = {}
+    results = {}
+    rows = []
+    names = {step.key: step.name for step in steps}
+    print(f"ci: {len(steps)} steps on {cores} cores", flush=True)
+
+    def clock():
+        return (time.time() - begin) / 60
+
+    def finish(step, ok, start, note="", cpu=0.0):
+        results[step.key] = ok
+        minutes = clock() - start
+        rows.append((start, minutes, cpu / 60, ok, step.name))
+        if note:
+            print(f"ci: step '{step.name}' FAILED: {note}", flush=True)
+        print(f"ci: step '{step.name}' {'passed' if ok else 'FAILED'} in {minutes:.1f} min, "
+              f"{cpu / 60:.1f} CPU min", flush=True)
+
+    while waiting or running:
+        for key, (step, process, log, start) in list(running.items()):
+            pid, status, usage = os.wait4(process.pid, os.WNOHANG)
+            if pid == 0:
+                continue
+            log.close()
+            del running[key]
+            print(f"ci: ---- log of step '{step.name}' ({LOG_DIR.relative_to(ROOT) / (key + '.log')})", flush=True)
+            sys.stdout.write((LOG_DIR / f"{key}.log").read_text(errors="replace"))
+            finish(step, os.waitstatus_to_exitcode(status) == 0, start, cpu=usage.ru_utime + usage.ru_stime)
+
+        # A step whose needed step failed cannot run, so it fails
+        for step in list(waiting):
+            broken = [need for need in step.needs if not need.endswith("?") and results.get(need) is False]
+            if broken:
+                waiting.remove(step)
+                finish(step, False, clock(), f"not run, since step '{names[broken[0]]}' failed")
+
+        # Hold the cores of the first step that does not fit for it, so that smaller steps behind it
+        # cannot keep it waiting
+        busy = sum(entry[0].cores for entry in running.values())
+        held = 0
+        for step in list(waiting):
+            if not all(need.rstrip("?") in results for need in step.needs):
+                continue
+            if running and busy + held + step.cores > cores:
+                held = held or step.cores
+                continue
+            waiting.remove(step)
+            log = open(LOG_DIR / f"{step.key}.log", "w")
+            process = subprocess.Popen(step.command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                       stdin=subprocess.DEVNULL)
+            running[step.key] = (step, process, log, clock())
+            busy += step.cores
+            others = ", ".join(entry[0].name for entry in running.values() if entry[0] is not step)
+            print(f"ci: step '{step.name}' started at {clock():.1f} min on {step.cores} core{'s' if step.cores > 1 else ''}"
+                  f"{', beside ' + others if others else ''}", flush=True)
+        time.sleep(1)
+
+    print("ci: start  minutes  CPU min  verdict  step")
+    for start, minutes, cpu, ok, name in sorted(rows):
+        print(f"ci: {start:5.1f}  {minutes:7.1f}  {cpu:7.1f}  {'passed ' if ok else 'FAILED '}  {name}")
+    passed = sum(1 for ok in results.values() if ok)
+    failed = len(results) - passed
+    print(f"ci: wall time {clock():.1f} min")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+def main():
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["check"]:
+        name = arguments[1]
+        ok = CHECKS[name](arguments[2:]) if name == "xprop" else CHECKS[name]()
+        return 0 if ok else 1
+    if arguments == ["signoff"]:
+        return run_in_order(SIGNOFF_STEPS)
+    cores = int(os.environ.get("CI_CORES", len(os.sched_getaffinity(0))))
+    return run_side_by_side(CI_STEPS, cores)
 
 
 if __name__ == "__main__":
