@@ -41,7 +41,7 @@ def check(name, *arguments):
     return [sys.executable, "scripts/ci_steps.py", "check", name, *arguments]
 
 
-# CI steps in order of priority, the longest chain first (flow, GDS, layout sign-off), each after
+# CI steps in order of priority, the longest chain first (flow, then sign-off's routing check), each after
 # the steps that it needs; a check that reads a stage's reports runs whether that stage passed
 # or not, as its own verdict says more
 CI_STEPS = [
@@ -49,10 +49,10 @@ CI_STEPS = [
     Step("place", "flow through placement", ["make", *KEEP_SYNTH, "place"], ("synth",), LAYOUT_THREADS),
     Step("route", "flow through detailed routing", ["make", *KEEP_PLACED, f"{FLOW}/11_final.odb"],
          ("place",), LAYOUT_THREADS),
-    Step("gds", "GDS merge", ["make", "-o", f"{FLOW}/11_final.odb", f"{FLOW}/final.gds"], ("route",)),
     Step("layout_signoff", "macros, supplies and routing of the routed design by sign-off",
          ["signoff", "run", "signoff/vtx.toml", "--only", "macros,grid,routing", "-j", str(SIGNOFF_LAYOUT_JOBS),
-          "--out", "build/signoff-layout"], ("route", "gds"), SIGNOFF_LAYOUT_JOBS),
+          "--out", "build/signoff-layout"], ("route",), SIGNOFF_LAYOUT_JOBS),
+    Step("gds", "GDS merge", ["make", "-o", f"{FLOW}/11_final.odb", f"{FLOW}/final.gds"], ("route",)),
     Step("signoff_function", "testbench, coverage and mutants by sign-off",
          ["make", "signoff-function", f"SIGNOFF_JOBS={SIGNOFF_FUNCTION_JOBS}"], cores=SIGNOFF_FUNCTION_JOBS),
     Step("report", "placed timing report", ["make", *KEEP_PLACED, "report"], ("place",), LAYOUT_THREADS),
