@@ -14,11 +14,13 @@ FLOW = "build/flow"
 SLACK_REPORT = ROOT / FLOW / "reports" / "7_place.slack"
 LOG_DIR = ROOT / "build" / "ci"
 
-# Thread counts: the layout keeps the flow's own THREADS, the rest is sized to fit beside it
+# Thread counts: the layout keeps the flow's own THREADS; the checks run at fewer threads, since
+# the scan build and the equivalence check averaged two busy threads at eight
 LAYOUT_THREADS = int(os.environ.get("THREADS", "8"))
-SIGNOFF_FUNCTION_JOBS = int(os.environ.get("CI_SIGNOFF_JOBS", "6"))
+SIGNOFF_FUNCTION_JOBS = int(os.environ.get("CI_SIGNOFF_JOBS", "4"))
 SIGNOFF_LAYOUT_JOBS = 6
 CHECK_THREADS = 4
+SMALL_THREADS = 3
 
 # Built results that a step takes as they stand, so that a check never re-judges the stages
 # of the flow while another step is building on them (make -o skips the stage stamps)
@@ -46,7 +48,7 @@ def check(name, *arguments):
 # or not, as its own verdict says more
 CI_STEPS = [
     Step("synth", "synthesis", ["make", "synth"], cores=LAYOUT_THREADS),
-    Step("place", "flow through placement", ["make", *KEEP_SYNTH, "place"], ("synth",), LAYOUT_THREADS),
+    Step("place", "flow through placement", ["make", *KEEP_SYNTH, "report"], ("synth",), LAYOUT_THREADS),
     Step("route", "flow through detailed routing", ["make", *KEEP_PLACED, f"{FLOW}/11_final.odb"],
          ("place",), LAYOUT_THREADS),
     Step("layout_signoff", "macros, supplies and routing of the routed design by sign-off",
@@ -55,31 +57,31 @@ CI_STEPS = [
     Step("gds", "GDS merge", ["make", "-o", f"{FLOW}/11_final.odb", f"{FLOW}/final.gds"], ("route",)),
     Step("signoff_function", "testbench, coverage and mutants by sign-off",
          ["make", "signoff-function", f"SIGNOFF_JOBS={SIGNOFF_FUNCTION_JOBS}"], cores=SIGNOFF_FUNCTION_JOBS),
-    Step("report", "placed timing report", ["make", *KEEP_PLACED, "report"], ("place",), LAYOUT_THREADS),
-    Step("placed", "placed slack against the pending list", check("placed"), ("report?",)),
-    Step("routed", "routed slack and router violations against the pending list", check("routed"), ("route?",)),
     Step("netlist", "routed netlist for the checks",
-         ["make", "-o", "final", "check-netlist", *ROUTED_NETLIST, f"THREADS={CHECK_THREADS}"], ("route",), CHECK_THREADS),
+         ["make", "-o", "final", "check-netlist", *ROUTED_NETLIST, f"THREADS={SMALL_THREADS}"], ("route",),
+         SMALL_THREADS),
     Step("scan", "scan shift through every chain of the routed netlist",
-         ["make", "-o", "check-netlist", "scan-sim", *ROUTED_NETLIST, f"THREADS={LAYOUT_THREADS}"],
-         ("netlist",), LAYOUT_THREADS),
+         ["make", "-o", "check-netlist", "scan-sim", *ROUTED_NETLIST, f"THREADS={CHECK_THREADS}"],
+         ("netlist",), CHECK_THREADS),
     Step("equivalence", "equivalence of the routed netlist with the RTL",
-         ["make", "-o", "check-netlist", "equivalence", *ROUTED_NETLIST, f"THREADS={LAYOUT_THREADS}"],
-         ("netlist",), LAYOUT_THREADS),
+         ["make", "-o", "check-netlist", "equivalence", *ROUTED_NETLIST, f"THREADS={CHECK_THREADS}"],
+         ("netlist",), CHECK_THREADS),
     Step("views", "hand-off views", ["make", *KEEP_FINAL, "views"], ("route",), LAYOUT_THREADS),
     Step("test_views", "view checks on bad inputs", ["make", "-o", "views", "test-views"], ("views",)),
+    Step("bench4", "testbench runs from unknown start values", ["make", "bench4", f"THREADS={SMALL_THREADS}"],
+         cores=SMALL_THREADS),
+    Step("xprop", "four-state run after reset", check("xprop", *KEEP_SYNTH, f"THREADS={SMALL_THREADS}"),
+         ("synth",), SMALL_THREADS),
     Step("early", "early sign-off on the placed design",
-         ["signoff", "run", "signoff/vtx.toml", "--early", f"{FLOW}/7_place.def", "-j", str(CHECK_THREADS),
-          "--out", "build/signoff-early"], ("place",), CHECK_THREADS),
+         ["signoff", "run", "signoff/vtx.toml", "--early", f"{FLOW}/7_place.def", "-j", str(SMALL_THREADS),
+          "--out", "build/signoff-early"], ("place",), SMALL_THREADS),
+    Step("unit", "unit benches", ["make", "unit-test"], cores=4),
+    Step("placed", "placed slack against the pending list", check("placed"), ("place?",)),
+    Step("routed", "routed slack and router violations against the pending list", check("routed"), ("route?",)),
     Step("floorplan", "floorplan and scan targets", ["make", *KEEP_PLACED, "check-floorplan"], ("place",)),
     Step("test", "own checks on bad inputs", ["make", *KEEP_PLACED, "test"], ("place", "signoff_function?")),
     Step("vt", "SLVT share of the routed netlist", ["make", "-o", f"{FLOW}/final.gds", "check-vt"], ("route",)),
     Step("picture", "layout picture", ["make", "-o", f"{FLOW}/11_final.odb", "runs/layout.png"], ("route",)),
-    Step("xprop", "four-state run after reset", check("xprop", *KEEP_SYNTH, f"THREADS={CHECK_THREADS}"),
-         ("synth",), CHECK_THREADS),
-    Step("bench4", "testbench runs from unknown start values", ["make", "bench4", f"THREADS={CHECK_THREADS}"],
-         cores=CHECK_THREADS),
-    Step("unit", "unit benches", ["make", "unit-test"], cores=4),
     Step("model", "model tests", ["make", "model-test"]),
 ]
 
@@ -267,14 +269,14 @@ def run_side_by_side(steps, cores):
                 waiting.remove(step)
                 finish(step, False, clock(), f"not run, since step '{names[broken[0]]}' failed")
 
-        # Hold the cores of the first step that does not fit for it, so that smaller steps behind it
-        # cannot keep it waiting
+        # Hold the cores of the first step that does not fit for it, so that steps behind it cannot
+        # keep it waiting; a one-thread step, which is short, may still start
         busy = sum(entry[0].cores for entry in running.values())
         held = 0
         for step in list(waiting):
             if not all(need.rstrip("?") in results for need in step.needs):
                 continue
-            if running and busy + held + step.cores > cores:
+            if running and busy + (held if step.cores > 1 else 0) + step.cores > cores:
                 held = held or step.cores
                 continue
             waiting.remove(step)
