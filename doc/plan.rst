@@ -469,7 +469,9 @@ um\ :sup:`2`. A 3:2 die of height H with the margin then solves
 (1.5 H - 4.32)(H - 4.32) = 32,254, so H = 150.24 um. The height is rounded
 to a multiple of two rows (0.54 um), which gives 150.12 um, and the width is
 1.5 times that. The floorplan log gives the starting utilization of each new
-netlist in this outline.
+netlist in this outline, and the floorplan check holds it at 70% or less, so
+that the placed design stays within 75%. The netlist of release 1.1 starts
+at 67.2%.
 The northeast 30 x 30 um is blocked for cells and for signal routing on M1
 to M7. It is kept for the die's process and temperature monitor.
 

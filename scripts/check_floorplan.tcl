@@ -15,8 +15,9 @@ if {![file exists $input_file]} {
 }
 
 # Targets
-set target_utilization 0.63
-set utilization_window 0.015
+set outline_width 225.18
+set outline_height 150.12
+set starting_utilization_max 0.70
 set placed_utilization_max 0.75
 set keepout 30.0
 set clock_window 0.10
@@ -212,8 +213,10 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 puts "check: $stage, die [format %.2f $width] x [format %.2f $height] um"
 
-# Outline: 3:2
+# Outline: 3:2, as frozen with the RTL
 result [expr {abs($width / $height - 1.5) < 0.01}] "die is 3:2 ([format %.3f [expr {$width / $height}]])"
+result [expr {abs($width - $outline_width) < 0.005 && abs($height - $outline_height) < 0.005}] \
+  "die is the frozen outline of $outline_width x $outline_height um"
 
 # Utilization over the whole core, keep-out included, as sign-off counts it
 set used 0.0
@@ -226,9 +229,11 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$used / $core_area}]
+# The outline was sized at 63% for the netlist of the RTL freeze. Later RTL starts higher in
+# the same outline, and is held below 70% so that the placed design stays within 75%.
 if {$stage eq "floorplan"} {
-  result [expr {abs($utilization - $target_utilization) <= $utilization_window}] \
-    "starting utilization [format %.1f [expr {100 * $utilization}]]% within [expr {100 * $utilization_window}] points of 63%"
+  result [expr {$utilization <= $starting_utilization_max}] \
+    "starting utilization [format %.1f [expr {100 * $utilization}]]% at most [expr {100 * $starting_utilization_max}]%"
 } else {
   result [expr {$utilization <= $placed_utilization_max}] \
     "placed utilization [format %.1f [expr {100 * $utilization}]]% at most [expr {100 * $placed_utilization_max}]%"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a floorplan DEF with three planted faults, for the floorplan check's own test."""
+"""Copy a floorplan DEF with four planted faults, for the floorplan check's own test."""
 import re
 import sys
 
@@ -13,6 +13,12 @@ for number, line in enumerate(lines):
         section = line.split()[0]
     elif line.startswith("END "):
         section = None
+
+    # widen the die by two sites
+    if "die" not in faults and line.startswith("DIEAREA "):
+        corners = [int(v) for v in re.findall(r"-?\d+", line)]
+        lines[number] = f"DIEAREA ( {corners[0]} {corners[1]} ) ( {corners[2] + 108} {corners[3]} ) ;"
+        faults.add("die")
 
     # turn a west bank so that its pins face the die edge
     if section == "COMPONENTS" and "bank" not in faults and r"g_bank\[0\].u_bank.u_ram " in line:
@@ -32,7 +38,7 @@ for number, line in enumerate(lines):
                 faults.add("pin")
                 break
 
-if faults != {"bank", "keepout", "pin"}:
+if faults != {"die", "bank", "keepout", "pin"}:
     sys.exit(f"make_bad_def: planted only {sorted(faults)}")
 open(target, "w").write("\n".join(lines))
 print(f"make_bad_def: planted {sorted(faults)} in {target}")

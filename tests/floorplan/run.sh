@@ -27,7 +27,8 @@ else
   failed=$((failed + 1))
 fi
 
-# A bank turned outward, a tap in the keep-out and a track pin on the south edge must each fail
+# A wider die, a bank turned outward, a tap in the keep-out and a track pin on the south edge must
+# each fail
 echo "floorplan test: planting faults"
 if ! python3 tests/floorplan/make_bad_def.py $good $work/bad.def; then
   echo "FAIL  the faults could not be planted"
@@ -43,7 +44,7 @@ else
   echo "FAIL  the bad floorplan exits $status, want 1"
   failed=$((failed + 1))
 fi
-for expected in "FAIL  keep-out holds no cell" "FAIL  bank 0 of lane 0" "FAIL  track pins west"; do
+for expected in "FAIL  die is the frozen outline" "FAIL  keep-out holds no cell" "FAIL  bank 0 of lane 0" "FAIL  track pins west"; do
   if grep -q "^$expected" $work/bad.log; then
     echo "PASS  reported: $expected"
     passed=$((passed + 1))

@@ -78,21 +78,21 @@ if [ -f "$netlist" ]; then
   fi
 fi
 
-# Remove the reset of the result valid register, which must then be reported
-sed '/if (!rst_n) begin/,/end else/ { /out_valid <= 1.b0;/d }' rtl/vtx_out.sv > $work/vtx_out_unreset.sv
+# Remove the reset of the result link's framing flops, which must then be reported
+sed '/if (!rst_n) begin/,/end else/ { /out_beat\[65:64\] <= 2.b00;/d }' rtl/vtx_out.sv > $work/vtx_out_unreset.sv
 if [ $(diff rtl/vtx_out.sv $work/vtx_out_unreset.sv | grep -c '^<') -ne 1 ]; then
-  echo "FAIL  the reset of out_valid could not be removed"
+  echo "FAIL  the reset of the framing flops could not be removed"
   failed=$((failed + 1))
 else
   files $(echo $RTL | sed "s#rtl/vtx_out.sv#$work/vtx_out_unreset.sv#") tb/models/ICGx1_ASAP7_75t_R.sv \
     tb/models/fakeram7_64x28.sv tests/xprop/xprop_tb.sv > $work/unreset.f
   run unreset tools/sim4.sh $work/unreset.f
   status=$?
-  if [ $status -ne 0 ] && grep -q '^xprop: FAIL' $work/unreset.log && grep -q 'res_tvalid is x' $work/unreset.log; then
-    echo "PASS  RTL without the result valid reset: unknown res_tvalid is reported"
+  if [ $status -ne 0 ] && grep -q '^xprop: FAIL' $work/unreset.log && grep -q 'res_tlast is x' $work/unreset.log; then
+    echo "PASS  RTL without the framing reset: unknown res_tlast is reported"
     passed=$((passed + 1))
   else
-    echo "FAIL  RTL without the result valid reset: unknown res_tvalid was not reported (exit $status)"
+    echo "FAIL  RTL without the framing reset: unknown res_tlast was not reported (exit $status)"
     failed=$((failed + 1))
   fi
 fi
