@@ -117,22 +117,21 @@ Known limits of the tests
 
 These are the places where a fault could pass the tests as they stand.
 
-- Three of the 30 mutants drawn over all modules survive. Two cannot change
-  an output: a constant in the unused zero-shift arm of the t2 rounding, and
-  a flipped bit of the broadcast's track index, which changes only the order
-  in which each sweep reads the 64 words, and the sums are exact. The third
-  makes the merger grant one cycle earlier after an idle period, which the
-  interface leaves free.
-- Two of the 20 control mutants survive, beside three that sign-off proves
-  equivalent, and no test can catch them. The next temperature written in
-  every step of its multiplication, not only the last, is read only after
-  the last. The last-accumulate marker firing on every final moment of a
-  sweep leaves the sweep and turnaround counts as they are, because the last
-  firing wins and the next first Gibbs weight comes at least 12 cycles
-  later. A further survivor of the same draw, a status handshake restarted
-  before its acknowledge falls, let ``EVENTS`` lag by up to 12.5 ``pclk``
-  cycles, and the lag check of the ``stress`` run now catches it (8.8 cycles
-  on the RTL).
+- Two of the 30 mutants drawn over all modules survive in run r17. The
+  merger granting one cycle earlier after an idle period is left free by
+  the interface. The prototype unit's reciprocal with the ``two`` select of
+  its radix-4 digits stuck on passes every run, which no analysis has
+  explained yet. It is a listed miss without a better test.
+- Two of the 20 control mutants survive in run r17, beside three that
+  sign-off proves equivalent. The constant unit's table flag set during
+  reset only loads the table registers early, and they are loaded again
+  before the table step reads them. The last-accumulate marker firing on
+  every final moment of a sweep leaves the sweep and turnaround counts as
+  they are, because the last firing wins and the next first Gibbs weight
+  comes at least 12 cycles later. Both are argued, not proved. The status
+  handshake restarted before its acknowledge falls, a survivor of an
+  earlier draw, let ``EVENTS`` lag by up to 12.5 ``pclk`` cycles, and the
+  lag check of the ``stress`` run catches it (8.8 cycles on the RTL).
 - A lane's clock gate held enabled is not seen at the ports, but the lane's
   gated clock then runs while the engine is idle. The lane clock gate
   testbench (``tests/extra/vtx_gate_tb.sv``), which sign-off runs as an

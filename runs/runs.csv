@@ -38,3 +38,8 @@ r14d,RTL 6813069,detailed route fill and GDS (setup margin 15 ps at global route
 r14p,RTL freeze 77cf3c4,detailed route from r13b (stubs on unused bank pins; routing from M2) fill and GDS,9.6,0.0,5.4,0 over; 0 in reserve,0 deck markers (sampled),21390,125539,66.4,r14p_pin_metal_drc.rst
 r15,commit 28ab647,make signoff from a clean checkout: whole sign-off run on the r14d layout (SS/TT/FF; func and shift),25.1,0.0,3.8,0 over; 0 in reserve,33 deck markers (sampled),20379,126534,66.8,r15_make_signoff.rst
 r16,commit 2136259,make signoff from a clean checkout and the release run: SIGNOFF PASS (SS/TT/FF; func and shift),21.6,0.0,6.1,0 over; 0 in reserve,0 deck markers (sampled),20397,127266,66.9,r16_release_candidate.rst
+r17a,commit 6d264f3 (lanes re-pipelined),placement (ideal clocks),-37.1,,,,,,,66.1,r17_release_1_1.rst
+r17b,commit 607ab1f (exponent rows folded; t2 in radix-4 rows; prototype unit and ports),global route (setup repaired 10 and 15 ps past zero),16.1,0.0,6.0,0 over; 0 in reserve,,,130160,67.3,r17_release_1_1.rst
+r17c,commit 6cb17f3 (output weight in radix-4 rows; repair 30 and 40 ps past zero),global route,47.1,0.0,5.2,0 over; 0 in reserve,,,129354,67.1,r17_release_1_1.rst
+r17d,commit b98fd92,global route,45.8,0.0,5.4,0 over; 0 in reserve,,,129086,67.2,r17_release_1_1.rst
+r17,commit b98fd92,make signoff from a clean checkout: SIGNOFF PASS; two own scripts failed (SS/TT/FF; func and shift),50.5,0.0,1.9,0 over; 0 in reserve,0 deck markers (sampled),21541,129086,70.4,r17_release_1_1.rst
