@@ -8,15 +8,11 @@ every 24 us. The ports and protocols are specified in the Inverurie-VTX
 interface, and the floorplan and clocking in the Inverurie-VTX block
 specification.
 
-Every figure below comes from run r16, the release candidate, in which
-``make signoff`` rebuilt the block from a clean checkout, ran the whole
-sign-off and wrote the views from its own layout. The run ended with
-``SIGNOFF PASS``, and the project's own checks passed. The placed setup
-slack with ideal clocks (-55.9 ps at SS, from ``make report`` on the same
-placement, against the flow's -35 ps target) is still listed as open, although the clock tree and routing
-stages recover it and the routed layout meets setup. Power, IR drop and any
-path through a bank rest on the banks' typical-only Liberty view, so those
-figures are estimates.
+Every figure below comes from release 1.1. Run r18 rebuilt the block from a
+clean checkout with ``make signoff``, ran the whole sign-off and wrote the
+views from its own layout, which is the layout of run r17 (the same routed
+DEF). Power, IR drop and any path through a bank rest on the banks'
+typical-only Liberty view, so those figures are estimates.
 
 Views
 -----
@@ -78,7 +74,7 @@ Pins
 ~~~~
 
 Every signal pin sits on the die edge. Positions are pin centres in um from
-the southwest corner, in run r16.
+the southwest corner, in run r18.
 
 =================================  =====  =====  ===================
 Pins                               Edge   Layer  Position
@@ -127,11 +123,11 @@ held at the supply.
 
 The chip's static IR drop of 3% per rail is shared: 1.5% (10.5 mV of 0.7 V)
 inside the block, measured from its M9 pins, and 1.5% in your grid from the
-bumps to those pins. Run r16 drew an estimated 118.1 mW per instance at the
+bumps to those pins. Run r17 drew an estimated 121.9 mW per instance at the
 workload's activity, of which the twelve banks took 65.1 mW, so each rail
-carries about 169 mA. It measured 1.06% (7.44 mV) on VDD and 1.09% (7.60 mV)
-on VSS inside the block, both at a bank clock buffer beside the east bank
-column (205.8, 107.7 um). These drops are estimates too, and they are within
+carries about 174 mA. It measured 0.98% (6.86 mV) on VDD and 1.09% (7.65 mV)
+on VSS inside the block, both at clock buffers of lane 3 beside the east
+bank column (205.8, 118.0 um). These drops are estimates too, and they are within
 the block's share.
 
 Clocks
@@ -150,26 +146,26 @@ own tree. Treat each instance's ``clk`` and ``pclk`` pins as sinks with the
 insertion delays of the timing models.
 
 =======================================================  ==================  ==================
-Figure (run r16)                                         SS                  FF
+Figure (release 1.1)                                     SS                  FF
 =======================================================  ==================  ==================
-``clk`` insertion delay, min to max (model, 20 ps slew)  248.4 to 335.7 ps   143.3 to 211.9 ps
-``clk`` mean arrival at the registers (sign-off)         297.4 ps            173.6 ps
-``clk`` skew at the registers (flow's routed report)     70.7 ps             59.4 ps
-``clk`` skew at the port registers (sign-off)            17.9 ps             22.8 ps
-``clk`` pin capacitance (model)                          2.59 fF             3.04 fF
-``pclk`` insertion delay, min to max (model)             106.7 to 121.4 ps   62.3 to 70.8 ps
-``pclk`` mean arrival at the registers (sign-off)        133.7 ps            73.4 ps
-``pclk`` pin capacitance (model)                         4.57 fF             5.03 fF
+``clk`` insertion delay, min to max (model, 20 ps slew)  253.8 to 327.4 ps   144.0 to 210.3 ps
+``clk`` mean arrival at the registers (sign-off)         294.1 ps            169.5 ps
+``clk`` skew at the registers (flow's routed report)     42.4 ps             46.3 ps
+``clk`` skew at the port registers (sign-off)            21.1 ps             24.1 ps
+``clk`` pin capacitance (model)                          2.53 fF             2.98 fF
+``pclk`` insertion delay, min to max (model)             125.9 to 148.1 ps   71.9 to 86.1 ps
+``pclk`` mean arrival at the registers (sign-off)        148.9 ps            82.7 ps
+``pclk`` pin capacitance (model)                         3.84 fF             4.29 fF
 =======================================================  ==================  ==================
 
 The port budgets count from the mean arrival at the block's registers. The
 registers of the track router, the event builder and the APB master must
 therefore be clocked at that mean arrival, which means that your tree must
-deliver ``clk`` to each instance's pin 297.4 ps (SS) or 173.6 ps (FF) ahead
-of those registers, and ``pclk`` 133.7 ps or 73.4 ps ahead. Sign-off's
+deliver ``clk`` to each instance's pin 294.1 ps (SS) or 169.5 ps (FF) ahead
+of those registers, and ``pclk`` 148.9 ps or 82.7 ps ahead. Sign-off's
 mean is taken over the registers and includes the 5% OCV derates and its own
-clock slew, so it differs from the middle of the model's range by 4 to 5 ps
-on ``clk`` and by up to 20 ps on ``pclk``.
+clock slew, so it differs from the middle of the model's range by 4 to 8 ps
+on ``clk`` and by up to 12 ps on ``pclk``.
 
 Resets
 ------
@@ -255,8 +251,8 @@ Scan
 ----
 
 Every register is a scan flop. Chains 0 to 14 hold ``clk`` registers
-(1,696 or 1,697 flops each in run r16) and chain 15 holds ``pclk`` registers
-(496 flops), so no chain mixes clocks. Chain i runs from ``scan_in[i]`` to
+(1,882 to 1,884 flops each in release 1.1) and chain 15 holds ``pclk``
+registers (496 flops), so no chain mixes clocks. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
 =============  ==============  ==============
@@ -288,8 +284,8 @@ beat for each vertex and the track indices, 12 to a beat.
 The links take no event until the core holds a configuration. After a core
 reset the core receives the APB side's committed set (the reset values
 unless a set was committed) about 110 ns after ``rst_n`` rises, and
-``STATUS`` bit 1 then reads 1. An event of 32 sweeps took 28,975 cycles in
-the testbench's 32-sweep run in run r16, against the 33,840 cycles of the
+``STATUS`` bit 1 then reads 1. An event of 32 sweeps took 29,039 cycles in
+the testbench's 32-sweep run in run r17, against the 33,840 cycles of the
 24 us share. With the result link ready, the first header beat leaves at
 most 128 cycles plus the event's annealing cycles after its last track beat.
 The packet formats, registers and error rules are given in the
