@@ -169,7 +169,7 @@ def check_xprop(make_arguments=()):
     run = subprocess.run(["make", *make_arguments, "xprop-sim"], cwd=ROOT, capture_output=True, text=True)
     print(run.stdout[-4000:], end="")
     names = {"RTL": "RTL", "netlist": "netlist", "netlist late APB reset": "netlist late",
-             "RTL without the result valid reset": "RTL bad"}
+             "RTL without the framing reset": "RTL bad"}
     verdicts = {}
     for line in run.stdout.splitlines():
         match = re.match(r"^(PASS|FAIL)  ([^:]+):", line)
