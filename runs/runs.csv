@@ -43,3 +43,4 @@ r17b,commit 607ab1f (exponent rows folded; t2 in radix-4 rows; prototype unit an
 r17c,commit 6cb17f3 (output weight in radix-4 rows; repair 30 and 40 ps past zero),global route,47.1,0.0,5.2,0 over; 0 in reserve,,,129354,67.1,r17_release_1_1.rst
 r17d,commit b98fd92,global route,45.8,0.0,5.4,0 over; 0 in reserve,,,129086,67.2,r17_release_1_1.rst
 r17,commit b98fd92,make signoff from a clean checkout: SIGNOFF PASS; two own scripts failed (SS/TT/FF; func and shift),50.5,0.0,1.9,0 over; 0 in reserve,0 deck markers (sampled),21541,129086,70.4,r17_release_1_1.rst
+r18,commit e207262,make signoff from a clean checkout: SIGNOFF PASS (28 with the lock); the four-state step's parser failed; release run on the identical r17 build: SIGNOFF PASS (29) (SS/TT/FF; func and shift),50.5,0.0,1.9,0 over; 0 in reserve,0 deck markers (sampled),21541,129086,70.4,r17_release_1_1.rst
