@@ -117,11 +117,20 @@ Known limits of the tests
 
 These are the places where a fault could pass the tests as they stand.
 
-- Two of the 30 mutants drawn over all modules survive in run r17. The
-  merger granting one cycle earlier after an idle period is left free by
-  the interface. The prototype unit's reciprocal with the ``two`` select of
-  its radix-4 digits stuck on passes every run, which no analysis has
-  explained yet. It is a listed miss without a better test.
+- Two of the 30 mutants drawn over all modules survive the top-level
+  testbench in run r17. The merger granting one cycle earlier after an idle
+  period is left free by the interface. The other holds on the ``two``
+  select of digit 1 of R0 in the copy that drives bits 10 to 19 of M2 in
+  the Tc product. Where that digit is 0 or 1, the wrong select adds up to
+  8 x M2[19:10] to M2 x R0, at most 8 / R0 of the product (under 0.025%),
+  and the ``stress`` splits stand at least 3% from the critical temperature.
+  The case ``tc_bound`` sets the first temperature so that the Tc test of
+  its first sweep fails by 27,672 LSB of M2 x R0, less than one LSB of M2.
+  The mutant adds 6,103,040 there and splits the prototype, so the event
+  ends with two vertices instead of one. Sign-off runs the case as a second
+  extra bench on the lane clock gate testbench, which compares the whole
+  result packet, and it catches the mutant. Like the clock gate mutant
+  below, it still counts as a survivor at a release.
 - Two of the 20 control mutants survive in run r17, beside three that
   sign-off proves equivalent. The constant unit's table flag set during
   reset only loads the table registers early, and they are loaded again

@@ -561,9 +561,84 @@ def stress_split(rng):
     return case
 
 
+def radix4_digit(r, i):
+    """Digit i of r as the prototype multipliers recode it, from bits 2i + 1 to 2i - 1."""
+    bits = ((r << 1) >> (2 * i)) & 7
+    return (bits & 1) + ((bits >> 1) & 1) - 2 * (bits >> 2)
+
+
+def tc_margin(m0, m2, sh2, ts):
+    """How far M2 x R0 lies at or below the bound of the Tc test, in LSB of the product, and R0."""
+    r0, e0 = arith.recip(m0)
+    return ((ts << (16 + e0)) >> sh2) - m2 * r0, r0
+
+
+def first_tc_edge(tracks, cool):
+    """Lowest first temperature at which the Tc test of the first sweep fails, and its terms."""
+    z, w = model.track_slots(tracks)
+
+    def terms(t):
+        m0, _, m2, sh2 = model.sweep_moments(z, w, [0], t, NO_CUTOFF)
+        ts = arith.split_threshold(arith.next_temperature(t, cool))
+        return m0[0], m2[0], sh2, ts
+
+    # guess the edge from Tc twice, since sh2 follows the temperature
+    t = 1 << 20
+    for _ in range(2):
+        m0, m2, sh2, _ = terms(t)
+        t = int(arith.critical_temperature(m0, m2, sh2) * 65536 / cool)
+
+    # step up from below the guess to the first failing test
+    t -= 256
+    for _ in range(1024):
+        m0, m2, sh2, ts = terms(t)
+        if tc_margin(m0, m2, sh2, ts)[0] >= 0:
+            return t, m0, m2, sh2, ts
+        t += 1
+    return None
+
+
+def tc_bound(rng):
+    # Weight-1 pairs at +d and -d, with the first temperature set so that the Tc test of the
+    # first sweep fails by less than one LSB of M2. The cap of two sweeps leaves that test
+    # alone to decide between one vertex and two. The M2 multiplier takes R0 as radix-4
+    # digits, and digit 1 of R0 is 0 here, so a two select wrongly set for that digit adds
+    # 8 x M2[19:10] to the product, far more than the margin.
+    cool = 0xC000
+    chosen = None
+    for _ in range(40):
+        distance = rng.randint(300, 1500)
+        tracks = []
+        for _ in range(rng.randint(3, 8)):
+            d = int(round(distance * rng.uniform(0.9, 1.1)))
+            tracks += [(d, 1), (-d, 1)]
+        rng.shuffle(tracks)
+        edge = first_tc_edge(tracks, cool)
+        if edge is None:
+            continue
+        t_start, m0, m2, sh2, ts = edge
+        margin, r0 = tc_margin(m0, m2, sh2, ts)
+        if 0 <= margin < r0 and radix4_digit(r0, 1) == 0 and 8 * (m2 & 0xF_FC00) > margin:
+            chosen = tracks, t_start, m0, m2, sh2, ts
+            break
+    require(chosen is not None, "no tc_bound event puts the Tc test within one LSB of M2")
+
+    tracks, t_start, m0, m2, sh2, ts = chosen
+    case = Case("tc_bound", model.Config(t_start, 1, cool, NO_CUTOFF, 2), 0x350000)
+    case.add(tracks)
+    (result,) = case.run()
+    require(result.sweeps == 2 and vertices(result) == 1, "tc_bound must end its two sweeps with one vertex")
+
+    # the model must agree that one more LSB of M2 splits the prototype
+    _, fails = arith.shift_and_tc(m0, 0, m2, sh2, ts)
+    _, passes = arith.shift_and_tc(m0, 0, m2 + 1, sh2, ts)
+    require(not fails and passes, "tc_bound misses the edge of the Tc test")
+    return case
+
+
 BUILDERS = [workload, sweeps32, dr4, sizes, backpressure, apb_pair, tiny_pair, reset_values,
             close_vertices, one_vertex, two_vertex, weight1_15, cool098, waiting,
-            stress_far, stress_round, stress_lanes, stress_cold, stress_split]
+            stress_far, stress_round, stress_lanes, stress_cold, stress_split, tc_bound]
 
 
 def generate(out, seed=2026, report=print):

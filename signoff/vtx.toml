@@ -106,3 +106,16 @@ files = [
   "tests/extra/vtx_gate_tb.sv",
 ]
 plusargs = ["+case=tiny_a", "+case=two_vertex"]
+
+# Tc test within one LSB of M2 of its bound, on the lane clock gate bench's whole-result compare
+[[extra_bench]]
+top = "vtx_gate_tb"
+files = [
+  "tb/models/fakeram7_64x28.sv",
+  "tb/models/ICGx1_ASAP7_75t_R.sv",
+  "tb/vtx_tb_track_link.sv",
+  "tb/vtx_tb_apb.sv",
+  "tests/extra/vtx_gate_probe.sv",
+  "tests/extra/vtx_gate_tb.sv",
+]
+plusargs = ["+case=tc_bound"]
