@@ -43,15 +43,26 @@ module vtx_lane
   localparam int LINE_DEPTH = LINE_BASE + PROTOS - 1;
   localparam int BACK = 8;
   localparam int TAG_WIDTH = 24;
+  localparam int TAIL_GROUPS = $clog2(PROTOS);
+
+  // Tail group g holds the line positions past LINE_BASE that only tracks of more than 2^g
+  // prototypes read
+  function automatic int tail_group(input int position);
+    return $clog2(position - LINE_BASE + 1) - 1;
+  endfunction
 
   logic gated_clk;
+  logic lane_enable;
   logic busy;
+  logic line_active;
   logic recip_busy;
 
   // Run the lane's clock while work is in flight, and always in reset
+  assign lane_enable = bc_valid | busy | !rst_n;
+
   vtx_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (bc_valid | busy | !rst_n),
+    .enable      (lane_enable),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
@@ -76,19 +87,32 @@ module vtx_lane
   logic [5:0]  track_shift;
   logic        track_sweep_first;
   logic        track_sweep_last;
+  logic        track_clk;
 
-  // Sample the track and the sweep fields with the first prototype of a track (input stage)
+  // Sample the track and the sweep fields with the first prototype of a track (input stage).
+  // The operands of w x bm stay on the lane clock, because behind the gate synthesis built that
+  // product about 25 ps too slow.
   always_ff @(posedge gated_clk) begin
     if (bc_valid && bc_first) begin
-      track_position <= track_z;
       track_bm <= bc_bm;
       track_weight <= track_w;
-      track_sh2 <= bc_sh2;
-      track_z0 <= bc_z0;
-      track_shift <= {1'b0, bc_te} + 6'd4;
-      track_sweep_first <= bc_sweep_first;
-      track_sweep_last <= bc_sweep_last;
     end
+  end
+
+  vtx_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (bc_valid & bc_first),
+    .test_enable (test_enable),
+    .gated_clk   (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    track_position <= track_z;
+    track_sh2 <= bc_sh2;
+    track_z0 <= bc_z0;
+    track_shift <= {1'b0, bc_te} + 6'd4;
+    track_sweep_first <= bc_sweep_first;
+    track_sweep_last <= bc_sweep_last;
   end
 
   logic [11:0] input_y;
@@ -249,6 +273,7 @@ module vtx_lane
   logic [15:0]          normal_mantissa;
   logic [TAG_WIDTH-1:0] normal_tag;
   logic [4:0]           leading_one;
+  logic                 normal_clk;
 
   // Find the leading one of Z
   always_comb begin
@@ -269,7 +294,15 @@ module vtx_lane
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // Load the mantissa and the tag only with a track's complete Z
+  vtx_clock_gate u_normal_gate (
+    .clk         (clk),
+    .enable      (front_valid[FRONT] & last_11),
+    .test_enable (test_enable),
+    .gated_clk   (normal_clk)
+  );
+
+  always_ff @(posedge normal_clk) begin
     normal_mantissa <= 16'({partition, 15'd0} >> leading_one);
     normal_tag <= {leading_one, weight_11, track_sh2, sweep_first_11, sweep_last_11, last_k};
   end
@@ -281,8 +314,9 @@ module vtx_lane
   logic [TAG_WIDTH-1:0] recip_tag;
 
   vtx_recip #(.TAG_WIDTH(TAG_WIDTH), .STAGES(RECIP_STAGES)) u_recip (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .in_valid    (normal_valid),
     .in_mantissa (normal_mantissa),
     .in_tag      (normal_tag),
@@ -294,14 +328,56 @@ module vtx_lane
 
   // Buffer
 
-  logic [LINE_WIDTH-1:0] line [1:LINE_DEPTH];
+  logic [LINE_WIDTH-1:0]  line [1:LINE_DEPTH];
+  logic [LINE_WIDTH-1:0]  line_head [1:LINE_BASE];
+  logic [TAIL_GROUPS-1:0] tail_open;
+  logic [TAIL_GROUPS-1:0] tail_clk;
+
+  // Open the tail groups that a track reads when its last prototype arrives, which is at least
+  // 20 cycles before its first entry passes LINE_BASE. Keep them open until no track in the
+  // lane is still to be read, so that a sweep of fewer prototypes close behind keeps them too.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      tail_open <= '0;
+    end else begin
+      for (int g = 0; g < TAIL_GROUPS; g++) begin
+        tail_open[g] <= (bc_valid & bc_last & (bc_k >= 4'(1 << g))) | (tail_open[g] & line_active);
+      end
+    end
+  end
+
+  // Gate each tail group, inside the lane's own enable
+  for (genvar g = 0; g < TAIL_GROUPS; g++) begin : g_tail_gate
+    vtx_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_open[g] & lane_enable),
+      .test_enable (test_enable),
+      .gated_clk   (tail_clk[g])
+    );
+  end
 
   // Shift G, |d| and the sign of d along the delay line. Every position holds the complement of
   // the one before, so that each flop's inverted output drives the next without an inverter.
   always_ff @(posedge gated_clk) begin
-    line[1] <= ~{gibbs, distance_10, sign_10};
-    for (int p = 2; p <= LINE_DEPTH; p++) begin
-      line[p] <= ~line[p-1];
+    line_head[1] <= ~{gibbs, distance_10, sign_10};
+    for (int p = 2; p <= LINE_BASE; p++) begin
+      line_head[p] <= ~line_head[p-1];
+    end
+  end
+
+  for (genvar p = 1; p <= LINE_DEPTH; p++) begin : g_line
+    if (p <= LINE_BASE) begin : g_head
+      assign line[p] = line_head[p];
+    end else begin : g_tail
+      localparam int GROUP = tail_group(p);
+
+      logic [LINE_WIDTH-1:0] entry;
+
+      always_ff @(posedge tail_clk[GROUP]) begin
+        entry <= ~line[p-1];
+      end
+
+      assign line[p] = entry;
     end
   end
 
@@ -325,6 +401,7 @@ module vtx_lane
   logic [4:0]  track_read_sh2;
   logic        track_read_sweep_first;
   logic        track_read_sweep_last;
+  logic        hold_clk;
 
   // Hold the track's reciprocal while its prototypes are read
   always_ff @(posedge gated_clk) begin
@@ -340,16 +417,27 @@ module vtx_lane
   always_ff @(posedge gated_clk) begin
     if (recip_valid) begin
       track_count <= 4'd1;
-      track_last_k <= tag_last_k;
-      track_recip <= recip_value;
-      track_exponent <= tag_exponent;
-      track_read_weight <= tag_weight;
-      track_read_sh2 <= tag_sh2;
-      track_read_sweep_first <= tag_sweep_first;
-      track_read_sweep_last <= tag_sweep_last;
     end else if (track_active) begin
       track_count <= track_count + 4'd1;
     end
+  end
+
+  // Load the held fields with each reciprocal
+  vtx_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (recip_valid),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    track_last_k <= tag_last_k;
+    track_recip <= recip_value;
+    track_exponent <= tag_exponent;
+    track_read_weight <= tag_weight;
+    track_read_sh2 <= tag_sh2;
+    track_read_sweep_first <= tag_sweep_first;
+    track_read_sweep_last <= tag_sweep_last;
   end
 
 
@@ -538,6 +626,7 @@ module vtx_lane
 
   // Idle detection
 
-  assign busy = |front_valid | gibbs_first | normal_valid | recip_busy | recip_valid | track_active | |back_valid;
+  assign line_active = |front_valid | normal_valid | recip_busy | recip_valid | track_active;
+  assign busy = line_active | gibbs_first | |back_valid;
 
 endmodule
