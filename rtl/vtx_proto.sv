@@ -61,6 +61,15 @@ module vtx_proto
   logic [4:0]              count;
   logic [4:0]              sweep_count;
 
+  // Clocks of the gated groups
+  logic                    update_clk;
+  logic                    update_busy;
+  logic                    recip_busy;
+  logic                    pass_clk;
+  logic                    read_clk;
+  logic                    emit_clk;
+  logic                    sweep_clk;
+
   // Sweep and pass state
   logic                    current_last;
   logic [31:0]             current_ts;
@@ -214,21 +223,39 @@ module vtx_proto
     end
   endfunction
 
+  // Run the update pipeline's clock while an entry is in flight, and always in reset.
+  // Every valid bit of the pipeline is in the enable, so that each one clocks in its own
+  // trailing zero. The back delay line's valid bits are left out because they equal the
+  // reciprocal's valid chain once the reset has flushed the line.
+  assign update_busy = fin_valid | s1_valid | s2_valid | recip_busy | s11_valid | s12_valid | s13_valid;
+
+  vtx_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (update_busy | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (update_clk)
+  );
+
   // Take the pass constants with the first final sum
-  always_ff @(posedge clk) begin
-    if (fin_valid && fin_k == 4'd0) begin
-      pass_sh2 <= bc_sh2;
-      pass_ts <= current_ts;
-      pass_ts_limit <= 7'd70 - 7'(ts_top);
-      pass_ts_zero <= current_ts == 32'd0;
-    end
+  vtx_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      ((fin_valid & (fin_k == 4'd0)) | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_sh2 <= bc_sh2;
+    pass_ts <= current_ts;
+    pass_ts_limit <= 7'd70 - 7'(ts_top);
+    pass_ts_zero <= current_ts == 32'd0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (!rst_n) begin
       pass_last <= 1'b0;
       stream <= 1'b0;
-    end else if (fin_valid && fin_k == 4'd0) begin
+    end else begin
       pass_last <= current_last;
       stream <= !current_last & nx_valid;
     end
@@ -244,7 +271,7 @@ module vtx_proto
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     s1_k <= fin_k;
     s1_m0 <= fin_m0;
     s1_zeros <= leading_zeros;
@@ -259,7 +286,7 @@ module vtx_proto
     assign normalized[4*quarter +: 4] = 4'((s1_m0 << s1_shift[quarter]) >> (24 + 4 * quarter));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     s2_mantissa <= s1_zero ? 16'h8000 : normalized;
     s2_tag <= {s1_k, s1_zeros, s1_zero};
   end
@@ -267,14 +294,15 @@ module vtx_proto
   // Stages 3 to 10: reciprocal of the mantissa, with a copy of its digits for each slice of
   // the two multipliers
   vtx_proto_recip #(.COPIES(2 * GROUPS)) u_recip (
-    .clk          (clk),
+    .clk          (update_clk),
     .rst_n        (rst_n),
     .in_valid     (s2_valid),
     .in_mantissa  (s2_mantissa),
     .out_valid    (recip_valid),
     .out_one      (digit_one),
     .out_two      (digit_two),
-    .out_negative (digit_negative)
+    .out_negative (digit_negative),
+    .busy         (recip_busy)
   );
 
   for (genvar copy = 0; copy < 2 * GROUPS; copy++) begin : g_digit
@@ -285,7 +313,7 @@ module vtx_proto
 
   // Read M1 and M2 back from the accumulator two cycles before the reciprocal is ready
   vtx_delay #(.WIDTH(TAG_WIDTH + 1), .DEPTH(6)) u_back_delay (
-    .clk (clk),
+    .clk (update_clk),
     .d   ({s2_valid, s2_tag}),
     .q   (back_tag)
   );
@@ -299,7 +327,7 @@ module vtx_proto
   assign back_bound_over = !pass_ts_zero & (back_ts_shift >= pass_ts_limit);
 
   vtx_delay #(.WIDTH(TAG_WIDTH + 1), .DEPTH(2)) u_tag_delay (
-    .clk (clk),
+    .clk (update_clk),
     .d   ({back_bound_over, back_rest}),
     .q   ({r_bound_over, recip_tag})
   );
@@ -307,7 +335,7 @@ module vtx_proto
   // Shift the threshold by whole bytes a cycle ahead of stage 11, then by the last three bits.
   // Each quarter of either shift takes its own copy of the amount to bound the fan-out of
   // each flop.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       early_ts_shift[quarter] <= back_ts_shift;
       fine_ts_shift[quarter] <= early_ts_shift[quarter][2:0];
@@ -318,7 +346,7 @@ module vtx_proto
     localparam int LOW = 16 * quarter;
     localparam int SIZE = (quarter == 3) ? 15 : 16;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
       coarse_bound[LOW +: SIZE] <= SIZE'(({70'd0, pass_ts} << {early_ts_shift[quarter][6:3], 3'b000}) >> (7 + LOW));
     end
   end
@@ -327,7 +355,7 @@ module vtx_proto
 
   // Stage 11: M1 x R0 and M2 x R0 in carry-save form
   vtx_proto_mul #(.A_WIDTH(40), .DIGITS(9), .A_SIGNED(1'b1), .GROUPS(GROUPS)) u_shift_mul (
-    .clk        (clk),
+    .clk        (update_clk),
     .a          (back_m1),
     .b_one      (recip_one[GROUPS-1:0]),
     .b_two      (recip_two[GROUPS-1:0]),
@@ -337,7 +365,7 @@ module vtx_proto
   );
 
   vtx_proto_mul #(.A_WIDTH(40), .DIGITS(9), .A_SIGNED(1'b0), .WIDTH(57), .GROUPS(GROUPS)) u_tc_mul (
-    .clk        (clk),
+    .clk        (update_clk),
     .a          (back_m2),
     .b_one      (recip_one[2*GROUPS-1:GROUPS]),
     .b_two      (recip_two[2*GROUPS-1:GROUPS]),
@@ -364,7 +392,7 @@ module vtx_proto
     assign ts_scaled[14*quarter +: 14] = 14'((70'(coarse_bound) << fine_ts_shift[quarter]) >> (7 + 14 * quarter));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     s11_k <= r_k;
     s11_zeros <= r_zeros;
     s11_zero <= r_zero;
@@ -381,7 +409,7 @@ module vtx_proto
   assign round_shift = 6'd48 - s11_zeros;
   assign above_shift = 56'hFF_FFFF_FFFF_FFFF << round_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     s12_k <= s11_k;
     s12_zeros <= s11_zeros;
     s12_shift <= round_shift;
@@ -400,7 +428,7 @@ module vtx_proto
   assign shifted = 56'($signed(s12_product) >>> s12_shift);
   assign big_mask = s12_above << 14;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     s13_k <= s12_k;
     s13_pass_last <= 5'(s12_k) == sweep_count - 5'd1;
     s13_negative <= s12_product_copy[55];
@@ -410,6 +438,11 @@ module vtx_proto
     s13_round_up <= |(s12_product_copy & s12_above & ~(s12_above << 1))
                   & (shifted[1] | |(s12_product_copy & ~s12_above));
     s13_tc <= s12_tc;
+  end
+
+  // Read the file for the update and for the separation walker. The walker also reads
+  // these registers while no update is in flight, so they run on a clock of their own.
+  always_ff @(posedge read_clk) begin
     s13_y <= file_y[file_index];
     s13_sibling <= file_sibling[file_index];
     s13_has_sibling <= file_has_sibling[file_index];
@@ -417,7 +450,7 @@ module vtx_proto
   end
 
   // Pipeline valids
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
@@ -594,7 +627,15 @@ module vtx_proto
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the file read and the separation checks while the update or the walk needs them
+  vtx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (s12_valid | walk_active | check_valid | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (walk_sibling) begin
       check_index <= walk_index;
       check_y <= s13_y;
@@ -604,7 +645,7 @@ module vtx_proto
 
   assign check_distance = 13'(signed'(check_y)) - 13'(signed'(s13_y));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (check_valid) begin
       separation_met[check_index] <= !check_has_sibling
                                    | (check_distance >= 13'(SEPARATION))
@@ -630,7 +671,6 @@ module vtx_proto
       nx_take <= 1'b0;
       emit_active <= 1'b0;
       pending <= 1'b0;
-      current_last <= 1'b0;
     end else begin
       bc_valid <= emit_now;
       nx_take <= sweep_begins;
@@ -662,29 +702,48 @@ module vtx_proto
       end else if (pass_end && !pass_last && !stream) begin
         pending <= 1'b1;
       end
-
-      if (sweep_begins) begin
-        current_last <= nx_last;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit_now) begin
-      bc_k <= emit_index;
-      bc_y <= emit_y;
-      bc_first <= emit_index == 4'd0;
-      bc_last <= emit_last;
-      bc_sweep_first <= emit_slot == 7'd0;
-      bc_sweep_last <= emit_slot == LAST_TRACK;
-      bc_track <= emit_slot;
-    end
-    if (sweep_begins) begin
-      bc_bm <= nx_bm;
-      bc_te <= nx_te;
-      bc_sh2 <= nx_sh2;
-      bc_z0 <= nx_z0;
-      current_ts <= nx_ts;
+  // Load the broadcast word in each cycle that emits
+  vtx_clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (emit_now | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    bc_k <= emit_index;
+    bc_y <= emit_y;
+    bc_first <= emit_index == 4'd0;
+    bc_last <= emit_last;
+    bc_sweep_first <= emit_slot == 7'd0;
+    bc_sweep_last <= emit_slot == LAST_TRACK;
+    bc_track <= emit_slot;
+  end
+
+  // Take the sweep constants as the sweep begins
+  vtx_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_begins | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
+    bc_bm <= nx_bm;
+    bc_te <= nx_te;
+    bc_sh2 <= nx_sh2;
+    bc_z0 <= nx_z0;
+    current_ts <= nx_ts;
+  end
+
+  always_ff @(posedge sweep_clk) begin
+    if (!rst_n) begin
+      current_last <= 1'b0;
+    end else begin
+      current_last <= nx_last;
     end
   end
 

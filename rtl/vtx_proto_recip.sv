@@ -10,7 +10,8 @@ module vtx_proto_recip #(
   output logic                   out_valid,
   output logic [COPIES-1:0][7:0] out_one,
   output logic [COPIES-1:0][7:0] out_two,
-  output logic [COPIES-1:0][7:0] out_negative
+  output logic [COPIES-1:0][7:0] out_negative,
+  output logic                   busy
 );
 
   // The dividend 2^31 - 1 has all ones below its top bit, so every step shifts in a one.
@@ -126,5 +127,6 @@ module vtx_proto_recip #(
   end
 
   assign out_valid = valid[STAGES];
+  assign busy = |valid[STAGES:1];
 
 endmodule
