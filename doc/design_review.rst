@@ -69,9 +69,10 @@ First review
      - A core reset in the middle of an anneal at K = 16 does not reach flops
        behind closed clock gates, and the accumulators keep sums that the
        next event adds onto.
-     - Every clock gate is enabled during reset, the first update of an
-       entry in a sweep writes instead of adding, and the minimum reset
-       length counts the gate latch.
+     - Every clock gate in front of a register with a reset is enabled
+       during reset, the first update of an entry in a sweep writes
+       instead of adding, and the minimum reset length counts the gate
+       latch.
      - Testbench run ``resets`` (reset in mid-anneal, then an exact event);
        four-state runs of the RTL and the synthesized netlist with no
        unknown control output after both resets, also with ``presetn``

@@ -602,6 +602,16 @@ lane's pipeline when idle, each accumulator and prototype entry, the merger,
 the output assembler and the APB registers. The bank's own enable gates each
 bank.
 
+In the sequencer, each slot's copy of the configuration and of the packet
+fields is clocked only in the cycle that loads it, and so are the event's
+constants at launch and the result fields at finish. These gates replace the
+registers' load enables. The schedule and sweep count are clocked at launch
+and once a sweep, the sweep times on the accumulator and lane markers, and
+the cycle count and track masks while an event runs. The constant unit is
+clocked from its start pulse until its done flag has fallen. Gates in front
+of registers without a reset stay closed in reset, so those registers keep
+their values through it.
+
 Scan
 ----
 

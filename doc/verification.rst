@@ -125,13 +125,16 @@ These are the places where a fault could pass the tests as they stand.
 - Two of the 20 control mutants survive in run r17, beside three that
   sign-off proves equivalent. The constant unit's table flag set during
   reset only loads the table registers early, and they are loaded again
-  before the table step reads them. The last-accumulate marker firing on
-  every final moment of a sweep leaves the sweep and turnaround counts as
-  they are, because the last firing wins and the next first Gibbs weight
-  comes at least 12 cycles later. Both are argued, not proved. The status
-  handshake restarted before its acknowledge falls, a survivor of an
-  earlier draw, let ``EVENTS`` lag by up to 12.5 ``pclk`` cycles, and the
-  lag check of the ``stress`` run catches it (8.8 cycles on the RTL).
+  before the table step reads them. With the unit's clock stopped while it
+  is idle, the flag stays set until the first sweep starts, but nothing that
+  feeds the table registers changes in that time. The last-accumulate
+  marker firing on every final moment of a sweep leaves the sweep and
+  turnaround counts as they are, because the last firing wins and the next
+  first Gibbs weight comes at least 12 cycles later. Both are argued, not
+  proved. The status handshake restarted before its acknowledge falls, a
+  survivor of an earlier draw, let ``EVENTS`` lag by up to 12.5 ``pclk``
+  cycles, and the lag check of the ``stress`` run catches it (8.8 cycles on
+  the RTL).
 - A lane's clock gate held enabled is not seen at the ports, but the lane's
   gated clock then runs while the engine is idle. The lane clock gate
   testbench (``tests/extra/vtx_gate_tb.sv``), which sign-off runs as an

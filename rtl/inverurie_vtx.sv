@@ -512,6 +512,7 @@ module inverurie_vtx
   vtx_seq #(.LANES(LANES)) u_seq (
     .clk             (clk),
     .rst_n           (core_rst_n[3]),
+    .test_enable     (scan_en),
     .cfg_t_start     (cfg_t_start),
     .cfg_t_stop      (cfg_t_stop),
     .cfg_cool        (cfg_cool),

@@ -7,6 +7,7 @@ module vtx_seq
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic [31:0]           cfg_t_start,
   input  logic [31:0]           cfg_t_stop,
   input  logic [15:0]           cfg_cool,
@@ -90,6 +91,13 @@ module vtx_seq
   logic                    output_slot;
   logic                    anneal_slot;
 
+  // Gated clocks
+  logic                    schedule_clk;
+  logic                    event_clk;
+  logic                    run_clk;
+  logic                    statistics_clk;
+  logic                    result_clk;
+
   // Engine
   logic                    running;
   logic                    launch;
@@ -169,21 +177,64 @@ module vtx_seq
     end
   end
 
-  // Copy the configuration and packet fields into the slot
-  always_ff @(posedge clk) begin
-    if (ld_start) begin
-      slot_t_start[ld_slot] <= cfg_t_start;
-      slot_t_stop[ld_slot] <= cfg_t_stop;
-      slot_cool[ld_slot] <= cfg_cool;
-      slot_cutoff[ld_slot] <= cfg_cutoff;
-      slot_cap[ld_slot] <= cfg_cap;
+  // Copy the configuration and packet fields into the slot. Their gates open
+  // only in the cycle of the load, so they stand in for the load enables.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        config_load;
+    logic        packet_load;
+    logic        config_clk;
+    logic        packet_clk;
+    logic [31:0] t_start_value;
+    logic [31:0] t_stop_value;
+    logic [15:0] cool_value;
+    logic [31:0] cutoff_value;
+    logic [5:0]  cap_value;
+    logic [21:0] id_value;
+    logic [8:0]  count_value;
+    logic        over_value;
+    logic        framing_value;
+
+    assign config_load = ld_start & (ld_slot == 1'(slot));
+    assign packet_load = ld_done & (loading_slot == 1'(slot));
+
+    vtx_clock_gate u_config_gate (
+      .clk         (clk),
+      .enable      (config_load),
+      .test_enable (test_enable),
+      .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
+      t_start_value <= cfg_t_start;
+      t_stop_value <= cfg_t_stop;
+      cool_value <= cfg_cool;
+      cutoff_value <= cfg_cutoff;
+      cap_value <= cfg_cap;
     end
-    if (ld_done) begin
-      slot_id[loading_slot] <= ld_id;
-      slot_count[loading_slot] <= ld_count;
-      slot_over[loading_slot] <= ld_over;
-      slot_framing[loading_slot] <= ld_framing;
+
+    vtx_clock_gate u_packet_gate (
+      .clk         (clk),
+      .enable      (packet_load),
+      .test_enable (test_enable),
+      .gated_clk   (packet_clk)
+    );
+
+    always_ff @(posedge packet_clk) begin
+      id_value <= ld_id;
+      count_value <= ld_count;
+      over_value <= ld_over;
+      framing_value <= ld_framing;
     end
+
+    assign slot_t_start[slot] = t_start_value;
+    assign slot_t_stop[slot] = t_stop_value;
+    assign slot_cool[slot] = cool_value;
+    assign slot_cutoff[slot] = cutoff_value;
+    assign slot_cap[slot] = cap_value;
+    assign slot_id[slot] = id_value;
+    assign slot_count[slot] = count_value;
+    assign slot_over[slot] = over_value;
+    assign slot_framing[slot] = framing_value;
   end
 
   // Give each slot's banks to the merger, the lanes or the assembler
@@ -206,25 +257,19 @@ module vtx_seq
       nx_valid <= 1'b0;
       ev_ready <= 1'b0;
       after_reset <= 1'b1;
-      sweep <= 5'd0;
-      sweeps_run <= 6'd0;
     end else begin
       ev_start <= launch;
       calc_start <= 1'b0;
       if (launch) begin
         running <= 1'b1;
         calc_start <= 1'b1;
-        sweep <= 5'd0;
-        sweeps_run <= 6'd0;
       end
       if (calc_done) begin
         nx_valid <= 1'b1;
       end
       if (nx_take) begin
         nx_valid <= 1'b0;
-        sweeps_run <= {1'b0, sweep} + 6'd1;
         if (!nx_last) begin
-          sweep <= sweep + 5'd1;
           calc_start <= 1'b1;
         end
       end
@@ -239,22 +284,60 @@ module vtx_seq
     end
   end
 
+  // Clock the schedule at launch and once a sweep
+  vtx_clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (launch | nx_take | calc_start | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (schedule_clk)
+  );
+
+  // Count the sweeps
+  always_ff @(posedge schedule_clk) begin
+    if (!rst_n) begin
+      sweep <= 5'd0;
+      sweeps_run <= 6'd0;
+    end else begin
+      if (launch) begin
+        sweep <= 5'd0;
+        sweeps_run <= 6'd0;
+      end
+      if (nx_take) begin
+        sweeps_run <= {1'b0, sweep} + 6'd1;
+        if (!nx_last) begin
+          sweep <= sweep + 5'd1;
+        end
+      end
+    end
+  end
+
   // Step the temperature schedule
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (launch) begin
       temperature <= slot_t_start[anneal_slot];
-      stop_temperature <= slot_t_stop[anneal_slot];
-      cool <= slot_cool[anneal_slot];
-      cutoff <= slot_cutoff[anneal_slot];
-      cap <= slot_cap[anneal_slot];
-      track_count <= slot_count[anneal_slot];
     end else if (nx_take && !nx_last) begin
       temperature <= calc_next;
     end
   end
 
+  // Copy the event's constants at launch, with the gate as the load enable
+  vtx_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (test_enable),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    stop_temperature <= slot_t_stop[anneal_slot];
+    cool <= slot_cool[anneal_slot];
+    cutoff <= slot_cutoff[anneal_slot];
+    cap <= slot_cap[anneal_slot];
+    track_count <= slot_count[anneal_slot];
+  end
+
   // A sweep is the last at the stop temperature, at the cap, or at 32
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (calc_start) begin
       nx_last <= (temperature <= stop_temperature)
                | ({1'b0, sweep} + 6'd1 >= cap)
@@ -266,6 +349,7 @@ module vtx_seq
   vtx_seq_const u_const (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .start            (calc_start),
     .temperature      (temperature),
     .cool             (cool),
@@ -290,9 +374,19 @@ module vtx_seq
     assign lane_read[bank] = track_read & ((bank >= LANES) == upper_now);
   end
 
+  // Clock the cycle count and the track masks only while an event runs. The
+  // lanes use the masks only with a broadcast, and broadcasts come between
+  // launch and finish.
+  vtx_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (running | launch | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (run_clk)
+  );
+
   // Mask the track slots past the event's count, a cycle after the read
   // and so in line with the bank's read data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     read_base <= 10'(bc_track[5:0]) * 10'(SLOT_BANKS) + (upper_now ? 10'(LANES) : 10'd0);
     read_upper <= upper_now;
     lane_keep <= keep_next;
@@ -313,7 +407,7 @@ module vtx_seq
   assign turn_span = elapsed - last_time + 18'd1;
   assign turn_clipped = (turn_span > 18'd63) ? 6'd63 : turn_span[5:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (!rst_n) begin
       elapsed <= 18'd0;
       last_seen <= 1'b0;
@@ -334,7 +428,15 @@ module vtx_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the sweep times only on their markers
+  vtx_clock_gate u_statistics_gate (
+    .clk         (clk),
+    .enable      (launch | acc_first | fin_valid | gibbs_first),
+    .test_enable (test_enable),
+    .gated_clk   (statistics_clk)
+  );
+
+  always_ff @(posedge statistics_clk) begin
     if (launch) begin
       turn_cycles <= 6'd0;
       turn_max <= 6'd0;
@@ -359,23 +461,28 @@ module vtx_seq
     end
   end
 
-  // Hold the event's fields for the assembler
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      ev_slot <= anneal_slot;
-      ev_id <= slot_id[anneal_slot];
-      ev_count <= slot_count[anneal_slot];
-      ev_over <= slot_over[anneal_slot];
-      ev_framing <= slot_framing[anneal_slot];
-      ev_reset_flag <= after_reset;
-      ev_cutoff <= cutoff;
-      ev_sweeps <= sweeps_run;
-      ev_sweep_cycles <= sweep_cycles;
-      ev_fill_cycles <= fill_cycles;
-      ev_turn_cycles <= turn_cycles;
-      ev_turn_max <= turn_max;
-      ev_total_cycles <= elapsed;
-    end
+  // Hold the event's fields for the assembler, with the gate as the load enable
+  vtx_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    ev_slot <= anneal_slot;
+    ev_id <= slot_id[anneal_slot];
+    ev_count <= slot_count[anneal_slot];
+    ev_over <= slot_over[anneal_slot];
+    ev_framing <= slot_framing[anneal_slot];
+    ev_reset_flag <= after_reset;
+    ev_cutoff <= cutoff;
+    ev_sweeps <= sweeps_run;
+    ev_sweep_cycles <= sweep_cycles;
+    ev_fill_cycles <= fill_cycles;
+    ev_turn_cycles <= turn_cycles;
+    ev_turn_max <= turn_max;
+    ev_total_cycles <= elapsed;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module vtx_seq_const
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   input  logic [31:0] temperature,
   input  logic [15:0] cool,
@@ -30,6 +31,8 @@ module vtx_seq_const
     WEIGHT
   } state_t;
 
+  logic        busy;
+  logic        gated_clk;
   state_t      state;
   state_t      state_next;
   logic [4:0]  step;
@@ -77,6 +80,18 @@ module vtx_seq_const
   logic [22:0] weight_scaled;
   logic [16:0] mantissa;
   logic [3:0]  whole;
+
+  // Run the unit's clock from the start pulse until done has fallen, and
+  // always in reset. The table registers follow a12 within two cycles and
+  // a12 changes only in TABLE, so every register holds still while idle.
+  assign busy = start | (state != IDLE) | done;
+
+  vtx_clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (busy | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
 
   // Find the leading one of the temperature
   always_comb begin
@@ -178,7 +193,7 @@ module vtx_seq_const
   // Decode the next state into one flag for each load, step and end, so that the wide
   // registers below take their enables and selects straight from flops. The flags of the
   // product come once for each 16 bits of it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= 5'd0;
@@ -212,7 +227,7 @@ module vtx_seq_const
   end
 
   // Next temperature, never below 1, then the threshold and the outlier product
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int slice = 0; slice < 3; slice++) begin
       if (cool_load[slice]) begin
         product[16*slice +: 16] <= (slice == 0) ? cool : 16'd0;
@@ -244,7 +259,7 @@ module vtx_seq_const
   end
 
   // Inverse temperature
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (divide_load) begin
       divisor <= temperature << leading_zeros;
       remainder <= 32'h7FFF_FFFF;
@@ -259,7 +274,7 @@ module vtx_seq_const
   end
 
   // Outlier weight from the table
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (table_state) begin
       a12 <= outlier_over ? 17'h1_0000 : {1'b0, exponent_product[15:0]};
     end
@@ -267,7 +282,7 @@ module vtx_seq_const
 
   // Look up and multiply in every cycle. a12 changes only in TABLE, so the values are
   // settled in LOOKUP and PRODUCT as the phases expect, and no enable fans out to them.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     table_entry <= table_value;
     table_difference <= table_step;
     table_triple <= triple_table[a12[11:6]];
@@ -278,7 +293,7 @@ module vtx_seq_const
     product_high <= step_multiple(fraction[5:3], table_difference, table_triple, table_five, table_seven);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (weight_state) begin
       mantissa <= weight_scaled[22:6];
     end

@@ -108,6 +108,7 @@ module tb_engine #(
   vtx_seq #(.LANES(LANES)) u_seq (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .cfg_t_start     (cfg_t_start),
     .cfg_t_stop      (cfg_t_stop),
     .cfg_cool        (cfg_cool),

@@ -66,6 +66,7 @@ module tb_seq;
   vtx_seq #(.LANES(LANES)) dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (1'b0),
     .cfg_t_start     (cfg_t_start),
     .cfg_t_stop      (cfg_t_stop),
     .cfg_cool        (cfg_cool),
