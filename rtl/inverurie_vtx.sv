@@ -158,6 +158,7 @@ module inverurie_vtx
   vtx_link_rx u_link0 (
     .clk         (clk),
     .rst_n       (core_rst_n[0]),
+    .test_enable (scan_en),
     .closed_next (core_closed_next),
     .enable      (cfg_valid),
     .granted     (link_granted[0]),
@@ -176,6 +177,7 @@ module inverurie_vtx
   vtx_link_rx u_link1 (
     .clk         (clk),
     .rst_n       (core_rst_n[0]),
+    .test_enable (scan_en),
     .closed_next (core_closed_next),
     .enable      (cfg_valid),
     .granted     (link_granted[1]),
@@ -243,17 +245,18 @@ module inverurie_vtx
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     vtx_bank u_bank (
-      .clk        (clk),
-      .rst_n      (core_rst_n[1]),
-      .owner      (bank_owner[b / SLOT_BANKS]),
-      .load_write (load_write[b]),
-      .load_addr  (load_addr[b % SLOT_BANKS]),
-      .load_data  (load_data[b % SLOT_BANKS]),
-      .lane_read  (lane_read[b % SLOT_BANKS] & (lane_slot == 1'(b / SLOT_BANKS))),
-      .lane_addr  (lane_addr),
-      .out_read   (out_read[b]),
-      .out_addr   (out_addr),
-      .read_data  (bank_data[b])
+      .clk         (clk),
+      .rst_n       (core_rst_n[1]),
+      .test_enable (scan_en),
+      .owner       (bank_owner[b / SLOT_BANKS]),
+      .load_write  (load_write[b]),
+      .load_addr   (load_addr[b % SLOT_BANKS]),
+      .load_data   (load_data[b % SLOT_BANKS]),
+      .lane_read   (lane_read[b % SLOT_BANKS] & (lane_slot == 1'(b / SLOT_BANKS))),
+      .lane_addr   (lane_addr),
+      .out_read    (out_read[b]),
+      .out_addr    (out_addr),
+      .read_data   (bank_data[b])
     );
   end
 
@@ -274,21 +277,39 @@ module inverurie_vtx
 
   broadcast_t proto_bc;
   broadcast_t stage_bc [2];
+  logic [1:0] stage_bc_valid;
   logic [6:0] bc_track;
 
+  // Delay the valid bits on the free clock
   always_ff @(posedge clk) begin
     if (!core_rst_n[0]) begin
-      stage_bc[0].valid <= 1'b0;
-      stage_bc[1].valid <= 1'b0;
+      stage_bc_valid <= 2'b00;
     end else begin
-      stage_bc[0].valid <= proto_bc.valid;
-      stage_bc[1].valid <= stage_bc[0].valid;
+      stage_bc_valid <= {stage_bc_valid[0], proto_bc.valid};
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_bc[0][$bits(broadcast_t)-2:0] <= proto_bc[$bits(broadcast_t)-2:0];
-    stage_bc[1][$bits(broadcast_t)-2:0] <= stage_bc[0][$bits(broadcast_t)-2:0];
+  // Clock each stage's fields only when a valid beat enters it. The lanes use the fields of
+  // valid beats only, and the prototype unit changes them only along with a valid beat.
+  for (genvar s = 0; s < 2; s++) begin : g_broadcast_stage
+    broadcast_t                    source;
+    logic                          fields_clk;
+    logic [$bits(broadcast_t)-2:0] fields;
+
+    assign source = (s == 0) ? proto_bc : stage_bc[0];
+
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (source.valid),
+      .test_enable (scan_en),
+      .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      fields <= source[$bits(broadcast_t)-2:0];
+    end
+
+    assign stage_bc[s] = {stage_bc_valid[s], fields};
   end
 
   // Gibbs lanes
@@ -354,48 +375,51 @@ module inverurie_vtx
   logic [2:0][33:0] sum;
 
   vtx_reduce #(.LANES(LANES), .SIGNED(0)) u_reduce_m0 (
-    .clk       (clk),
-    .rst_n     (core_rst_n[0]),
-    .in_valid  (mo_valid[0]),
-    .in_k      (mo_k[0]),
-    .in_first  (mo_first[0]),
-    .in_last   (mo_last[0]),
-    .in_terms  (mo_t0),
-    .out_valid (sum_valid[0]),
-    .out_k     (sum_k[0]),
-    .out_first (sum_first[0]),
-    .out_last  (sum_last[0]),
-    .out_sum   (sum[0])
+    .clk         (clk),
+    .rst_n       (core_rst_n[0]),
+    .test_enable (scan_en),
+    .in_valid    (mo_valid[0]),
+    .in_k        (mo_k[0]),
+    .in_first    (mo_first[0]),
+    .in_last     (mo_last[0]),
+    .in_terms    (mo_t0),
+    .out_valid   (sum_valid[0]),
+    .out_k       (sum_k[0]),
+    .out_first   (sum_first[0]),
+    .out_last    (sum_last[0]),
+    .out_sum     (sum[0])
   );
 
   vtx_reduce #(.LANES(LANES), .SIGNED(1)) u_reduce_m1 (
-    .clk       (clk),
-    .rst_n     (core_rst_n[0]),
-    .in_valid  (mo_valid[0]),
-    .in_k      (mo_k[0]),
-    .in_first  (mo_first[0]),
-    .in_last   (mo_last[0]),
-    .in_terms  (mo_t1),
-    .out_valid (sum_valid[1]),
-    .out_k     (sum_k[1]),
-    .out_first (sum_first[1]),
-    .out_last  (sum_last[1]),
-    .out_sum   (sum[1])
+    .clk         (clk),
+    .rst_n       (core_rst_n[0]),
+    .test_enable (scan_en),
+    .in_valid    (mo_valid[0]),
+    .in_k        (mo_k[0]),
+    .in_first    (mo_first[0]),
+    .in_last     (mo_last[0]),
+    .in_terms    (mo_t1),
+    .out_valid   (sum_valid[1]),
+    .out_k       (sum_k[1]),
+    .out_first   (sum_first[1]),
+    .out_last    (sum_last[1]),
+    .out_sum     (sum[1])
   );
 
   vtx_reduce #(.LANES(LANES), .SIGNED(0)) u_reduce_m2 (
-    .clk       (clk),
-    .rst_n     (core_rst_n[0]),
-    .in_valid  (mo_valid[0]),
-    .in_k      (mo_k[0]),
-    .in_first  (mo_first[0]),
-    .in_last   (mo_last[0]),
-    .in_terms  (mo_t2),
-    .out_valid (sum_valid[2]),
-    .out_k     (sum_k[2]),
-    .out_first (sum_first[2]),
-    .out_last  (sum_last[2]),
-    .out_sum   (sum[2])
+    .clk         (clk),
+    .rst_n       (core_rst_n[0]),
+    .test_enable (scan_en),
+    .in_valid    (mo_valid[0]),
+    .in_k        (mo_k[0]),
+    .in_first    (mo_first[0]),
+    .in_last     (mo_last[0]),
+    .in_terms    (mo_t2),
+    .out_valid   (sum_valid[2]),
+    .out_k       (sum_k[2]),
+    .out_first   (sum_first[2]),
+    .out_last    (sum_last[2]),
+    .out_sum     (sum[2])
   );
 
   // The trees carry identical tags, so the first one's feed the accumulators

@@ -5,6 +5,7 @@ module vtx_bank
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [1:0]  owner,
   input  logic        load_write,
   input  logic [5:0]  load_addr,
@@ -27,6 +28,7 @@ module vtx_bank
   logic [5:0]  ram_addr;
   logic [27:0] ram_read;
   logic        read_pending;
+  logic        read_clk;
 
   // Decode the owner a cycle ahead, since it changes only between uses of the slot
   always_ff @(posedge clk) begin
@@ -75,10 +77,16 @@ module vtx_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= ram_read[19:0];
-    end
+  // Clock the read data only in the cycle after a read
+  vtx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= ram_read[19:0];
   end
 
   // The upper byte is written as zero and never read

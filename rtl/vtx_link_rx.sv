@@ -3,6 +3,7 @@
 module vtx_link_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        closed_next,
   input  logic        enable,
   input  logic        granted,
@@ -45,6 +46,8 @@ module vtx_link_rx (
     end
   end
 
+  // Keep the beat on the free clock. The only exact enable would be the port's own valid,
+  // which arrives too late for a clock gate, and ready alone is high in most idle cycles.
   always_ff @(posedge clk) begin
     pin_beat <= {s_tuser, s_tlast, s_tdata};
   end
@@ -52,10 +55,23 @@ module vtx_link_rx (
   // Queue the beats in a ring
   assign pop = out_valid & out_ready;
 
-  always_ff @(posedge clk) begin
-    if (pin_valid) begin
-      entry[write_pointer] <= pin_beat;
+  // Clock each entry only on its own write
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [65:0] value;
+
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pin_valid & (write_pointer == 2'(i))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= pin_beat;
     end
+
+    assign entry[i] = value;
   end
 
   // Keep the head's valid in its own flop, which the merger's grant logic reads first

@@ -6,6 +6,7 @@ module vtx_reduce #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic                   in_valid,
   input  logic [3:0]             in_k,
   input  logic                   in_first,
@@ -28,6 +29,8 @@ module vtx_reduce #(
   logic [3:0]  stage_k;
   logic        stage_first;
   logic        stage_last;
+  logic        stage_clk;
+  logic        out_clk;
 
   // Add the lanes three at a time
   always_comb begin
@@ -39,7 +42,16 @@ module vtx_reduce #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the group sums and their tags only for valid terms. The accumulators read
+  // the sums and tags only under out_valid.
+  vtx_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     group_sum <= group_next;
   end
 
@@ -51,11 +63,19 @@ module vtx_reduce #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the total behind a valid stage
+  vtx_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_sum <= total;
   end
 
-  // Delay the tags alongside
+  // Delay the valids on the free clock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -66,10 +86,14 @@ module vtx_reduce #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Delay the tags alongside
+  always_ff @(posedge stage_clk) begin
     stage_k <= in_k;
     stage_first <= in_first;
     stage_last <= in_last;
+  end
+
+  always_ff @(posedge out_clk) begin
     out_k <= stage_k;
     out_first <= stage_first;
     out_last <= stage_last;

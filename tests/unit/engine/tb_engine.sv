@@ -220,17 +220,18 @@ module tb_engine #(
   // Banks, loaded by the test through the load port
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     vtx_bank u_bank (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .owner      (bank_owner[b / SLOT_BANKS]),
-      .load_write (load_write[b]),
-      .load_addr  (load_addr),
-      .load_data  (load_data),
-      .lane_read  (lane_read[b % SLOT_BANKS] & (lane_slot == 1'(b / SLOT_BANKS))),
-      .lane_addr  (lane_addr),
-      .out_read   (1'b0),
-      .out_addr   (6'd0),
-      .read_data  (bank_data[b])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (1'b0),
+      .owner       (bank_owner[b / SLOT_BANKS]),
+      .load_write  (load_write[b]),
+      .load_addr   (load_addr),
+      .load_data   (load_data),
+      .lane_read   (lane_read[b % SLOT_BANKS] & (lane_slot == 1'(b / SLOT_BANKS))),
+      .lane_addr   (lane_addr),
+      .out_read    (1'b0),
+      .out_addr    (6'd0),
+      .read_data   (bank_data[b])
     );
   end
 
@@ -290,18 +291,19 @@ module tb_engine #(
 
   for (genvar m = 0; m < 3; m++) begin : g_reduce
     vtx_reduce #(.LANES(LANES), .SIGNED(m == 1)) u_reduce (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (mo_valid[0]),
-      .in_k      (mo_k[0]),
-      .in_first  (mo_first[0]),
-      .in_last   (mo_last[0]),
-      .in_terms  (terms[m]),
-      .out_valid (sum_valid[m]),
-      .out_k     (sum_k[m]),
-      .out_first (sum_first[m]),
-      .out_last  (sum_last[m]),
-      .out_sum   (sum[m])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (1'b0),
+      .in_valid    (mo_valid[0]),
+      .in_k        (mo_k[0]),
+      .in_first    (mo_first[0]),
+      .in_last     (mo_last[0]),
+      .in_terms    (terms[m]),
+      .out_valid   (sum_valid[m]),
+      .out_k       (sum_k[m]),
+      .out_first   (sum_first[m]),
+      .out_last    (sum_last[m]),
+      .out_sum     (sum[m])
     );
   end
 

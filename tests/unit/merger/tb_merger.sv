@@ -64,6 +64,7 @@ module tb_merger;
     vtx_link_rx u_link (
       .clk         (clk),
       .rst_n       (rst_n),
+      .test_enable (1'b0),
       .closed_next (closed_next),
       .enable      (cfg_valid),
       .granted     (link_granted[l]),
@@ -108,17 +109,18 @@ module tb_merger;
 
   for (genvar b = 0; b < 12; b++) begin : g_bank
     vtx_bank u_bank (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .owner      (owner[b / 6]),
-      .load_write (bank_write[b]),
-      .load_addr  (bank_addr[b % 6]),
-      .load_data  (bank_data[b % 6]),
-      .lane_read  (1'b0),
-      .lane_addr  (6'd0),
-      .out_read   (out_read[b]),
-      .out_addr   (out_addr),
-      .read_data  (read_data[b])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (1'b0),
+      .owner       (owner[b / 6]),
+      .load_write  (bank_write[b]),
+      .load_addr   (bank_addr[b % 6]),
+      .load_data   (bank_data[b % 6]),
+      .lane_read   (1'b0),
+      .lane_addr   (6'd0),
+      .out_read    (out_read[b]),
+      .out_addr    (out_addr),
+      .read_data   (read_data[b])
     );
   end
 

@@ -96,17 +96,18 @@ module tb_out;
 
   for (genvar b = 0; b < 12; b++) begin : g_bank
     vtx_bank u_bank (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .owner      (owner[b / 6]),
-      .load_write (load_write[b]),
-      .load_addr  (load_addr),
-      .load_data  (load_data),
-      .lane_read  (1'b0),
-      .lane_addr  (6'd0),
-      .out_read   (out_read[b]),
-      .out_addr   (out_addr),
-      .read_data  (read_data[b])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (1'b0),
+      .owner       (owner[b / 6]),
+      .load_write  (load_write[b]),
+      .load_addr   (load_addr),
+      .load_data   (load_data),
+      .lane_read   (1'b0),
+      .lane_addr   (6'd0),
+      .out_read    (out_read[b]),
+      .out_addr    (out_addr),
+      .read_data   (read_data[b])
     );
   end
 

@@ -23,25 +23,25 @@ module tb_reduce;
   logic [33:0] out_sum [4];
 
   vtx_reduce #(.LANES(6), .SIGNED(1'b0)) u_six_unsigned (
-    .clk, .rst_n, .in_valid, .in_k, .in_first, .in_last, .in_terms (in_terms),
+    .clk, .rst_n, .test_enable (1'b0), .in_valid, .in_k, .in_first, .in_last, .in_terms (in_terms),
     .out_valid (out_valid[0]), .out_k (out_k[0]), .out_first (out_first[0]), .out_last (out_last[0]),
     .out_sum (out_sum[0])
   );
 
   vtx_reduce #(.LANES(6), .SIGNED(1'b1)) u_six_signed (
-    .clk, .rst_n, .in_valid, .in_k, .in_first, .in_last, .in_terms (in_terms),
+    .clk, .rst_n, .test_enable (1'b0), .in_valid, .in_k, .in_first, .in_last, .in_terms (in_terms),
     .out_valid (out_valid[1]), .out_k (out_k[1]), .out_first (out_first[1]), .out_last (out_last[1]),
     .out_sum (out_sum[1])
   );
 
   vtx_reduce #(.LANES(3), .SIGNED(1'b0)) u_three_unsigned (
-    .clk, .rst_n, .in_valid, .in_k, .in_first, .in_last, .in_terms (in_terms[2:0]),
+    .clk, .rst_n, .test_enable (1'b0), .in_valid, .in_k, .in_first, .in_last, .in_terms (in_terms[2:0]),
     .out_valid (out_valid[2]), .out_k (out_k[2]), .out_first (out_first[2]), .out_last (out_last[2]),
     .out_sum (out_sum[2])
   );
 
   vtx_reduce #(.LANES(3), .SIGNED(1'b1)) u_three_signed (
-    .clk, .rst_n, .in_valid, .in_k, .in_first, .in_last, .in_terms (in_terms[2:0]),
+    .clk, .rst_n, .test_enable (1'b0), .in_valid, .in_k, .in_first, .in_last, .in_terms (in_terms[2:0]),
     .out_valid (out_valid[3]), .out_k (out_k[3]), .out_first (out_first[3]), .out_last (out_last[3]),
     .out_sum (out_sum[3])
   );
