@@ -87,32 +87,19 @@ module vtx_lane
   logic [5:0]  track_shift;
   logic        track_sweep_first;
   logic        track_sweep_last;
-  logic        track_clk;
 
-  // Sample the track and the sweep fields with the first prototype of a track (input stage).
-  // The operands of w x bm stay on the lane clock, because behind the gate synthesis built that
-  // product about 25 ps too slow.
+  // Sample the track and the sweep fields with the first prototype of a track (input stage)
   always_ff @(posedge gated_clk) begin
     if (bc_valid && bc_first) begin
+      track_position <= track_z;
       track_bm <= bc_bm;
       track_weight <= track_w;
+      track_sh2 <= bc_sh2;
+      track_z0 <= bc_z0;
+      track_shift <= {1'b0, bc_te} + 6'd4;
+      track_sweep_first <= bc_sweep_first;
+      track_sweep_last <= bc_sweep_last;
     end
-  end
-
-  vtx_clock_gate u_track_gate (
-    .clk         (clk),
-    .enable      (bc_valid & bc_first),
-    .test_enable (test_enable),
-    .gated_clk   (track_clk)
-  );
-
-  always_ff @(posedge track_clk) begin
-    track_position <= track_z;
-    track_sh2 <= bc_sh2;
-    track_z0 <= bc_z0;
-    track_shift <= {1'b0, bc_te} + 6'd4;
-    track_sweep_first <= bc_sweep_first;
-    track_sweep_last <= bc_sweep_last;
   end
 
   logic [11:0] input_y;
@@ -273,7 +260,6 @@ module vtx_lane
   logic [15:0]          normal_mantissa;
   logic [TAG_WIDTH-1:0] normal_tag;
   logic [4:0]           leading_one;
-  logic                 normal_clk;
 
   // Find the leading one of Z
   always_comb begin
@@ -294,15 +280,7 @@ module vtx_lane
     end
   end
 
-  // Load the mantissa and the tag only with a track's complete Z
-  vtx_clock_gate u_normal_gate (
-    .clk         (clk),
-    .enable      (front_valid[FRONT] & last_11),
-    .test_enable (test_enable),
-    .gated_clk   (normal_clk)
-  );
-
-  always_ff @(posedge normal_clk) begin
+  always_ff @(posedge gated_clk) begin
     normal_mantissa <= 16'({partition, 15'd0} >> leading_one);
     normal_tag <= {leading_one, weight_11, track_sh2, sweep_first_11, sweep_last_11, last_k};
   end
@@ -314,9 +292,8 @@ module vtx_lane
   logic [TAG_WIDTH-1:0] recip_tag;
 
   vtx_recip #(.TAG_WIDTH(TAG_WIDTH), .STAGES(RECIP_STAGES)) u_recip (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
-    .test_enable (test_enable),
     .in_valid    (normal_valid),
     .in_mantissa (normal_mantissa),
     .in_tag      (normal_tag),
@@ -346,11 +323,11 @@ module vtx_lane
     end
   end
 
-  // Gate each tail group, inside the lane's own enable
+  // Gate each tail group behind the lane's own gate
   for (genvar g = 0; g < TAIL_GROUPS; g++) begin : g_tail_gate
     vtx_clock_gate u_tail_gate (
-      .clk         (clk),
-      .enable      (tail_open[g] & lane_enable),
+      .clk         (gated_clk),
+      .enable      (tail_open[g]),
       .test_enable (test_enable),
       .gated_clk   (tail_clk[g])
     );
@@ -401,7 +378,6 @@ module vtx_lane
   logic [4:0]  track_read_sh2;
   logic        track_read_sweep_first;
   logic        track_read_sweep_last;
-  logic        hold_clk;
 
   // Hold the track's reciprocal while its prototypes are read
   always_ff @(posedge gated_clk) begin
@@ -417,27 +393,16 @@ module vtx_lane
   always_ff @(posedge gated_clk) begin
     if (recip_valid) begin
       track_count <= 4'd1;
+      track_last_k <= tag_last_k;
+      track_recip <= recip_value;
+      track_exponent <= tag_exponent;
+      track_read_weight <= tag_weight;
+      track_read_sh2 <= tag_sh2;
+      track_read_sweep_first <= tag_sweep_first;
+      track_read_sweep_last <= tag_sweep_last;
     end else if (track_active) begin
       track_count <= track_count + 4'd1;
     end
-  end
-
-  // Load the held fields with each reciprocal
-  vtx_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (recip_valid),
-    .test_enable (test_enable),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    track_last_k <= tag_last_k;
-    track_recip <= recip_value;
-    track_exponent <= tag_exponent;
-    track_read_weight <= tag_weight;
-    track_read_sh2 <= tag_sh2;
-    track_read_sweep_first <= tag_sweep_first;
-    track_read_sweep_last <= tag_sweep_last;
   end
 
 

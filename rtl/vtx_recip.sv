@@ -6,7 +6,6 @@ module vtx_recip #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_enable,
   input  logic                 in_valid,
   input  logic [15:0]          in_mantissa,
   input  logic [TAG_WIDTH-1:0] in_tag,
@@ -58,10 +57,6 @@ module vtx_recip #(
     logic [15:0] stage_divisor;
     logic [KEPT-1:0] kept;
     logic [KEPT-1:0] kept_value;
-    logic [14:0] divisor_held;
-    logic [15:0] remainder_held;
-    logic [TAG_WIDTH-1:0] tag_held;
-    logic stage_clk;
 
     // Stage 1 takes bit 15 from the input, later stages put back the set bit 15
     if (stage == 1) begin : g_input
@@ -94,25 +89,12 @@ module vtx_recip #(
       end
     end
 
-    // Clock the stage's data only when an entry moves in. Its readers take it only under the
-    // entry's valid bit, which stays on clk.
-    vtx_clock_gate u_stage_gate (
-      .clk         (clk),
-      .enable      (valid[stage-1]),
-      .test_enable (test_enable),
-      .gated_clk   (stage_clk)
-    );
-
-    always_ff @(posedge stage_clk) begin
-      divisor_held <= ~divisor[stage-1];
-      remainder_held <= step_remainder[STEPS];
+    always_ff @(posedge clk) begin
+      divisor[stage] <= ~divisor[stage-1];
+      remainder[stage] <= step_remainder[STEPS];
       kept <= (stage % 2 == 1) ? ~step_quotient[STEPS][KEPT-1:0] : step_quotient[STEPS][KEPT-1:0];
-      tag_held <= ~tag[stage-1];
+      tag[stage] <= ~tag[stage-1];
     end
-
-    assign divisor[stage] = divisor_held;
-    assign remainder[stage] = remainder_held;
-    assign tag[stage] = tag_held;
 
     assign kept_value = (stage % 2 == 1) ? ~kept : kept;
     assign quotient[stage] = FOUND'(kept_value);

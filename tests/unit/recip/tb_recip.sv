@@ -19,8 +19,7 @@ module tb_recip;
   logic        busy;
 
   vtx_recip #(.TAG_WIDTH(16)) dut (
-    .clk, .rst_n, .test_enable(1'b0), .in_valid, .in_mantissa, .in_tag, .out_valid, .out_recip,
-    .out_tag, .busy
+    .clk, .rst_n, .in_valid, .in_mantissa, .in_tag, .out_valid, .out_recip, .out_tag, .busy
   );
 
   logic [31:0] expected [COUNT];
