@@ -602,15 +602,40 @@ lane's pipeline when idle, each accumulator and prototype entry, the merger,
 the output assembler and the APB registers. The bank's own enable gates each
 bank.
 
-In the sequencer, each slot's copy of the configuration and of the packet
-fields is clocked only in the cycle that loads it, and so are the event's
-constants at launch and the result fields at finish. These gates replace the
-registers' load enables. The schedule and sweep count are clocked at launch
-and once a sweep, the sweep times on the accumulator and lane markers, and
-the cycle count and track masks while an event runs. The constant unit is
-clocked from its start pulse until its done flag has fallen. Gates in front
-of registers without a reset stay closed in reset, so those registers keep
+Most registers outside the lanes do useful work in a small share of the
+cycles, and further gates stop them otherwise. The logic's power at the
+workload is mostly that of the registers' clock pins (an SDFHx1 on the free
+clock takes about 1.7 uW at TT), so these gates set the block's power beside
+the banks.
+
+- The prototype unit's update pipeline, from stage 1 through the reciprocal
+  and both multipliers to stage 13, runs while any entry is in flight, about
+  5% of the workload. Its pass constants, file read and walk registers,
+  broadcast word and sweep constants each have a gate of their own on their
+  load condition.
+- In the sequencer, each slot's copy of the configuration and of the packet
+  fields is clocked only in the cycle that loads it, and so are the event's
+  constants at launch and the result fields at finish. The schedule and
+  sweep count are clocked at launch and once a sweep, the sweep times on the
+  accumulator and lane markers, and the cycle count and track masks while an
+  event runs. The constant unit is clocked from its start pulse until its
+  done flag has fallen.
+- Each link's ring entry is clocked on its write, each reduction tree's two
+  stages on their valids, each bank's read register on its read, and the
+  two broadcast stages on the broadcast valid.
+- In each lane, the delay line's positions past ``LINE_BASE`` are clocked in
+  four groups of 1, 2, 4 and 8 positions. A group opens when a track whose
+  last prototype index reaches it enters the lane, and closes once the line
+  has drained. These gates sit behind the lane's own gate.
+
+The valid and control flags stay on the free clock. Gates in front of
+registers without a reset stay closed in reset, so those registers keep
 their values through it.
+
+The lane's reciprocal stages and per-track registers were also gated in a
+trial, from the free clock. The clock tree then balanced the many small
+gated branches poorly: its skew at SS rose from 51 to 100 ps, and routed
+setup missed by 11 ps. Those gates are not part of the design.
 
 Scan
 ----

@@ -156,6 +156,14 @@ These are the places where a fault could pass the tests as they stand.
   clock gate cells by a bind, which the top-level testbench never does.
   Sign-off counts an extra bench only outside a release, so the release bar sees this mutant as
   a survivor of the top-level testbench (17 of 20 control mutants caught).
+- The gates outside the lanes and the lanes' tail gates are watched by no
+  test either. Held enabled, each only clocks its registers in more cycles,
+  which the ports never show, and sign-off's mutant check proves such a
+  change equivalent where it finishes in time. The power check is the only
+  measure of whether they close. Enables with a term removed were tried on
+  the prototype unit's update pipeline and file read, the constant unit, the
+  sequencer's statistics and run groups, a reduction tree and a bank read
+  register, and each failed a unit bench or the testbench.
 - A holding register of the configuration crossing that followed the
   committed set in every ``pclk`` cycle passes every simulation, because the
   core captures within a few nanoseconds. Only the sign-off crossing check
