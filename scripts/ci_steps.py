@@ -89,6 +89,7 @@ CI_STEPS = [
 SIGNOFF_STEPS = [
     ("flow through detailed routing and the GDS", ["make", "final"]),
     ("whole sign-off run", "signoff"),
+    ("power and routed margin against the project's targets", ["python3", "scripts/check_targets.py"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("SLVT share of the routed netlist", ["make", "check-vt"]),
     ("sweep cycles of the workload run against the formula", ["make", "check-sweeps"]),

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Vt share, sweep and excerpt checks on good and bad inputs
+# Vt share, sweep, excerpt and target checks on good and bad inputs
 set -u
 cd "$(dirname "$0")/../.."
 work=build/tests/checks
@@ -104,6 +104,27 @@ printf 'PASS  sweep_cycles_1 64\n' > $work/sweeps_cut.txt
 expect 0 excerpts_good python3 scripts/excerpt_reports.py test $work/loop_good $work/sweeps_good.txt $work/out_good
 expect 1 excerpts_no_hold python3 scripts/excerpt_reports.py test $work/loop_bad $work/sweeps_good.txt $work/out_bad
 expect 1 excerpts_no_verdict python3 scripts/excerpt_reports.py test $work/loop_good $work/sweeps_cut.txt $work/out_cut
+
+# Targets: power and routed margin met pass, each miss fails unless its pending row stands
+echo "checks: project targets"
+report() {
+  local file=$1 power=$2 setup=$3
+  printf '{"figures": {"power_mw": %s, "leakage_power_mw": 1.8, "setup_slack_func_SS_ns": %s, "setup_slack_shift_SS_ns": 0.4}}\n' \
+    "$power" "$setup" > $file
+}
+report $work/targets_good.json 112.2 0.049
+report $work/targets_power.json 121.9 0.049
+report $work/targets_margin.json 112.2 0.030
+echo '{"figures": {"power_mw": 112.2}}' > $work/targets_cut.json
+: > $work/pending_none
+echo "power-workload   power above the target" > $work/pending_power
+expect 0 targets_good python3 scripts/check_targets.py $work/targets_good.json --pending $work/pending_none
+expect 1 targets_power python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_none
+expect 0 targets_power_listed python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_power
+expect 1 targets_stale_row python3 scripts/check_targets.py $work/targets_good.json --pending $work/pending_power
+expect 1 targets_margin python3 scripts/check_targets.py $work/targets_margin.json --pending $work/pending_none
+expect 2 targets_cut python3 scripts/check_targets.py $work/targets_cut.json --pending $work/pending_none
+expect 2 targets_missing python3 scripts/check_targets.py $work/none.json --pending $work/pending_none
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
