@@ -8,10 +8,9 @@ every 24 us. The ports and protocols are specified in the Inverurie-VTX
 interface, and the floorplan and clocking in the Inverurie-VTX block
 specification.
 
-Every figure below comes from release 1.1. Run r18 rebuilt the block from a
-clean checkout with ``make signoff``, ran the whole sign-off and wrote the
-views from its own layout, which is the layout of run r17 (the same routed
-DEF). Power, IR drop and any path through a bank rest on the banks'
+Every figure below comes from release 1.1, the layout of run r20. That run
+built the block from a clean checkout with ``make signoff``, ran the whole
+sign-off and wrote the views from its own layout. Power, IR drop and any path through a bank rest on the banks'
 typical-only Liberty view, so those figures are estimates.
 
 Views
@@ -74,20 +73,20 @@ Pins
 ~~~~
 
 Every signal pin sits on the die edge. Positions are pin centres in um from
-the southwest corner, in run r18.
+the southwest corner, in run r20.
 
 =================================  =====  =====  ===================
 Pins                               Edge   Layer  Position
 =================================  =====  =====  ===================
-``trk0_*`` (68)                    west   M4     y 75.08 to 114.06
-``trk1_*`` (68)                    west   M4     y 41.10 to 74.99
-``res_*`` (68)                     east   M4     y 42.16 to 62.99
-``apb_*`` (77)                     south  M5     x 90.64 to 105.13
+``trk0_*`` (68)                    west   M4     y 75.08 to 144.97
+``trk1_*`` (68)                    west   M4     y 37.74 to 74.99
+``res_*`` (68)                     east   M4     y 12.97 to 42.64
+``apb_*`` (77)                     south  M5     x 99.85 to 120.30
 ``clk``                            south  M5     x 112.57
-``pclk``                           south  M5     x 99.47
-``rst_n``                          south  M5     x 19.21
-``presetn``                        south  M5     x 88.14
-``test_mode``                      south  M5     x 59.05
+``pclk``                           south  M5     x 110.99
+``rst_n``                          south  M5     x 17.58
+``presetn``                        south  M5     x 95.82
+``test_mode``                      south  M5     x 59.15
 ``scan_in``, ``scan_out``,         south  M5     x 5.82 to 219.32
 ``scan_en`` (33)
 =================================  =====  =====  ===================
@@ -123,12 +122,12 @@ held at the supply.
 
 The chip's static IR drop of 3% per rail is shared: 1.5% (10.5 mV of 0.7 V)
 inside the block, measured from its M9 pins, and 1.5% in your grid from the
-bumps to those pins. Run r17 drew an estimated 121.9 mW per instance at the
+bumps to those pins. Run r20 drew an estimated 112.2 mW per instance at the
 workload's activity, of which the twelve banks took 65.1 mW, so each rail
-carries about 174 mA. It measured 0.98% (6.86 mV) on VDD and 1.09% (7.65 mV)
-on VSS inside the block, both at clock buffers of lane 3 beside the east
-bank column (205.8, 118.0 um). These drops are estimates too, and they are within
-the block's share.
+carries about 160 mA. It measured 1.04% (7.26 mV) on VDD, at a clock buffer
+of lane 3 (205.8, 118.0 um), and 1.33% (9.29 mV) on VSS, at the clock buffer
+of bank 11 beside the east bank column (206.0, 108.0 um), inside the block.
+These drops are estimates too, and they are within the block's share.
 
 Clocks
 ------
@@ -148,24 +147,24 @@ insertion delays of the timing models.
 =======================================================  ==================  ==================
 Figure (release 1.1)                                     SS                  FF
 =======================================================  ==================  ==================
-``clk`` insertion delay, min to max (model, 20 ps slew)  253.8 to 327.4 ps   144.0 to 210.3 ps
-``clk`` mean arrival at the registers (sign-off)         294.1 ps            169.5 ps
-``clk`` skew at the registers (flow's routed report)     42.4 ps             46.3 ps
-``clk`` skew at the port registers (sign-off)            21.1 ps             24.1 ps
-``clk`` pin capacitance (model)                          2.53 fF             2.98 fF
-``pclk`` insertion delay, min to max (model)             125.9 to 148.1 ps   71.9 to 86.1 ps
-``pclk`` mean arrival at the registers (sign-off)        148.9 ps            82.7 ps
-``pclk`` pin capacitance (model)                         3.84 fF             4.29 fF
+``clk`` insertion delay, min to max (model, 20 ps slew)  327.7 to 418.4 ps   183.1 to 240.1 ps
+``clk`` mean arrival at the registers (sign-off)         383.0 ps            216.4 ps
+``clk`` skew at the registers (flow's routed report)     71.3 ps             45.8 ps
+``clk`` skew at the port registers (sign-off)            29.7 ps             20.4 ps
+``clk`` pin capacitance (model)                          2.71 fF             3.16 fF
+``pclk`` insertion delay, min to max (model)             101.3 to 123.2 ps   60.1 to 70.9 ps
+``pclk`` mean arrival at the registers (sign-off)        127.1 ps            70.1 ps
+``pclk`` pin capacitance (model)                         4.20 fF             4.65 fF
 =======================================================  ==================  ==================
 
 The port budgets count from the mean arrival at the block's registers. The
 registers of the track router, the event builder and the APB master must
 therefore be clocked at that mean arrival, which means that your tree must
-deliver ``clk`` to each instance's pin 294.1 ps (SS) or 169.5 ps (FF) ahead
-of those registers, and ``pclk`` 148.9 ps or 82.7 ps ahead. Sign-off's
+deliver ``clk`` to each instance's pin 383.0 ps (SS) or 216.4 ps (FF) ahead
+of those registers, and ``pclk`` 127.1 ps or 70.1 ps ahead. Sign-off's
 mean is taken over the registers and includes the 5% OCV derates and its own
-clock slew, so it differs from the middle of the model's range by 4 to 8 ps
-on ``clk`` and by up to 12 ps on ``pclk``.
+clock slew, so it differs from the middle of the model's range by 5 to 10 ps
+on ``clk`` and by up to 15 ps on ``pclk``.
 
 Resets
 ------
@@ -285,7 +284,7 @@ The links take no event until the core holds a configuration. After a core
 reset the core receives the APB side's committed set (the reset values
 unless a set was committed) about 110 ns after ``rst_n`` rises, and
 ``STATUS`` bit 1 then reads 1. An event of 32 sweeps took 29,039 cycles in
-the testbench's 32-sweep run in run r17, against the 33,840 cycles of the
+the testbench's 32-sweep run in run r20, against the 33,840 cycles of the
 24 us share. With the result link ready, the first header beat leaves at
 most 128 cycles plus the event's annealing cycles after its last track beat.
 The packet formats, registers and error rules are given in the

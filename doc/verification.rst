@@ -57,8 +57,8 @@ unknown instead, in the four-state simulator:
 - ``make xprop-sim`` releases both resets after their minimum lengths and
   watches every control output for 40 ``pclk`` cycles. It runs the RTL, the
   synthesized netlist, the netlist again with ``presetn`` asserted 20 ns
-  after ``rst_n``, and an RTL with the reset of the result valid flag
-  removed, which must fail.
+  after ``rst_n``, and an RTL with the reset of the result beat's framing
+  flops removed, which must fail.
 - ``make bench4`` runs every testbench run on the RTL, and the workload run
   on an RTL whose lanes take a slot's position unmasked, which must fail.
 
@@ -94,8 +94,12 @@ Script                             What it checks                            Bad
                                    path at each corner, and the sweep        and a sweep output without its
                                    check's output its verdict, before both   verdict line (``tests/checks``)
                                    are written into ``runs/``
-``tests/xprop/run.sh``             no unknown control output after reset     an RTL without the result valid
-                                                                             flag's reset
+``scripts/check_targets.py``       power at the workload at most 118.1 mW    a power and a margin miss, a met
+                                   and routed setup at SS in both modes at   target with its pending row, a
+                                   least 35 ps, from sign-off's report, a    report without the figures and no
+                                   miss only with its pending row            report (``tests/checks``)
+``tests/xprop/run.sh``             no unknown control output after reset     an RTL without the framing flops'
+                                                                             reset (``res_tlast`` unknown)
 ``tests/bench4/run.sh``            every testbench run from unknown values   lanes that take a slot's position
                                                                              unmasked
 ``scripts/check_floorplan.tcl``    the abstract's outline, pin sides and     an M3 obstruction and a full M9
@@ -117,11 +121,11 @@ Known limits of the tests
 
 These are the places where a fault could pass the tests as they stand.
 
-- Two of the 30 mutants drawn over all modules survive the top-level
-  testbench in run r17. The merger granting one cycle earlier after an idle
-  period is left free by the interface. The other holds on the ``two``
-  select of digit 1 of R0 in the copy that drives bits 10 to 19 of M2 in
-  the Tc product. Where that digit is 0 or 1, the wrong select adds up to
+- One of the 30 mutants drawn over all modules survives every bench in run
+  r20: the merger granting one cycle earlier after an idle period, which the
+  interface leaves free. One more survives the top-level testbench alone. It
+  holds on the ``two`` select of digit 1 of R0 in the copy that drives bits
+  10 to 19 of M2 in the Tc product. Where that digit is 0 or 1, the wrong select adds up to
   8 x M2[19:10] to M2 x R0, at most 8 / R0 of the product (under 0.025%),
   and the ``stress`` splits stand at least 3% from the critical temperature.
   The case ``tc_bound`` sets the first temperature so that the Tc test of
@@ -129,9 +133,9 @@ These are the places where a fault could pass the tests as they stand.
   The mutant adds 6,103,040 there and splits the prototype, so the event
   ends with two vertices instead of one. Sign-off runs the case as a second
   extra bench on the lane clock gate testbench, which compares the whole
-  result packet, and it catches the mutant. Like the clock gate mutant
-  below, it still counts as a survivor at a release.
-- Two of the 20 control mutants survive in run r17, beside three that
+  result packet, and it catches the mutant (run r20). Like the clock gate
+  mutant below, it still counts as a survivor at a release.
+- Two of the 20 control mutants survive in run r20, beside three that
   sign-off proves equivalent. The constant unit's table flag set during
   reset only loads the table registers early, and they are loaded again
   before the table step reads them. With the unit's clock stopped while it
@@ -154,8 +158,10 @@ These are the places where a fault could pass the tests as they stand.
   many watched gates as the ``ID`` register gives lanes, and fails with a
   counter that finds no gate (0 of 6 watched). The bench reaches into the
   clock gate cells by a bind, which the top-level testbench never does.
-  Sign-off counts an extra bench only outside a release, so the release bar sees this mutant as
-  a survivor of the top-level testbench (17 of 20 control mutants caught).
+  Sign-off counts an extra bench only outside a release, so the release bar
+  sees this mutant as a survivor of the top-level testbench where a draw
+  holds it (17 of 20 control mutants caught in runs r17 to r19). The draw of
+  run r20 does not hold it.
 - The gates outside the lanes and the lanes' tail gates are watched by no
   test either. Held enabled, each only clocks its registers in more cycles,
   which the ports never show, and sign-off's mutant check proves such a
