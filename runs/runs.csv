@@ -44,3 +44,8 @@ r17c,commit 6cb17f3 (output weight in radix-4 rows; repair 30 and 40 ps past zer
 r17d,commit b98fd92,global route,45.8,0.0,5.4,0 over; 0 in reserve,,,129086,67.2,r17_release_1_1.rst
 r17,commit b98fd92,make signoff from a clean checkout: SIGNOFF PASS; two own scripts failed (SS/TT/FF; func and shift),50.5,0.0,1.9,0 over; 0 in reserve,0 deck markers (sampled),21541,129086,70.4,r17_release_1_1.rst
 r18,commit e207262,make signoff from a clean checkout: SIGNOFF PASS (28 with the lock); the four-state step's parser failed; release run on the identical r17 build: SIGNOFF PASS (29) (SS/TT/FF; func and shift),50.5,0.0,1.9,0 over; 0 in reserve,0 deck markers (sampled),21541,129086,70.4,r17_release_1_1.rst
+r19,commit 8c3dc7b (layout inputs of e207262),make signoff from a clean checkout: SIGNOFF PASS (29); all 11 own steps passed; release run on its build: SIGNOFF PASS (29) (SS/TT/FF; func and shift),50.5,0.0,1.9,0 over; 0 in reserve,0 deck markers (sampled),21541,129086,70.4,r19_power_gating.rst
+r19b,merge 9de6e8e (clock gates on the idle units; lane reciprocal stages and per-track registers gated from the free clock),detailed route past the overflow guard; sign-off power and slack: 109.6 mW (SS func),-11.3,-158.8,3.1,1 over,,,,,r19_power_gating.rst
+r19c,r19b without the lane reciprocal and per-track gates,global route,4.9,0.0,4.6,0 over; 0 in reserve,,,,,r19_power_gating.rst
+r19d,commit 8c5240f (tail gates behind the lane gate),detailed route; sign-off power and slack: 112.2 mW (SS func),49.1,0.0,2.8,0 over; 0 in reserve,,,,,r19_power_gating.rst
+r20,commit daeebe2,make signoff from a clean checkout: SIGNOFF PASS (28; record written); all 12 own steps passed; release run on its build: SIGNOFF PASS (29) (SS/TT/FF; func and shift),49.1,0.0,2.8,0 over; 0 in reserve,0 deck markers (sampled),21707,130852,71.0,r19_power_gating.rst
