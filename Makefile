@@ -47,6 +47,7 @@ $(eval $(call stamp,4_scan_swap,flow/scan_swap.tcl $(KIT) $(FLOW_DIR)/3_pdn.odb)
 $(eval $(call stamp,5_global_place,flow/global_place.tcl $(KIT) $(FLOW_DIR)/4_scan_swap.odb))
 $(eval $(call stamp,6_scan_stitch,flow/scan_stitch.tcl $(KIT) $(FLOW_DIR)/5_global_place.odb))
 $(eval $(call stamp,7_place,flow/place.tcl $(KIT) $(LAYOUT_OPTIONS) $(FLOW_DIR)/6_scan_stitch.odb))
+$(eval $(call stamp,7_spares,flow/spares.tcl $(KIT) $(FLOW_DIR)/7_place.odb))
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha
 	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1
@@ -63,6 +64,11 @@ $(FLOW_DIR)/6_scan_stitch.odb: $(STAMPS)/6_scan_stitch.sha
 $(FLOW_DIR)/7_place.odb: $(STAMPS)/7_place.sha
 	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/7_place.log 2>&1
 
+# Spare-cell groups in free sites after detailed placement, before the clock tree
+$(FLOW_DIR)/7_spares.odb: $(STAMPS)/7_spares.sha
+	$(LAYOUT) flow/spares.tcl > $(FLOW_DIR)/7_spares.log 2>&1
+	@grep '^spares:' $(FLOW_DIR)/7_spares.log
+
 # Placed timing, in a session of its own
 $(eval $(call stamp,7_report,flow/report_place.tcl $(KIT) $(FLOW_DIR)/7_place.odb))
 $(FLOW_DIR)/reports/7_place.slack: $(STAMPS)/7_report.sha
@@ -71,7 +77,7 @@ $(FLOW_DIR)/reports/7_place.slack: $(STAMPS)/7_report.sha
 
 # Stages behind placement, at the slow and the fast corner
 CORNERS_KIT := flow/corners.tcl flow/bands.tcl $(SDC) $(LAYOUT_OPTIONS)
-$(eval $(call stamp,8_cts,flow/cts.tcl $(CORNERS_KIT) $(FLOW_DIR)/7_place.odb))
+$(eval $(call stamp,8_cts,flow/cts.tcl $(CORNERS_KIT) $(FLOW_DIR)/7_spares.odb))
 $(eval $(call stamp,8_shift_hold,flow/shift_hold.tcl $(CORNERS_KIT) $(FLOW_DIR)/8_cts.odb))
 $(eval $(call stamp,9_groute,flow/groute.tcl $(CORNERS_KIT) $(FLOW_DIR)/8_shift_hold.odb))
 $(eval $(call stamp,10_route,flow/route.tcl $(CORNERS_KIT) $(FLOW_DIR)/9_groute.odb))
@@ -123,6 +129,7 @@ scan_swap: $(FLOW_DIR)/4_scan_swap.odb
 global_place: $(FLOW_DIR)/5_global_place.odb
 scan_stitch: $(FLOW_DIR)/6_scan_stitch.odb
 place: $(FLOW_DIR)/7_place.odb
+spares: $(FLOW_DIR)/7_spares.odb
 report: $(FLOW_DIR)/reports/7_place.slack
 cts: $(FLOW_DIR)/8_cts.odb
 shift_hold: $(FLOW_DIR)/8_shift_hold.odb
@@ -182,19 +189,20 @@ test-views: views
 
 .PHONY: views test-views
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(FLOW_DIR)/7_place.odb
+# Floorplan, scan and spare-cell targets on the placed design, spares included
+check-floorplan: $(FLOW_DIR)/7_spares.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/4_scan_swap.def \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/reports/check_floorplan.txt 2>&1 \
 	  || { grep -E '^(FAIL|check)' $(FLOW_DIR)/reports/check_floorplan.txt; exit 1; }
-	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/7_place.def \
+	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/7_spares.def \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/reports/check_placed.txt 2>&1 \
 	  || { grep -E '^(FAIL|check)' $(FLOW_DIR)/reports/check_placed.txt; exit 1; }
 	@grep -h -E '^[0-9]+ passed' $(FLOW_DIR)/reports/check_floorplan.txt $(FLOW_DIR)/reports/check_placed.txt
 
 # Own tests
-test: $(FLOW_DIR)/4_scan_swap.odb
+test: $(FLOW_DIR)/4_scan_swap.odb $(FLOW_DIR)/7_spares.odb
 	bash tests/floorplan/run.sh
+	bash tests/floorplan/run_spares.sh
 	bash tests/checks/run.sh
 
 # Sign-off of constraints and taps on the placed design
@@ -206,7 +214,7 @@ clean-flow:
 
 FORCE:
 
-.PHONY: all synth floorplan taps pdn scan_swap global_place scan_stitch place report cts shift_hold groute route final check-floorplan test \
+.PHONY: all synth floorplan taps pdn scan_swap global_place scan_stitch place spares report cts shift_hold groute route final check-floorplan test \
 	signoff-early clean-flow FORCE
 
 # Own checks on the routed block, next to a whole sign-off run

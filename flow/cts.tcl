@@ -2,7 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/bands.tcl
-open_stage 7_place 0
+open_stage 7_spares 0
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -33,6 +33,27 @@ if {[catch {
     }
   }
 
+  # Mark the spare-cell groups, each with a label at its centre
+  set count [select -type Inst -name spare_* -highlight 7]
+  puts "picture: spare_*, $count cells in colour 7"
+  if {$count == 0} {
+    error "no spare cell"
+  }
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_c\d+r\d+)_} [$inst getName] -> group]} {
+      set box [$inst getBBox]
+      dict lappend centres $group [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  dict for {group points} $centres {
+    set xs [lmap {x y} $points {set x}]
+    set ys [lmap {x y} $points {set y}]
+    set x [expr {[tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0}]
+    set y [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]
+    add_label -position [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -anchor center -color white -size 10 "+"
+  }
+
   # Leave out the routing, fill and taps, and keep the banks' pin layers and the blockages
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false

@@ -510,12 +510,22 @@ if {$stage eq "placed"} {
       lappend lengths $length
     }
   }
+  # Spare flops stand outside the chains until an ECO uses one
   set scan_flops 0
+  set spare_in_chain {}
   foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match spare_* $name]} {
+      if {[dict exists $in_chain $name]} {
+        lappend spare_in_chain $name
+      }
+      continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       incr scan_flops
     }
   }
+  set scan_flops [expr {$scan_flops + [llength $spare_in_chain]}]
   set plain_flops 0
   foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} {
@@ -527,6 +537,167 @@ if {$stage eq "placed"} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
   result [expr {$longest <= 1.05 * $shortest}] "clk chains balanced within 5% ($shortest to $longest)"
+
+  # Spare-cell groups: count and mix, reach, keep-out and banks, tied inputs, open outputs,
+  # clock pins off the tree and flops off the chains
+  set group_mix {
+    ff0 SDFHx1_ASAP7_75t_R ff1 SDFHx1_ASAP7_75t_R nand NAND2x1_ASAP7_75t_R nor NOR2x1_ASAP7_75t_R
+    inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R aoi AOI21x1_ASAP7_75t_R oai OAI21x1_ASAP7_75t_R
+    xor XOR2x1_ASAP7_75t_R mux AO22x1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R
+  }
+  set spare_share_min 0.008
+  set spare_share_max 0.015
+  set spare_reach_max 15.0
+  set groups {}
+  set logic_cells {}
+  set spare_cells 0
+  set bad_mix {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(spare_c\d+r\d+)_(\w+)$} $name -> group kind]} {
+      incr spare_cells
+      if {![dict exists $group_mix $kind] || [dict get $group_mix $kind] ne $master} {
+        lappend bad_mix $name
+      }
+      dict lappend groups $group $inst
+      continue
+    }
+    if {[string match spare_* $name]} {
+      lappend bad_mix $name
+      continue
+    }
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      continue
+    }
+    lappend logic_cells $inst
+  }
+  set kinds [expr {[llength $group_mix] / 2}]
+  dict for {group members} $groups {
+    if {[llength $members] != $kinds} {
+      lappend bad_mix "$group ([llength $members] cells)"
+    }
+  }
+  set share [expr {[llength $logic_cells] ? double($spare_cells) / [llength $logic_cells] : 0.0}]
+  result [expr {[dict size $groups] > 0 && [llength $bad_mix] == 0}] \
+    "spares: [dict size $groups] groups of the planned $kinds cells ([llength $bad_mix] off: [lrange $bad_mix 0 3])"
+  result [expr {$share >= $spare_share_min && $share <= $spare_share_max}] \
+    [format "spares: %d cells, %.2f%% of %d logic cells (%.1f%% to %.1f%%)" $spare_cells [expr {100 * $share}] \
+      [llength $logic_cells] [expr {100 * $spare_share_min}] [expr {100 * $spare_share_max}]]
+
+  # Reach: each logic cell's distance to the centre of the nearest group, on a bucket grid
+  set centres {}
+  dict for {group members} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach inst $members {
+      set box [$inst getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    lappend centres [list $group [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+  }
+  set farthest 0.0
+  set farthest_cell none
+  if {[llength $centres] > 0} {
+    foreach inst $logic_cells {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set nearest -1
+      foreach centre $centres {
+        set d [expr {hypot([lindex $centre 1] - $x, [lindex $centre 2] - $y)}]
+        if {$nearest < 0 || $d < $nearest} {
+          set nearest $d
+        }
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_cell [string map {\\ ""} [$inst getName]]
+      }
+    }
+  }
+  result [expr {[llength $centres] > 0 && [um $farthest] <= $spare_reach_max}] \
+    [format "spares: every logic cell within %.1f um of a group (farthest %.1f um, %s)" \
+      $spare_reach_max [um $farthest] $farthest_cell]
+
+  # Place: out of the keep-out and off the banks
+  set misplaced {}
+  set bank_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend bank_boxes [$inst getBBox]
+    }
+  }
+  dict for {group members} $groups {
+    foreach inst $members {
+      set box [$inst getBBox]
+      if {![$inst isPlaced] || [overlaps_keepout $box]} {
+        lappend misplaced [$inst getName]
+        continue
+      }
+      foreach bank $bank_boxes {
+        if {[$box xMin] < [$bank xMax] && [$box xMax] > [$bank xMin] && [$box yMin] < [$bank yMax] && [$box yMax] > [$bank yMin]} {
+          lappend misplaced [$inst getName]
+        }
+      }
+    }
+  }
+  result [expr {[llength $misplaced] == 0}] "spares: none in the keep-out or on a bank ([lrange $misplaced 0 3])"
+
+  # Wiring: inputs on the group's tie cell, outputs open, clock pins off every clock net;
+  # a spare that an ECO has taken (its flop in a chain, or its output in use) is left out
+  set untied {}
+  set driving {}
+  set clocked {}
+  set used {}
+  dict for {group members} $groups {
+    set tie_net NULL
+    foreach inst $members {
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        set tie_net [[$inst findITerm L] getNet]
+      }
+    }
+    foreach inst $members {
+      set name [string map {\\ ""} [$inst getName]]
+      if {[string match TIE* [[$inst getMaster] getName]] || $name in $spare_in_chain} {
+        continue
+      }
+      set output_used 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set output_used 1
+        }
+      }
+      if {$output_used} {
+        lappend used $name
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$tie_net eq "NULL" || $net ne $tie_net} {
+          lappend untied "$name/[$mterm getName]"
+          if {[$mterm getName] eq "CLK" && $net ne "NULL" && [clock_of $inst] ne "none"} {
+            lappend clocked $name
+          }
+        }
+      }
+    }
+  }
+  result [expr {[llength $untied] == 0}] \
+    "spares: every input of an unused spare on its group's tie cell ([llength $untied] off: [lrange $untied 0 3])"
+  result [expr {[llength $clocked] == 0}] \
+    "spares: no unused spare flop on a clock ([llength $clocked] found: [lrange $clocked 0 3])"
+  result [expr {[llength $spare_in_chain] == [llength [lsearch -all -inline $used *_ff*]]}] \
+    "spares: [llength $spare_in_chain] spare flops in chains, [llength $used] spares in use ([lrange $used 0 5])"
+  puts "check: spares in use: [llength $used] ([join $used {, }])"
 }
 
 puts "$passed passed, $failed failed"

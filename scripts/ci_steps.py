@@ -25,7 +25,7 @@ SMALL_THREADS = 3
 # Built results that a step takes as they stand, so that a check never re-judges the stages
 # of the flow while another step is building on them (make -o skips the stage stamps)
 KEEP_SYNTH = ["-o", f"{FLOW}/synth/synth.v"]
-KEEP_PLACED = ["-o", f"{FLOW}/4_scan_swap.odb", "-o", f"{FLOW}/7_place.odb"]
+KEEP_PLACED = ["-o", f"{FLOW}/4_scan_swap.odb", "-o", f"{FLOW}/7_place.odb", "-o", f"{FLOW}/7_spares.odb"]
 KEEP_FINAL = ["-o", f"{FLOW}/11_final.odb", "-o", f"{FLOW}/final.gds"]
 ROUTED_NETLIST = ["CHECK_STAGE=final", "CHECK_TARGET=final"]
 
@@ -48,7 +48,8 @@ def check(name, *arguments):
 # or not, as its own verdict says more
 CI_STEPS = [
     Step("synth", "synthesis", ["make", "synth"], cores=LAYOUT_THREADS),
-    Step("place", "flow through placement", ["make", *KEEP_SYNTH, "report"], ("synth",), LAYOUT_THREADS),
+    Step("place", "flow through placement and the spare cells", ["make", *KEEP_SYNTH, "report", "spares"], ("synth",),
+         LAYOUT_THREADS),
     Step("route", "flow through detailed routing", ["make", *KEEP_PLACED, f"{FLOW}/11_final.odb"],
          ("place",), LAYOUT_THREADS),
     Step("layout_signoff", "macros, supplies and routing of the routed design by sign-off",
