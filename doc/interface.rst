@@ -276,3 +276,40 @@ raises the request, and the receiving side copies that register once the
 synchronized request rises. A reset of one side alone returns that side to
 idle, and the other side completes or restarts its handshake, so a reset
 never changes data while the other side samples it.
+
+Release 1.3 difference
+----------------------
+
+Release 1.3 changes two fields. The header and register tables above give
+release 1.2; release 1.3's copy of this document carries the new values in
+them. Everything else at the ports, cycle counts included, is as in release
+1.2. Inside, two scan chains grow by one flop each (the integration notes
+give their lengths). Data on the result link is meaningful only while
+``res_tvalid`` is high, in both releases.
+
+Header beat 0, bit [53], ``capped``: 1 when the event's last sweep was set
+by the sweep cap (``CAP``, or the 32-sweep maximum) while that sweep's
+temperature was still above the stop temperature (T\ :sub:`n` >
+T\ :sub:`stop`). It is 0 when the stop temperature ended the annealing, and
+also when both happen on the same sweep. The event builder uses it to mark
+events whose annealing was cut short. Bits [63:54] stay 0.
+
+=========  ==================================================================
+Bits       Field (header beat 0, release 1.3)
+=========  ==================================================================
+[52:0]     as release 1.2
+[53]       ``capped``: the sweep cap ended the annealing above T\ :sub:`stop`
+[63:54]    0
+=========  ==================================================================
+
+``ID`` reads 0x5654_0206. Bits [15:8] are the revision of the block: 1 in
+releases 1.0 to 1.2 and 2 from release 1.3. Bits [31:16] (0x5654) and
+bits [7:0] (``LANES``) are unchanged.
+
+=========  ==================================================================
+Bits       Field (``ID``)
+=========  ==================================================================
+[7:0]      ``LANES``, 6
+[15:8]     revision: 1 up to release 1.2, 2 from release 1.3
+[31:16]    block identifier, 0x5654
+=========  ==================================================================

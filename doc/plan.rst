@@ -261,6 +261,35 @@ smallest distance between z\ :sub:`i` and y\ :sub:`k`, the lowest index on a tie
 an outlier when w\ :sub:`i` x d\ :sup:`2` > C for that prototype, since that
 is where the outlier term has the highest posterior.
 
+Capped flag (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 reports why the annealing ended, in header beat 0 bit [53]
+(the interface's release 1.3 difference). The sequencer decides that sweep n
+is the last in its ``nx_last`` register from three terms: T\ :sub:`n` <=
+T\ :sub:`stop`, n + 1 >= ``CAP``, and n = 31. ``capped`` is 1 exactly when
+the first term is false on the last sweep, since one of the other two must
+then have ended it; when the first term is true the flag is 0, whatever the
+cap terms say.
+
+The temperature register holds T\ :sub:`n` of the last sweep from that
+decision until the event's finish: its gate opens at launch and once a
+sweep, but its load enable is launch, or the sweep's hand-over when that
+sweep is not the last, so on the last sweep it keeps T\ :sub:`n`; it
+reloads only at the next event's launch. The stop temperature is
+the event's copy, loaded at launch. So the result register, which the
+sequencer clocks once at finish through its result gate, takes
+``ev_capped`` = not (``temperature`` <= ``stop_temperature``) straight from
+the two registers that ``nx_last`` compares, with no register of its own in
+between. The assembler copies ``ev_capped`` into header bit 53 with the rest
+of the header when it takes the event (``ev_take``), and sends it in the
+first header beat. The flag has no reset: like the other result fields it
+is written at every finish before it is read, and a core reset discards
+any event whose result was not yet taken.
+
+A commit that changes ``CAP`` while an event anneals does not reach that
+event, whose slot copied the committed set when it started loading.
+
 Cycle budget
 ------------
 
@@ -509,6 +538,69 @@ horizontal width of M4 in the GDS, where the bank has no layout. The block's
 supply pins are its M8 and M9 straps, and the top feeds the block through
 the M9 straps.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 adds groups of spare cells, so that a late functional fix can be
+made in metal alone once the base layers are released. A late fix in this
+block is a flag or a field bit: a register or two, and the gates of a small
+compare, select or count step. One group holds what such a step takes:
+
+=================  ======================  =====  ===================================
+Kind               Cell (RVT)              Count  Use
+=================  ======================  =====  ===================================
+scan flop          ``SDFHx1``              2      a new register, stitched into a
+                                                  chain by the ECO
+NAND2, NOR2        ``NAND2x1``, ``NOR2x1``   1, 1   compare and enable terms
+inverter           ``INVx1``               2      polarity, a select's complement
+AOI21, OAI21       ``AOI21x1``, ``OAI21x1``  1, 1   and-or terms, a count step's carry
+XOR2               ``XOR2x1``              1      compare, count step
+2:1 select         ``AO22x1``              1      with an inverter on the select; the
+                                                  kit has no multiplexer cell
+buffer             ``BUFx2``               1      a long new net, a hold fix
+tie-low            ``TIELOx1``             1      ties the group's inputs
+=================  ======================  =====  ===================================
+
+The flop is the design's own scan flop. RVT is the kit's lowest-leakage
+flavour, and unit drive is what the flow's cell filter admits. A group is
+12 cells, 6.1 um of row or 1.65 um\ :sup:`2`; the 107 groups take
+176 um\ :sup:`2`, 0.5% of the core.
+
+Count and pitch. About 1% of the placed cells is some 1,200 cells, or 100
+groups. For every logic cell to have a group within 15 um, planned points on
+a rectangular grid need a half-diagonal below 15 um, less the few microns by
+which a group spreads around its point. The core, 220.86 x 145.80 um, takes
+12 columns and 9 rows: a pitch of 18.41 x 16.20 um and a half-diagonal of
+12.3 um. Of the 108 points, the four that fall in the keep-out move out
+across its nearer edge, and one of them is dropped because another point
+already stands within half a pitch of where it would go. That leaves 107
+groups, 1,284 cells: 1.06% of the 120,649 cells placed before the clock
+tree, and about 1% of the routed cell count. The grid covers each lane band,
+the spine, the output assembler's east strip, the APB and configuration
+corner at the south, and the link receivers beside the west banks.
+
+The groups go in after detailed placement and before the clock tree, into
+the free sites nearest each point (``flow/spares.tcl``, stage
+``7_spares``). The placement, and the placed slack measured on it, are
+then those of release 1.1, and only the stages from the clock tree on see
+the spares. The script finds the rows and the occupied sites by query, and
+keeps the spares 1 um clear of the keep-out and of the banks' outlines; the
+pin channels at the die's edge lie outside every point's reach. A fixed
+grid ahead of global placement would have cost the placer that area in
+every run.
+
+Each group's inputs, the flops' clock, data, scan-in and scan-enable pins
+included, are tied to the group's tie-low cell, and every output is left
+open. A spare flop therefore loads no clock tree and sits on no scan chain;
+the chains are stitched before the spares exist. Every spare is fixed in
+place and marked do-not-touch, and so is its tie net, so that repair never
+takes or buffers one. Fill goes around them. Their names start with
+``spare_``, then the column and row of the planned point
+(``spare_c05r01_ff0``). The floorplan check counts them, checks the mix,
+the largest distance from a logic cell to a group's centre, that none lies
+in the keep-out or on a bank, that every input of an unused spare is tied,
+and that no unused spare flop is on a clock.
+
 Power grid
 ----------
 
@@ -616,7 +708,8 @@ the banks.
 - In the sequencer, each slot's copy of the configuration and of the packet
   fields is clocked only in the cycle that loads it, and so are the event's
   constants at launch and the result fields at finish. The schedule and
-  sweep count are clocked at launch and once a sweep, the sweep times on the
+  sweep count are clocked at launch and once a sweep (the temperature loads
+  only when the sweep is not the last), the sweep times on the
   accumulator and lane markers, and the cycle count and track masks while an
   event runs. The constant unit is clocked from its start pulse until its
   done flag has fallen.
@@ -644,3 +737,104 @@ Every register is a scan flop. The kit's scan flops have no asynchronous
 reset, and both edges of each reset pass through plain synchronizer flops.
 Chains 0 to 14 hold ``clk`` registers and chain 15 holds ``pclk`` registers,
 so no chain mixes clocks and none ends on a synchronizer's first stage.
+
+Metal-only ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds the ``capped`` flag and revision 2 of ``ID`` (the
+interface's release 1.3 difference) by changing only the wiring of release
+1.2's routed layout. It adds, moves and resizes no cell: every new gate and
+register is a spare of release 1.2. Names below are those of release 1.2's
+netlist; the ECO script finds each pin by name, and each net as the net on
+that pin, so that a repair buffer on the way changes nothing. Places are
+release 1.2's, in um.
+
+Capped flag, sequencer. The ``nx_last`` comparison T\ :sub:`n` <=
+T\ :sub:`stop` has no net of its own in the netlist: synthesis merged its
+top bit with the cap terms. It is still the OR of two terms that are there:
+the top-bit term s\ :sub:`31` and not t\ :sub:`31`, and the AND of the
+lower-bit terms on pins B2 and B3 of ``u_seq._3322_`` (outputs of
+``u_seq._3321_`` and ``u_seq._3313_``). The cap terms enter that gate only
+by its other inputs. So, in group ``spare_c05r01`` (centre 102.8, 25.6; the
+``nx_last`` register stands at 108.7, 24.8):
+
+===================  ==============================================  =======================
+Spare                Function                                        Inputs
+===================  ==============================================  =======================
+``_nor``             s31 and not t31                                 ``u_seq.stop_temperature[31]`` QN, t31 (``u_seq._2223_`` Y)
+``_aoi``             capped = not (lower terms or top term)          ``u_seq._3322_`` B2, B3 nets; ``_nor``
+``_ff0``             ``ev_capped``, clocked by the result gate       D from ``_aoi``
+``_inv0``            ``ev_capped`` true polarity                     ``_ff0`` QN
+``_buf``             drives the 126 um net to the assembler          ``_inv0``
+===================  ==============================================  =======================
+
+``_ff0`` joins the sequencer's result clock (the gate ``u_seq.u_result_gate``,
+which opens only at finish), on the leaf net of that clock nearest to it.
+
+Header bit, assembler. In group ``spare_c11r00`` (centre 213.7, 10.3),
+beside ``u_out.header0[52]`` (210.3, 10.8) and ``u_out.emit_beat[53]``
+(209.7, 5.7):
+
+===================  ==============================================  =======================
+Spare                Function                                        Inputs
+===================  ==============================================  =======================
+``_mux``             header0[53] next = take ? capped : header0[53]  take and not take, from
+                                                                     ``u_out._08803_`` B2, A1;
+                                                                     ``spare_c05r01_buf``; ``_inv1``
+``_ff0``             ``header0[53]``, on the assembler's gated clock D from ``_mux``
+``_inv1``            header0[53] true polarity                       ``_ff0`` QN
+``_nand``            p = not (advance and header0[53])               advance (``u_out._07749_`` B1),
+                                                                     ``_inv1``
+``_inv0``            not (old next value of emit_beat[53])           ``u_out._07749_`` Y
+``_oai``             emit_beat[53] next = not ((phase not HEADER0    phase not HEADER0 (a branch of
+                     or p) and not old) = old or (advance and phase  the ``u_out._07390_`` output
+                     = HEADER0 and header0[53])                      nearest the group), ``_nand``,
+                                                                     ``_inv0``
+===================  ==============================================  =======================
+
+``emit_beat[53]`` D moves from ``u_out._07749_`` to ``spare_c11r00_oai``.
+In the HEADER0 beat the old next value of bit 53 is 0, so the OR gives the
+flag there and leaves every other beat as it was, and with ``emit_advance``
+low the register holds. ``_ff0`` joins the leaf net of the assembler's
+gated clock (``u_out.u_gate``) that clocks ``u_out.header0[52]``, since the
+header registers load only on ``take``, which that gate passes.
+
+``ID``. Bit 8 of the read register loses the ID term: pin B of
+``u_apb._1149_`` (an AO21 whose B input is the decode ``index == ID``,
+``u_apb._1102_``) moves to the tie net ``spare_c06r00_lo``. Bit 9 gains it:
+``spare_c06r00_xor`` takes the decode and the output of ``u_apb._1157_``
+(the STATUS and EVENTS terms of bit 9) and drives pin C of
+``u_apb._1158_``. The three decodes are exclusive, so the XOR is their OR.
+``spare_c06r00`` stands at 122.0, 10.2, the gates at 106 to 114, 6 to 11.
+
+Scan. Each of the two used flops takes scan-enable from the nearest branch
+of ``scan_en`` and is cut into the chain of the nearest chain flop on the
+same clock root: the flop ahead of that one feeds the spare's scan input,
+and the spare's output feeds that flop's scan input. Two chains grow by
+one; the integration notes give their lengths.
+
+Timing. The new register-to-register paths are short next to the cycle:
+the comparison's lower terms arrive at ``u_seq._3322_`` about as late as
+for ``nx_last``, which has the AO332 after them where the flag has one
+AOI21; ``ev_capped`` crosses about 126 um of route from the spine to the east strip
+behind the group's buffer and has a whole cycle (about 370 ps by estimate);
+the header path is local. The ready path from ``emit_advance`` to
+``emit_beat[53]`` grows from one gate to two (NAND2 and OAI21 after the
+tap), and the four comparison nets gain a pin and some 7 um each; the ECO
+script reports the slack at ``nx_last``, the flag register and
+``emit_beat[53]`` before and after, and the new nets' slew and load. At FF,
+each new data path has at least two gates after a clock-to-output. Each
+spare flop joins the chain beside a chain flop on the same clock leaf net,
+so that the scan-in paths into and out of it see the clock skew that the
+chain had there; a hold miss on one is fixed with a spare buffer on that
+scan-in. Each insertion adds one inverting flop to its chain, so the
+chain's parity flips as well as its length; the scan shift simulation runs
+on the ECO's netlist with the new chain list.
+
+Proof. The ECO's netlist is proved equivalent to the synthesis of the
+patched RTL, register by register. The patched RTL therefore forms
+``ev_capped`` from the same two registers, ``temperature`` and
+``stop_temperature``, at the result register, and the header and beat bits
+as above; any slip in the names or polarities of release 1.2's nets fails
+that proof. The patched testbench runs on the patched RTL and on the ECO's
+netlist.
