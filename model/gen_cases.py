@@ -92,10 +92,12 @@ def packet(ident, halves, link=0):
 
 
 class Case:
-    def __init__(self, name, config, id_base):
+    def __init__(self, name, config, id_base, release=None, purpose=None):
         self.name = name
         self.config = config
         self.id_base = id_base
+        self.release = release
+        self.purpose = purpose
         self.beats = []
         self.events = 0
 
@@ -121,23 +123,47 @@ def hex_lines(values, digits):
     return [f"// {STAMP}"] + [f"{v:0{digits}x}" for v in values]
 
 
-def write_case(root, case):
+def case_release(folder):
+    """Release whose results a case folder holds, from the release line of its notes."""
+    with open(os.path.join(folder, "notes.txt")) as handle:
+        for line in handle:
+            if line.startswith("# release "):
+                return line.split()[2].rstrip(":")
+    return model.DEFAULT_RELEASE
+
+
+def write_case(root, case, release=model.DEFAULT_RELEASE):
+    release = case.release or release
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
     tracks = [beat.line() for beat in case.beats]
-    expected = [(tuser << 65) | (tlast << 64) | tdata for tuser, tlast, tdata in case.expected]
+    beats = model.result_stream(case.merged, case.results, release)
+    expected = [(tuser << 65) | (tlast << 64) | tdata for tuser, tlast, tdata in beats]
     require(len(tracks) < 16384, f"{case.name}: {len(tracks)} track lines")
     require(len(expected) < 4096, f"{case.name}: {len(expected)} result lines")
+
+    # keep the release 1.2 notes as they were before the capped flag
+    flagged = model.reports_capped(release)
+    notes = [f"# {STAMP}"]
+    columns = "# id tracks vertices sweeps prototypes_per_sweep"
+    if flagged:
+        notes.append(f"# release {release}: header beat 0 bit 53 holds the capped flag, ID reads "
+                     f"0x{model.id_word(release):08x}")
+        columns += " capped"
+    if case.purpose:
+        notes.append(f"# {case.purpose}")
+    notes.append(columns)
+    for event, result in zip(case.merged, case.results):
+        line = (f"{event.ident:06x} {len(event.tracks)} {len(result.positions)} {result.sweeps} "
+                + ",".join(str(k) for k in result.prototypes_per_sweep))
+        notes.append(line + (f" {int(result.capped)}" if flagged else ""))
 
     files = {
         "config.hex": hex_lines(case.config.words(), 8),
         "tracks.hex": hex_lines(tracks, 18),
         "expected.hex": hex_lines(expected, 18),
         "meta.hex": hex_lines([len(tracks), len(expected)], 8),
-        "notes.txt": [f"# {STAMP}", "# id tracks vertices sweeps prototypes_per_sweep"]
-                     + [f"{event.ident:06x} {len(event.tracks)} {len(result.positions)} {result.sweeps} "
-                        + ",".join(str(k) for k in result.prototypes_per_sweep)
-                        for event, result in zip(case.merged, case.results)],
+        "notes.txt": notes,
     }
     for name, lines in files.items():
         with open(os.path.join(folder, name), "w") as handle:
@@ -636,13 +662,85 @@ def tc_bound(rng):
     return case
 
 
+# Capped flag cases: each schedule in its own case, since the flag follows the configuration
+# alone. They hold release 1.3 results whatever release the other cases are written for.
+
+FLAG_RELEASE = "1.3"
+
+
+def flag_events(case, rng):
+    case.add(cluster(rng, rng.randint(-40, 40), rng.randint(12, 40), 6), link=0)
+    case.add(clusters(rng, [-300, 250], [10, 14], 8), link=1)
+
+
+def flag_case(rng, name, config, id_base, capped, sweeps, purpose):
+    case = Case(name, config, id_base, FLAG_RELEASE, purpose)
+    flag_events(case, rng)
+    results = case.run()
+    require(all(r.capped == capped for r in results), f"{name} events must end with capped {int(capped)}")
+    require(all(r.sweeps == sweeps for r in results), f"{name} events must run {sweeps} sweeps")
+    return case
+
+
+def last_temperature_at(t_start, cool, sweep):
+    return model.schedule(model.Config(t_start, 1, cool, NO_CUTOFF, sweep + 1))[sweep]
+
+
+def capped_flags(rng):
+    plans = [
+        ("capped_stop", (0x1_0000, 0x1800, 0x8000, 32), False, 5, "the stop temperature ends sweep 4 below T_stop"),
+        ("capped_cap", (0x1000, 0x100, 0x8000, 4), True, 4, "CAP ends sweep 3 at T_n = 0x200 above T_stop"),
+        ("capped_cap_early", (0x400, 0x100, 0x8000, 2), True, 2, "CAP ends sweep 1 one sweep before T_n = T_stop"),
+        ("capped_both", (0x400, 0x100, 0x8000, 3), False, 3, "CAP and T_n = T_stop end the same sweep 2"),
+        ("capped_one_above", (0x201, 0x200, 0xC000, 1), True, 1, "CAP = 1 with T_0 one above T_stop"),
+        ("capped_one_equal", (0x200, 0x200, 0xC000, 1), False, 1, "CAP = 1 with T_0 equal to T_stop"),
+        ("capped_max", (1 << 24, 0x100, 0xFFFF, 32), True, 32, "32 sweeps, T_n never reaches T_stop"),
+        ("capped_top", (0x8000_0000, 0x100, 0xC000, 1), True, 1, "CAP = 1 with T_0 = 0x8000_0000"),
+        ("capped_top_far", (0xFFFF_FFFF, 0x1, 0xC000, 1), True, 1, "CAP = 1 with T_0 = 0xFFFF_FFFF and T_stop = 1"),
+        ("capped_top_stop", (0xFFFF_FFFF, 0x8000_0000, 0x8000, 32), False, 2,
+         "T_stop = 0x8000_0000 ends sweep 1 at T_1 = 0x7FFF_FFFF"),
+    ]
+
+    # the stop temperature reached exactly on sweep 31, and one LSB below it
+    t_start, cool = 1 << 24, 0xF000
+    t_31 = last_temperature_at(t_start, cool, 31)
+    require(last_temperature_at(t_start, cool, 30) > t_31, "capped_max_stop needs T_30 above T_31")
+    plans += [
+        ("capped_max_stop", (t_start, t_31, cool, 32), False, 32, "32 sweeps, T_31 equal to T_stop"),
+        ("capped_max_above", (t_start, t_31 - 1, cool, 32), True, 32, "32 sweeps, T_31 one above T_stop"),
+    ]
+
+    cases = []
+    for n, (name, (t_start, t_stop, cool, cap), capped, sweeps, purpose) in enumerate(plans):
+        config = model.Config(t_start, t_stop, cool, NO_CUTOFF, cap)
+        cases.append(flag_case(rng, name, config, 0x360000 + 0x100 * n, capped, sweeps, purpose))
+    return cases
+
+
+def capped_sequence(rng):
+    # a long capped event and a short stop-ended one, for runs where one follows the other
+    long_run = Case("capped_seq_cap", model.Config(1 << 20, 0x100, 0xF000, NO_CUTOFF, 20), 0x370000,
+                    FLAG_RELEASE, "CAP ends sweep 19 above T_stop, the long event of the sequence runs")
+    short_run = Case("capped_seq_stop", model.Config(1 << 20, 1 << 18, 0x8000, NO_CUTOFF, 32), 0x371000,
+                     FLAG_RELEASE, "the stop temperature ends sweep 2, the short event of the sequence runs")
+    long_run.add(clusters(rng, [-200, 150], [30, 30], 10))
+    short_run.add(cluster(rng, 60, 20, 8))
+    (capped,) = long_run.run()
+    (stopped,) = short_run.run()
+    require(capped.capped and capped.sweeps == 20, "capped_seq_cap must be capped after 20 sweeps")
+    require(not stopped.capped and stopped.sweeps == 3, "capped_seq_stop must stop after 3 sweeps")
+    return [long_run, short_run]
+
+
 BUILDERS = [workload, sweeps32, dr4, sizes, backpressure, apb_pair, tiny_pair, reset_values,
             close_vertices, one_vertex, two_vertex, weight1_15, cool098, waiting,
-            stress_far, stress_round, stress_lanes, stress_cold, stress_split, tc_bound]
+            stress_far, stress_round, stress_lanes, stress_cold, stress_split, tc_bound,
+            capped_flags, capped_sequence]
 
 
-def generate(out, seed=2026, report=print):
+def generate(out, seed=2026, report=print, release=model.DEFAULT_RELEASE, names=None):
     started = time.time()
+    model.id_word(release)
     cases = []
     try:
         for builder in BUILDERS:
@@ -653,12 +751,20 @@ def generate(out, seed=2026, report=print):
         report(f"FAIL {problem}")
         return 1
 
+    # select cases by name
+    if names:
+        unknown = sorted(set(names) - {case.name for case in cases})
+        if unknown:
+            report(f"FAIL no case named {', '.join(unknown)}")
+            return 1
+        cases = [case for case in cases if case.name in names]
+
     for case in cases:
-        write_case(out, case)
+        write_case(out, case, release)
         summary = ", ".join(f"{len(e.tracks)}t/{len(r.positions)}v/{r.sweeps}s"
                             for e, r in zip(case.merged, case.results))
-        report(f"{case.name:15s} {len(case.beats):5d} beats {len(case.expected):5d} result beats "
-               f"about {case_cycles(case):6d} cycles  [{summary}]")
+        report(f"{case.name:17s} {case.release or release} {len(case.beats):5d} beats {len(case.expected):5d} "
+               f"result beats about {case_cycles(case):6d} cycles  [{summary}]")
     report(f"wrote {len(cases)} cases to {os.path.normpath(out)} in {time.time() - started:.1f} s")
     return 0
 
@@ -667,8 +773,15 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model")
     parser.add_argument("--out", default=ROOT, help="cases folder (default tests/cases)")
     parser.add_argument("--seed", type=int, default=2026)
+    parser.add_argument("--release", default=model.DEFAULT_RELEASE, choices=sorted(model.ID_WORDS),
+                        help=f"release of the expected results (default {model.DEFAULT_RELEASE})")
+    parser.add_argument("--cases", nargs="+", metavar="NAME", help="write only these cases")
     args = parser.parse_args()
-    return generate(args.out, args.seed)
+
+    # tests/cases holds the release 1.2 results of every case but the flag cases
+    if args.release != model.DEFAULT_RELEASE and os.path.realpath(args.out) == os.path.realpath(ROOT):
+        parser.error(f"release {args.release} results go to a folder of their own, give --out")
+    return generate(args.out, args.seed, release=args.release, names=args.cases)
 
 
 if __name__ == "__main__":

@@ -215,7 +215,7 @@ def test_sixteen_within_twelve_sweeps():
 def header_fields(word):
     return dict(ident=word & 0x3F_FFFF, number=(word >> 22) & 0xFF, tracks=(word >> 30) & 0x1FF,
                 vertices=(word >> 39) & 0x1F, sweeps=(word >> 44) & 0x3F, over=(word >> 50) & 1,
-                framing=(word >> 51) & 1, reset=(word >> 52) & 1, rest=word >> 53)
+                framing=(word >> 51) & 1, reset=(word >> 52) & 1, capped=(word >> 53) & 1, rest=word >> 54)
 
 
 def test_merger_rules():
@@ -247,7 +247,7 @@ def test_result_packet_layout():
     first = header_fields(out[0][2])
     assert out[0][:2] == (1, 0) and out[1] == (0, 0, 0)
     assert first == dict(ident=0x21_0F0F, number=0, tracks=25, vertices=len(results[0].positions),
-                         sweeps=results[0].sweeps, over=0, framing=0, reset=1, rest=0)
+                         sweeps=results[0].sweeps, over=0, framing=0, reset=1, capped=0, rest=0)
     k = first["vertices"]
     for index in range(k):
         word = out[2 + index][2]
@@ -266,6 +266,91 @@ def test_result_packet_layout():
     second = out[5 + k:]
     assert len(second) == 3 and second[-1][1] == 1
     assert header_fields(second[0][2])["number"] == 1 and header_fields(second[0][2])["reset"] == 0
+
+
+# Capped flag of release 1.3
+
+FLAG_TRACKS = [(-30, 40), (-25, 200), (20, 90), (28, 7), (400, 255)]
+
+
+def flagged_header(config, release="1.3"):
+    _, results, out, _ = model.run(model.event_beats(FLAG_TRACKS, 0x12_3456), config, release)
+    return results[0], header_fields(out[0][2])
+
+
+@pytest.mark.parametrize("t_start, t_stop, cool, cap, sweeps, capped", [
+    (0x201, 0x200, 0xC000, 1, 1, 1),
+    (0x200, 0x200, 0xC000, 1, 1, 0),
+    (0x400, 0x100, 0x8000, 3, 3, 0),
+    (0x400, 0x100, 0x8000, 2, 2, 1),
+    (1 << 24, 0x100, 0xFFFF, 32, 32, 1),
+    (0x8000_0000, 0x100, 0xC000, 1, 1, 1),
+    (0xFFFF_FFFF, 0x8000_0000, 0x8000, 32, 2, 0),
+    (0x1000, 0x100, 0x8000, 4, 4, 1),
+    (0x1_0000, 0x1800, 0x8000, 32, 5, 0),
+])
+def test_capped_flag(t_start, t_stop, cool, cap, sweeps, capped):
+    result, header = flagged_header(model.Config(t_start, t_stop, cool, 0xFFFF_FFFF, cap))
+    assert header["sweeps"] == result.sweeps == sweeps
+    assert header["capped"] == int(result.capped) == capped
+    assert header["rest"] == 0
+
+
+def test_capped_flag_on_sweep_31():
+    t_start, cool = 1 << 24, 0xF000
+    temps = model.schedule(model.Config(t_start, 1, cool, 0xFFFF_FFFF, 32))
+    assert len(temps) == 32 and temps[30] > temps[31]
+
+    # the stop temperature met on sweep 31 wins over the cap, one LSB lower it does not
+    result, header = flagged_header(model.Config(t_start, temps[31], cool, 0xFFFF_FFFF, 32))
+    assert (header["sweeps"], header["capped"]) == (32, 0)
+    result, header = flagged_header(model.Config(t_start, temps[31] - 1, cool, 0xFFFF_FFFF, 32))
+    assert (header["sweeps"], header["capped"]) == (32, 1)
+
+
+def test_release_12_output_unchanged():
+    config = model.Config(0x1000, 0x100, 0x8000, 0xFFFF_FFFF, 4)
+    beats = model.event_beats(FLAG_TRACKS, 0x12_3456) + model.event_beats(FLAG_TRACKS[:2], 0x12_3457, link=1)
+    _, results, old, _ = model.run(beats, config)
+    _, _, new, _ = model.run(beats, config, "1.3")
+    assert all(result.capped for result in results)
+
+    # release 1.2 leaves bit 53 clear, and the two releases differ in no other bit
+    headers = [n for n, (tuser, _, _) in enumerate(old) if tuser]
+    assert [header_fields(old[n][2])["capped"] for n in headers] == [0, 0]
+    assert [header_fields(new[n][2])["capped"] for n in headers] == [1, 1]
+    assert [(t, l, d | (1 << 53) if n in headers else d) for n, (t, l, d) in enumerate(old)] == new
+    assert model.run(beats, config, "1.2")[2] == old
+
+
+def test_id_register():
+    assert model.id_word() == model.id_word("1.2") == 0x5654_0106
+    assert model.id_word("1.3") == 0x5654_0206
+    assert not model.reports_capped("1.2") and model.reports_capped("1.3")
+    with pytest.raises(ValueError):
+        model.id_word("1.4")
+
+
+def test_release_13_cases_elsewhere(tmp_path):
+    lines = []
+    assert gen_cases.generate(str(tmp_path), report=lines.append, release="1.3", names=["workload", "capped_both"]) == 0
+    assert sorted(os.listdir(tmp_path)) == ["capped_both", "workload"]
+    committed = os.path.join(REPO, "tests", "cases")
+
+    # workload gains the flag of its capped events and keeps the rest
+    old = open(os.path.join(committed, "workload", "expected.hex")).read().splitlines()[1:]
+    new = open(os.path.join(tmp_path, "workload", "expected.hex")).read().splitlines()[1:]
+    changed = [n for n, (a, b) in enumerate(zip(old, new)) if a != b]
+    assert len(old) == len(new) and len(changed) == 3
+    assert all(int(new[n], 16) == int(old[n], 16) | (1 << 53) for n in changed)
+    assert gen_cases.case_release(os.path.join(tmp_path, "workload")) == "1.3"
+
+    # the flag cases hold release 1.3 results in every folder
+    for file in ("expected.hex", "notes.txt"):
+        assert (open(os.path.join(tmp_path, "capped_both", file)).read()
+                == open(os.path.join(committed, "capped_both", file)).read())
+
+    assert gen_cases.generate(str(tmp_path), report=lines.append, names=["no_such_case"]) == 1
 
 
 def test_generated_cases_are_current(tmp_path):
@@ -292,5 +377,5 @@ def test_case_files_parse():
         config, tracks, expected, meta = (data(f) for f in ("config.hex", "tracks.hex", "expected.hex", "meta.hex"))
         assert len(config) == 5 and meta == [len(tracks), len(expected)]
         beats = [model.Beat(v >> 68, (v >> 65) & 1, (v >> 64) & 1, v & ((1 << 64) - 1)) for v in tracks]
-        _, _, out, _ = model.run(beats, model.Config(*config))
+        _, _, out, _ = model.run(beats, model.Config(*config), gen_cases.case_release(folder))
         assert [(t << 65) | (l << 64) | d for t, l, d in out] == expected, name

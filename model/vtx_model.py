@@ -9,6 +9,20 @@ import vtx_arith as arith
 ID_BITS = 22
 RESET_CONFIG = (0x0100_0000, 0x0000_0100, 0x0000_C000, 0x0000_4000, 0x0000_0020)
 
+# ID register of each release; revision 2 adds the capped flag of header beat 0
+ID_WORDS = {"1.2": 0x5654_0106, "1.3": 0x5654_0206}
+DEFAULT_RELEASE = "1.2"
+
+
+def id_word(release=DEFAULT_RELEASE):
+    if release not in ID_WORDS:
+        raise ValueError(f"unknown release {release}, expected one of {', '.join(ID_WORDS)}")
+    return ID_WORDS[release]
+
+
+def reports_capped(release=DEFAULT_RELEASE):
+    return (id_word(release) >> 8) & 0xFF >= 2
+
 
 @dataclass
 class Config:
@@ -42,6 +56,7 @@ class Result:
     assignment: list
     outlier: list
     history: list = field(default_factory=list)
+    capped: bool = False
 
 
 # Vectorized forms of the arithmetic, for all track slots against all prototypes
@@ -200,7 +215,10 @@ def anneal(tracks, config, keep_history=False):
 
     positions = [p.position for p in protos]
     index, outlier = assign(tracks, positions, config.cutoff)
-    return Result(positions, m0, len(temps), per_sweep, index, outlier, history)
+
+    # the cap ended the annealing while T_n was still above the stop temperature
+    capped = temps[-1] > config.t_stop
+    return Result(positions, m0, len(temps), per_sweep, index, outlier, history, capped)
 
 
 # Track packets
@@ -301,7 +319,8 @@ def merge(beats):
 
 # Result packets
 
-def header_word(event, number, result, after_reset):
+def header_word(event, number, result, after_reset, release=DEFAULT_RELEASE):
+    capped = result.capped and reports_capped(release)
     return (event.ident & 0x3F_FFFF
             | (number & 0xFF) << 22
             | len(event.tracks) << 30
@@ -309,12 +328,13 @@ def header_word(event, number, result, after_reset):
             | result.sweeps << 44
             | int(event.over) << 50
             | int(event.framing) << 51
-            | int(after_reset) << 52)
+            | int(after_reset) << 52
+            | int(capped) << 53)
 
 
-def result_beats(event, number, result, after_reset):
+def result_beats(event, number, result, after_reset, release=DEFAULT_RELEASE):
     """(tuser, tlast, tdata) of one result packet; header beat 1 is written as 0."""
-    words = [header_word(event, number, result, after_reset), 0]
+    words = [header_word(event, number, result, after_reset, release), 0]
     for k, (y, m0) in enumerate(zip(result.positions, result.m0)):
         words.append((y & 0xFFF) | (k << 12) | ((m0 >> 16) << 16))
     for first in range(0, len(event.tracks), 12):
@@ -326,13 +346,16 @@ def result_beats(event, number, result, after_reset):
     return [(int(n == 0), int(n == len(words) - 1), word) for n, word in enumerate(words)]
 
 
-def run(beats, config):
+def result_stream(events, results, release=DEFAULT_RELEASE):
+    """Result beats of annealed events in grant order, the first after a core reset."""
+    out = []
+    for number, (event, result) in enumerate(zip(events, results)):
+        out.extend(result_beats(event, number, result, number == 0, release))
+    return out
+
+
+def run(beats, config, release=DEFAULT_RELEASE):
     """Events, annealing results and result beats for a beat stream after one core reset."""
     events, framing_errors = merge(beats)
-    results = []
-    out = []
-    for number, event in enumerate(events):
-        result = anneal(event.tracks, config)
-        results.append(result)
-        out.extend(result_beats(event, number, result, number == 0))
-    return events, results, out, framing_errors
+    results = [anneal(event.tracks, config) for event in events]
+    return events, results, result_stream(events, results, release), framing_errors

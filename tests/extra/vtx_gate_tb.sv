@@ -26,6 +26,7 @@ module vtx_gate_tb;
 
   real   period_ns = 0.709;
   string case_name = "tiny_a";
+  string case_root = "tests/cases";
   int    errors = 0;
   int    lanes = 0;
 
@@ -191,7 +192,7 @@ module vtx_gate_tb;
 
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", case_name};
+    folder = {case_root, "/", case_name};
     $readmemh({folder, "/config.hex"}, case_config);
     $readmemh({folder, "/meta.hex"}, case_meta);
     $readmemh({folder, "/tracks.hex"}, case_tracks);
@@ -292,6 +293,7 @@ module vtx_gate_tb;
     logic [31:0] id;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", case_root));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     $display("vtx_gate_tb: case %s, clk %0.3f ns", case_name, period_ns);
 
