@@ -130,12 +130,14 @@ report_stage 8_cts_built
 
 # Repair setup at SS and hold at FF, both corners loaded
 # Setup keeps 30 ps in hand toward the routed margin of 35 ps. A 5 ps hold margin covers what a block loses against its own timing at the top.
+# Hold repair keeps that setup margin too: without it, some 6,900 hold buffers landed on the
+# ends of setup-critical paths, and routed setup fell to +26 ps (run r21a).
 join_bands cts
 detailed_placement
 estimate_parasitics -placement
 repair_design_all 10
 repair_timing -setup -setup_margin 30 {*}$::repair_options
-repair_timing -hold -hold_margin 5 {*}$::repair_options
+repair_timing -hold -hold_margin 5 -setup_margin 30 {*}$::repair_options
 # Find the nets that hold a constant: tie outputs, and outputs of gates whose inputs all hold one
 proc constant_nets {} {
   set block [ord::get_db_block]

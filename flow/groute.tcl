@@ -42,7 +42,7 @@ set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[15]}]
 set_input_delay -min -15 {*}[at_mean_arrival clk] -add_delay $core_inputs
 set_input_delay -min -15 {*}[at_mean_arrival pclk] -add_delay $apb_inputs
-repair_timing -hold -hold_margin 5 {*}$::repair_options
+repair_timing -hold -hold_margin 5 -setup_margin 35 {*}$::repair_options
 buffer_input_pins
 join_bands groute
 detailed_placement
