@@ -281,3 +281,70 @@ ci:
 	python3 scripts/ci_steps.py
 
 .PHONY: model-test unit-test bench4 signoff-function ci
+
+# Release 1.3: the patch on a copy of the sources, and the metal-only ECO of release 1.2's layout
+# The copy is made afresh whenever the patch or a patched source changes. Every case's
+# expected result is written again there by the patched model.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_PATCH := eco/release_1_3.patch
+ECO_COPIED := rtl model tb doc tests/cases tests/extra design.json
+ECO_INPUTS := $(ECO_PATCH) scripts/eco_copy.py $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort)
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_LISTED))
+ECO_NETLIST := $(ECO_DIR)/synth/synth.v
+
+$(eval $(call stamp,eco_src,$(ECO_INPUTS)))
+$(ECO_DIR)/design.json: $(STAMPS)/eco_src.sha
+	python3 scripts/eco_copy.py $(ECO_PATCH) $(ECO_SRC) $@ $(ECO_COPIED)
+
+$(ECO_RTL): $(ECO_DIR)/design.json
+$(eval $(call stamp,eco_synth,$(ECO_DIR)/design.json $(ECO_RTL) tools/synth.tcl $(SDC),LANES=$(LANES)))
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
+	@mkdir -p $(dir $@)
+	SYNTH_TOP=inverurie_vtx SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(SDC) SYNTH_OUT=$(dir $@) \
+	  SYNTH_LANES=$(LANES) SIGNOFF_MODE=func $(SYNTHESIZE) > $(dir $@)synth.log 2>&1
+
+# The ECO itself, on release 1.2's routed database and chain list
+$(eval $(call stamp,eco_layout,flow/eco.tcl $(CORNERS_KIT) $(FLOW_DIR)/11_final.odb $(FLOW_DIR)/reports/scan_chains.txt))
+$(ECO_FLOW)/11_final.odb: $(STAMPS)/eco_layout.sha
+	@mkdir -p $(ECO_FLOW)/reports
+	ECO_BEFORE=1 ECO_BASE=$(FLOW_DIR)/11_final.odb ECO_BASE_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt FLOW_DIR=$(ECO_FLOW) \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_FLOW)/eco_before.log 2>&1
+	ECO_BASE=$(FLOW_DIR)/11_final.odb ECO_BASE_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt FLOW_DIR=$(ECO_FLOW) \
+	  $(LAYOUT) flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1
+	@grep -E '^eco: ' $(ECO_FLOW)/eco.log
+	@cat $(ECO_FLOW)/reports/eco_points.txt
+	@grep -q '^0$$' $(ECO_FLOW)/reports/eco_route.violations || { echo "eco: router violations left"; exit 1; }
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/11_final.odb
+$(eval $(call stamp,eco_gds,flow/gds_merge.py $(ECO_FLOW)/final.def))
+$(ECO_FLOW)/final.gds: $(STAMPS)/eco_gds.sha
+	$(PYTHON_EXE) flow/gds_merge.py $(ECO_FLOW)/final.def $@ > $(ECO_FLOW)/gds.log 2>&1
+	@tail -2 $(ECO_FLOW)/gds.log
+
+# The ECO's views, one mode or corner a session, as release 1.2's
+ECO_VIEW_DIR := $(ECO_FLOW)/views
+$(ECO_VIEW_DIR)/inverurie_vtx_%.sdc: $(ECO_FLOW)/final.v flow/views_sdc.tcl
+	VIEW_MODE=$* FLOW_DIR=$(ECO_FLOW) $(LAYOUT) flow/views_sdc.tcl > $(ECO_FLOW)/views_sdc_$*.log 2>&1
+	@grep '^views:' $(ECO_FLOW)/views_sdc_$*.log
+$(ECO_VIEW_DIR)/inverurie_vtx_ss.lib: $(ECO_VIEW_DIR)/inverurie_vtx_func.sdc $(ECO_FLOW)/11_final.odb flow/views.tcl
+	VIEW_CORNER=ss FLOW_DIR=$(ECO_FLOW) $(LAYOUT) flow/views.tcl > $(ECO_FLOW)/views_ss.log 2>&1
+	@grep '^views:' $(ECO_FLOW)/views_ss.log
+$(ECO_VIEW_DIR)/inverurie_vtx_ff.lib: $(ECO_VIEW_DIR)/inverurie_vtx_ss.lib
+	VIEW_CORNER=ff FLOW_DIR=$(ECO_FLOW) $(LAYOUT) flow/views.tcl > $(ECO_FLOW)/views_ff.log 2>&1
+	@grep '^views:' $(ECO_FLOW)/views_ff.log
+
+eco-src: $(ECO_DIR)/design.json
+eco-synth: $(ECO_NETLIST)
+eco-layout: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
+eco-views: $(ECO_VIEW_DIR)/inverurie_vtx_ff.lib $(ECO_VIEW_DIR)/inverurie_vtx_shift.sdc
+
+ECO_SIGNOFF_OUT ?= build/signoff/vtx_eco
+eco-signoff-run: eco-layout
+	signoff run signoff/vtx_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(if $(RECORD),--record)
+
+# The patched sources' lock, design and testbench by sign-off, as CI runs them
+eco-function: eco-src
+	signoff run signoff/vtx_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-eco-function
+
+.PHONY: eco-src eco-synth eco-layout eco-views eco-signoff-run eco-function

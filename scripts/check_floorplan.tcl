@@ -375,8 +375,12 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+  # Decode the wire: each segment and via names its layer (a via its lower one)
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
       lappend high_wires [$net getName]
       break
     }
@@ -663,7 +667,7 @@ if {$stage eq "placed"} {
     }
     foreach inst $members {
       set name [string map {\\ ""} [$inst getName]]
-      if {[string match TIE* [[$inst getMaster] getName]] || $name in $spare_in_chain} {
+      if {[string match TIE* [[$inst getMaster] getName]]} {
         continue
       }
       set output_used 0
@@ -672,7 +676,7 @@ if {$stage eq "placed"} {
           set output_used 1
         }
       }
-      if {$output_used} {
+      if {$output_used || $name in $spare_in_chain} {
         lappend used $name
         continue
       }
@@ -695,8 +699,27 @@ if {$stage eq "placed"} {
     "spares: every input of an unused spare on its group's tie cell ([llength $untied] off: [lrange $untied 0 3])"
   result [expr {[llength $clocked] == 0}] \
     "spares: no unused spare flop on a clock ([llength $clocked] found: [lrange $clocked 0 3])"
-  result [expr {[llength $spare_in_chain] == [llength [lsearch -all -inline $used *_ff*]]}] \
-    "spares: [llength $spare_in_chain] spare flops in chains, [llength $used] spares in use ([lrange $used 0 5])"
+  # The spares that an ECO takes, one name a line (CHECK_SPARES_TAKEN); none in the base layout
+  set taken {}
+  if {[info exists ::env(CHECK_SPARES_TAKEN)]} {
+    set channel [open $::env(CHECK_SPARES_TAKEN)]
+    foreach line [split [read $channel] "\n"] {
+      if {[string trim $line] ne ""} {
+        lappend taken [string trim $line]
+      }
+    }
+    close $channel
+    if {[llength $taken] == 0} {
+      result 0 "spares: the list of spares taken, $::env(CHECK_SPARES_TAKEN), is empty"
+    }
+  }
+  set used [lsort $used]
+  set taken [lsort $taken]
+  result [expr {$used eq $taken}] \
+    "spares: the spares in use are those taken ([llength $used] in use, [llength $taken] taken; in use: [lrange $used 0 5])"
+  set taken_flops [lsort [lsearch -all -inline $taken *_ff*]]
+  result [expr {[lsort $spare_in_chain] eq $taken_flops}] \
+    "spares: the spare flops in chains are the flops taken ([llength $spare_in_chain] in chains: $spare_in_chain)"
   puts "check: spares in use: [llength $used] ([join $used {, }])"
 }
 

@@ -17,8 +17,8 @@ fi
 
 # The flow's own spares pass
 CHECK_STAGE=placed CHECK_DEF=$good openroad -no_splash -exit scripts/check_floorplan.tcl > $work/good.log 2>&1
-if [ $? -eq 0 ] && [ "$(grep -c '^PASS  spares:' $work/good.log)" -eq 7 ]; then
-  echo "PASS  the flow's spares pass all seven spare checks"
+if [ $? -eq 0 ] && [ "$(grep -c '^PASS  spares:' $work/good.log)" -eq 8 ]; then
+  echo "PASS  the flow's spares pass all eight spare checks"
   passed=$((passed + 1))
 else
   echo "FAIL  the flow's spares do not pass, see $work/good.log"
@@ -52,6 +52,20 @@ for expected in "FAIL  spares: 106 groups of the planned 12 cells" "FAIL  spares
   fi
 done
 grep "^FAIL  spares" $work/bad.log | sed 's/^/  check said: /'
+
+# A list of spares taken by an ECO that the layout does not use must be reported
+echo spare_c00r00_ff0 > $work/taken.txt
+CHECK_STAGE=placed CHECK_DEF=$good CHECK_SPARES_TAKEN=$work/taken.txt openroad -no_splash -exit \
+  scripts/check_floorplan.tcl > $work/taken.log 2>&1
+status=$?
+if [ $status -eq 1 ] && grep -q "^FAIL  spares: the spares in use are those taken" $work/taken.log \
+    && grep -q "^FAIL  spares: the spare flops in chains are the flops taken" $work/taken.log; then
+  echo "PASS  a spare listed as taken but unused is reported"
+  passed=$((passed + 1))
+else
+  echo "FAIL  a spare listed as taken but unused is not reported (exit $status), see $work/taken.log"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
