@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Project targets of release 1.1 on sign-off's report: power at the workload and routed setup margin."""
+"""Project targets of releases 1.2 and 1.3 on sign-off's report: power at the workload and routed setup margin."""
 
 import argparse
 import json
@@ -8,8 +8,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Release 1.0 drew 118.1 mW at the workload; the routed margin is 5% of the 709 ps period
-POWER_LIMIT_MW = 118.1
+# Release 1.1 drew 112.2 mW at the workload, and spares may add 1%; the routed margin is 5% of
+# the 709 ps period
+POWER_LIMIT_MW = 113.3
 SETUP_MARGIN_NS = 0.035
 SETUP_FIGURES = ["setup_slack_func_SS_ns", "setup_slack_shift_SS_ns"]
 
@@ -38,6 +39,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", nargs="?", default=str(ROOT / "build/signoff/vtx/report.json"))
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"))
+    parser.add_argument("--rows", default="", help="prefix of the pending rows, eco- for the ECO's")
     arguments = parser.parse_args()
 
     print(f"targets: reading {arguments.report}")
@@ -52,10 +54,10 @@ def main():
 
     keys = pending_keys(Path(arguments.pending))
     ok = judge("power at the workload", f"{power:.1f} mW ({leakage:.2f} mW leakage) against {POWER_LIMIT_MW} mW",
-               power <= POWER_LIMIT_MW, "power-workload", keys)
+               power <= POWER_LIMIT_MW, arguments.rows + "power-workload", keys)
     worst = min(setups)
     ok &= judge("routed setup at SS in both modes", f"{worst * 1000:.1f} ps against {SETUP_MARGIN_NS * 1000:.0f} ps",
-                worst >= SETUP_MARGIN_NS, "route-margin", keys)
+                worst >= SETUP_MARGIN_NS, arguments.rows + "route-margin", keys)
     print(f"targets: {'PASS' if ok else 'FAIL'}")
     return 0 if ok else 1
 

@@ -28,6 +28,8 @@ KEEP_SYNTH = ["-o", f"{FLOW}/synth/synth.v"]
 KEEP_PLACED = ["-o", f"{FLOW}/4_scan_swap.odb", "-o", f"{FLOW}/7_place.odb", "-o", f"{FLOW}/7_spares.odb"]
 KEEP_FINAL = ["-o", f"{FLOW}/11_final.odb", "-o", f"{FLOW}/final.gds"]
 ROUTED_NETLIST = ["CHECK_STAGE=final", "CHECK_TARGET=final"]
+ECO_DIR = "build/eco"
+ECO_DESIGN = f"{ECO_DIR}/design.json"
 
 
 class Step:
@@ -84,12 +86,31 @@ CI_STEPS = [
     Step("vt", "SLVT share of the routed netlist", ["make", "-o", f"{FLOW}/final.gds", "check-vt"], ("route",)),
     Step("picture", "layout picture", ["make", "-o", f"{FLOW}/11_final.odb", "runs/layout.png"], ("route",)),
     Step("model", "model tests", ["make", "model-test"]),
+    # Release 1.3: the patch on a copy of the sources, the patched testbench by sign-off, and the
+    # metal-only ECO on the routed layout with its frozen-layer and equivalence checks
+    Step("eco_src", "release 1.3: patch on a copy of the sources", ["make", "eco-src"]),
+    Step("eco_function", "release 1.3: lock, design and testbench by sign-off",
+         ["make", "-o", ECO_DESIGN, "eco-function", f"SIGNOFF_JOBS={SMALL_THREADS}"], ("eco_src",), SMALL_THREADS),
+    Step("eco_synth", "release 1.3: synthesis of the patched sources",
+         ["make", "-o", ECO_DESIGN, "eco-synth"], ("eco_src",), LAYOUT_THREADS),
+    Step("eco_layout", "release 1.3: metal-only ECO on the routed layout",
+         ["make", *KEEP_FINAL, "-o", ECO_DESIGN, "-o", f"{ECO_DIR}/synth/synth.v", "eco-layout"],
+         ("gds", "eco_synth"), LAYOUT_THREADS),
+    Step("eco_checks", "release 1.3: spares, chains, SLVT share and scan shift of the ECO's netlist",
+         ["make", "-o", "eco-layout", "eco-checks", f"THREADS={CHECK_THREADS}"], ("eco_layout",), CHECK_THREADS),
+    Step("eco_layout_signoff", "release 1.3: frozen layers and equivalence of the ECO by sign-off",
+         ["signoff", "run", "signoff/vtx_eco.toml", "--only", "frozen,equiv", "-j", str(CHECK_THREADS),
+          "--out", "build/signoff-eco-layout"], ("eco_layout",), CHECK_THREADS),
 ]
 
-# The whole build from a clean checkout, one whole sign-off run, then the own scripts
+# The whole build from a clean checkout: release 1.2's layout, release 1.3's patch and ECO on it,
+# one whole sign-off run of each side by side, then the own scripts on each
+ECO_SIGNOFF = "build/signoff/vtx_eco"
 SIGNOFF_STEPS = [
     ("flow through detailed routing and the GDS", ["make", "final"]),
-    ("whole sign-off run", "signoff"),
+    ("release 1.3: patched sources and their synthesis", ["make", "eco-src", "eco-synth"]),
+    ("release 1.3: ECO on release 1.2's routed layout", ["make", "eco-layout"]),
+    ("whole sign-off runs of releases 1.2 and 1.3", "signoff"),
     ("power and routed margin against the project's targets", ["python3", "scripts/check_targets.py"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("SLVT share of the routed netlist", ["make", "check-vt"]),
@@ -101,6 +122,15 @@ SIGNOFF_STEPS = [
     ("four-state run after reset", "xprop"),
     ("testbench runs from unknown start values", ["make", "bench4"]),
     ("hand-off views", ["make", "views"]),
+    ("release 1.3: power and routed margin against the targets",
+     ["python3", "scripts/check_targets.py", f"{ECO_SIGNOFF}/report.json", "--rows", "eco-"]),
+    ("release 1.3: spares, chains, SLVT share and scan shift of the ECO's netlist", ["make", "eco-checks"]),
+    ("release 1.3: sweep cycles of the workload run against the formula",
+     ["make", "check-sweeps", f"WORKLOAD_LOG={ECO_SIGNOFF}/bench/run.test=workload,cases=cases.log"]),
+    ("release 1.3: accumulator loop at SS and FF",
+     ["make", "loop-report", "FLOW_DIR=build/eco/flow", f"LOOP_SPEF_DIR={ECO_SIGNOFF}/parasitics",
+      "CHECKS_DIR=build/checks/eco", "-o", "build/eco/flow/final.gds"]),
+    ("release 1.3: hand-off views", ["make", "eco-views"]),
 ]
 
 
@@ -194,17 +224,34 @@ def check_xprop(make_arguments=()):
 
 
 def whole_signoff():
-    # Judge the whole run by its verdict line: only PASS passes, OPEN passes while the rows stand
-    run = subprocess.run(["make", "signoff-run"], cwd=ROOT, capture_output=True, text=True)
-    print(run.stdout[-6000:], end="")
-    print(run.stderr[-2000:], end="")
-    verdicts = [line for line in run.stdout.splitlines() if line.startswith("SIGNOFF ")]
-    if not verdicts:
-        print("ci: the sign-off run gave no verdict")
-        return False
-    verdict = verdicts[-1].split()[1]
-    print(f"ci: sign-off verdict {verdict}")
-    return verdict in ("PASS", "OPEN")
+    # Both releases' runs side by side, each on four jobs; each is judged by its verdict line:
+    # only PASS passes, OPEN passes while the rows stand
+    jobs = os.environ.get("SIGNOFF_JOBS", "4")
+    runs = [("vtx", ["make", "signoff-run", f"SIGNOFF_JOBS={jobs}"]),
+            ("vtx_eco", ["make", "-o", "eco-layout", "eco-signoff-run", f"SIGNOFF_JOBS={jobs}"])]
+    LOG_DIR.mkdir(parents=True, exist_ok=True)
+    processes = []
+    for name, command in runs:
+        if os.environ.get("RECORD"):
+            command = command + ["RECORD=1"]
+        log = open(LOG_DIR / f"signoff_{name}.log", "w")
+        processes.append((name, subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                                 stdin=subprocess.DEVNULL), log))
+    ok = True
+    for name, process, log in processes:
+        process.wait()
+        log.close()
+        text = (LOG_DIR / f"signoff_{name}.log").read_text(errors="replace")
+        print(text[-6000:], end="")
+        verdicts = [line for line in text.splitlines() if line.startswith("SIGNOFF ")]
+        if not verdicts:
+            print(f"ci: the sign-off run of {name} gave no verdict")
+            ok = False
+            continue
+        verdict = verdicts[-1].split()[1]
+        print(f"ci: sign-off verdict of {name}: {verdict}")
+        ok &= verdict in ("PASS", "OPEN")
+    return ok
 
 
 CHECKS = {"placed": check_placed_slack, "routed": check_routed, "xprop": check_xprop, "signoff": whole_signoff}

@@ -115,14 +115,19 @@ report() {
 report $work/targets_good.json 112.2 0.049
 report $work/targets_power.json 121.9 0.049
 report $work/targets_margin.json 112.2 0.030
+report $work/targets_spares.json 113.5 0.049
 echo '{"figures": {"power_mw": 112.2}}' > $work/targets_cut.json
 : > $work/pending_none
 echo "power-workload   power above the target" > $work/pending_power
+echo "eco-power-workload   power above the target" > $work/pending_eco
 expect 0 targets_good python3 scripts/check_targets.py $work/targets_good.json --pending $work/pending_none
 expect 1 targets_power python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_none
 expect 0 targets_power_listed python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_power
 expect 1 targets_stale_row python3 scripts/check_targets.py $work/targets_good.json --pending $work/pending_power
 expect 1 targets_margin python3 scripts/check_targets.py $work/targets_margin.json --pending $work/pending_none
+expect 1 targets_spares_power python3 scripts/check_targets.py $work/targets_spares.json --pending $work/pending_none
+expect 0 targets_eco_row python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_eco --rows eco-
+expect 1 targets_eco_other_row python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_power --rows eco-
 expect 2 targets_cut python3 scripts/check_targets.py $work/targets_cut.json --pending $work/pending_none
 expect 2 targets_missing python3 scripts/check_targets.py $work/none.json --pending $work/pending_none
 
