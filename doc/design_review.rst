@@ -280,3 +280,138 @@ cycles were found correct. The findings below were fixed in the plan.
        stages, so the new netlist starts above 63% utilization.
      - The floorplan log gives the starting utilization of each netlist.
      - Floorplan of run r17.
+
+Review of the release 1.3 ECO
+-----------------------------
+
+Release 1.3 adds the ``capped`` flag in header beat 0 bit [53] and revision
+2 of ``ID`` by a metal-only ECO on release 1.2's routed layout (the plan's
+"Metal-only ECO of release 1.3"). A reader who had only the requirements,
+the plan's sections on the temperature schedule, the capped flag, the
+floorplan, spare cells, clocking, scan and the ECO, and the interface worked
+eight cases through the plan as it stood before the ECO script was written:
+a capped event and a stop-ended one in turn, the cap and the stop
+temperature ending the same sweep, 32 sweeps, a core reset in mid-event, a
+temperature of 2\ :sup:`31` and above, back-pressure on header beat 0, the
+new wires' lengths and the mix of each group. No RTL, testbench or script
+was read for it. The findings below were fixed in the plan, the patch or
+the ECO script before the ECO was run; the cases named are those of the
+release 1.3 model (``model/gen_cases.py --release 1.3``), run by the
+testbench's ``review`` run in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR27
+     - high
+     - The plan built ``emit_beat[53]``'s next value with an AOI21 of
+       ``advance``, ``header0[53]`` and "phase not HEADER0", which gives
+       the inverted flag in the HEADER0 beat and forces the bit to 1 while
+       the beat is held under back-pressure.
+     - NAND2 of ``advance`` and ``header0[53]``, then OAI21 with "phase not
+       HEADER0" and the inverted old next value: old or (advance and
+       HEADER0 and flag). All cells are in the group's mix.
+     - Sign-off's equivalence of the ECO's netlist with the synthesis of
+       the patched RTL; the ``review`` run's sequences
+       ``capped_seq_cap``/``capped_seq_stop`` with the header beat held,
+       and the result link's check that a beat is stable while not ready;
+       fault ``beat_bit_dropped``.
+   * - DR28
+     - medium
+     - The plan asserted that the temperature register holds T\ :sub:`n`
+       of the last sweep at finish; the clocking section said that it is
+       clocked once a sweep with no exception. CAP = 4 from 0x1000 to 0x100
+       at a cooling factor of one half gives 1 from T\ :sub:`3` = 0x200 and
+       0 from T\ :sub:`4`.
+     - The plan states the load enable (launch, or the hand-over of a sweep
+       that is not the last).
+     - Cases ``capped_cap``, ``capped_cap_early``, ``capped_both``,
+       ``capped_one_above`` and ``capped_one_equal``; fault
+       ``capped_at_stop``.
+   * - DR29
+     - medium
+     - The comparison T\ :sub:`n` <= T\ :sub:`stop` was rebuilt from pins B2
+       and B3 of ``u_seq._3322_`` and a NOR2 of the top bits without
+       showing that the top-bit guard is not merged into them; a
+       temperature of 0x8000_0000 above a stop of 0x100 would read 0.
+     - The plan names the two terms and the gates that drive them; the
+       proof below rests on no claim about them.
+     - Sign-off's equivalence of the ECO's netlist; cases ``capped_top``,
+       ``capped_top_far`` and ``capped_top_stop``.
+   * - DR30
+     - medium
+     - The ECO named no equivalence check, so every claim about release
+       1.2's net names and polarities stood unchecked.
+     - The ECO's own sign-off configuration proves the ECO's netlist
+       against the synthesis of the patched RTL (``equiv``) and that
+       synthesis against the patched RTL (``rtl``).
+     - ``equiv`` and ``rtl`` of the release 1.3 sign-off.
+   * - DR31
+     - low
+     - The XOR2 that moves the ID term from read bit 8 to bit 9 equals an
+       OR only if the three decodes are exclusive and the STATUS/EVENTS
+       term has true polarity.
+     - The plan states both; the equivalence proof checks them.
+     - Sign-off's equivalence of the ECO's netlist; the ``review`` and
+       ``apb`` runs read ``ID`` (0x5654_0206); fault ``revision_one``.
+   * - DR32
+     - medium
+     - The interface gave ``ID`` 0x5654_0106 and bits [63:53] = 0 in its
+       tables, and 0x5654_0206 and bit 53 in its release 1.3 section, and
+       said that all else was unchanged though two scan chains grow.
+     - The patched interface's tables give the release 1.3 values; the
+       difference section names the two chains, whose lengths the
+       integration notes give.
+     - Testbench checks of ``ID`` and of bits [63:54] = 0 from the table.
+   * - DR33
+     - medium
+     - ``ev_capped`` crosses about 126 um (not 110) from the spine to the
+       east strip, and the plan drove it from an INVx1.
+     - The group's BUFx2 drives it.
+     - Sign-off's slew and load limits on every net of the ECO's layout;
+       setup at ``header0[53]`` in the ECO's own report
+       (``eco_points.txt``).
+   * - DR34
+     - medium
+     - The ready path from ``emit_advance`` to ``emit_beat[53]`` gains
+       gates, and the plan gave no slack for it.
+     - The ECO script reports that endpoint before and after.
+     - ``eco_points.txt`` of the ECO stage, and sign-off's setup at SS.
+   * - DR35
+     - low
+     - The four comparison nets gain a pin and about 7 um each, and the
+       plan gave no slack at ``nx_last``.
+     - The ECO script reports ``nx_last`` before and after.
+     - ``eco_points.txt`` of the ECO stage, and sign-off's setup at SS.
+   * - DR36
+     - medium
+     - The spare flops' scan-in paths may cross clock leaves, and each
+       spare flop has only an inverted output, so each insertion flips its
+       chain's parity.
+     - Each spare flop is cut into its chain ahead of a chain flop on the
+       same leaf net; the chain list of the ECO gives the new lengths.
+     - Hold at FF into the two spare flops' and the next flops' scan
+       inputs (``eco_points.txt``), sign-off's hold in shift mode, and the
+       scan shift simulation of the ECO's netlist with the new chain list.
+   * - DR37
+     - low
+     - The two clock-pin joins add load to two leaf nets, and the plan gave
+       no latency or skew for them.
+     - The ECO script reports the clock tree after the ECO.
+     - Sign-off's clock checks and hold at FF on the ECO's layout.
+   * - DR38
+     - low
+     - ``res_tdata[53]`` may change while ``res_tvalid`` is low, where
+       release 1.2 gave 0, and the interface was silent on data without
+       valid.
+     - The interface states that data on the result link is meaningful
+       only while ``res_tvalid`` is high, in both releases, as it already
+       was for the header bits that hold an old event's values.
+     - The result link's check that a beat is stable while valid and not
+       ready; the testbench compares data only on accepted beats.
