@@ -94,10 +94,19 @@ Script                             What it checks                            Bad
                                    path at each corner, and the sweep        and a sweep output without its
                                    check's output its verdict, before both   verdict line (``tests/checks``)
                                    are written into ``runs/``
-``scripts/check_targets.py``       power at the workload at most 118.1 mW    a power and a margin miss, a met
-                                   and routed setup at SS in both modes at   target with its pending row, a
-                                   least 35 ps, from sign-off's report, a    report without the figures and no
-                                   miss only with its pending row            report (``tests/checks``)
+``scripts/check_targets.py``       power at the workload at most 113.3 mW    a power and a margin miss, a power
+                                   and routed setup at SS in both modes at   of 113.5 mW, a met target with its
+                                   least 35 ps, from sign-off's report, a    pending row, an ECO's row read for
+                                   miss only with its pending row (rows of   the base layout, a report without
+                                   release 1.3 start ``eco-``)               the figures and no report
+                                                                             (``tests/checks``)
+``scripts/check_floorplan.tcl``    the spare groups: count and mix, share    a group removed, a spare removed,
+(spares, stage ``placed``)         of the logic cells, every logic cell      one in the keep-out, a spare flop's
+                                   within 15 um of a group, none in the      clock pin on ``clk``, and a spare
+                                   keep-out or on a bank, inputs of unused   listed as taken that is unused
+                                   spares tied, no unused spare flop on a    (``tests/floorplan/run_spares.sh``)
+                                   clock, and the spares in use exactly
+                                   those that the ECO took
 ``tests/xprop/run.sh``             no unknown control output after reset     an RTL without the framing flops'
                                                                              reset (``res_tlast`` unknown)
 ``tests/bench4/run.sh``            every testbench run from unknown values   lanes that take a slot's position
@@ -115,6 +124,35 @@ Script                             What it checks                            Bad
 
 The loop report's 640 ps case was run once by hand, because CI has no
 routed layout when it runs the tests of the checks.
+
+Release 1.3
+-----------
+
+Release 1.3's tests live in its patch (``eco/release_1_3.patch``), which
+``make eco-src`` applies to a copy of the sources in ``build/eco/src``; the
+model there writes every case again with the capped flag and ID revision 2.
+Fourteen cases of the model's ``--release 1.3`` (``tests/cases/capped_*``)
+set the flag each way: the stop temperature, the cap on the sweep before
+T\ :sub:`n` reaches the stop, both on the same sweep, T\ :sub:`0` one above
+and equal to the stop at a cap of 1, 32 sweeps with T\ :sub:`31` above, equal
+to and never near the stop, and temperatures from 2\ :sup:`31` up. In
+release 1.3 the ``review`` run also runs them, each under its own
+configuration, then capped and stop-ended events in turn with header beat 0
+held under back-pressure, and core resets in mid-event and while a header
+is held. It fails if the cases do not expect both values of the flag. The
+scoreboard checks that bits [63:54] of header beat 0 are 0, and the run
+reads ``ID`` at its start and end.
+
+Five faults planted in the patched sources must each fail sign-off's
+testbench check (``[[fault]]`` in ``signoff/vtx_eco.toml``): the flag
+inverted, the flag also set when the last sweep ends exactly at the stop
+temperature, the header register that never takes the flag, header beat 0
+without bit 53, and ``ID`` left at revision 1. Sign-off's equivalence check
+proves the ECO's netlist against the synthesis of the patched RTL, and its
+RTL check that synthesis against the patched RTL. ``make eco-checks`` runs
+the spare and chain check on the ECO's layout with the list of spares that
+it took, the SLVT share, and the scan shift through every chain of the
+ECO's netlist at the new chain lengths.
 
 Known limits of the tests
 -------------------------

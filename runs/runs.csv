@@ -49,3 +49,8 @@ r19b,merge 9de6e8e (clock gates on the idle units; lane reciprocal stages and pe
 r19c,r19b without the lane reciprocal and per-track gates,global route,4.9,0.0,4.6,0 over; 0 in reserve,,,,,r19_power_gating.rst
 r19d,commit 8c5240f (tail gates behind the lane gate),detailed route; sign-off power and slack: 112.2 mW (SS func),49.1,0.0,2.8,0 over; 0 in reserve,,,,,r19_power_gating.rst
 r20,commit daeebe2,make signoff from a clean checkout: SIGNOFF PASS (28; record written); all 12 own steps passed; release run on its build: SIGNOFF PASS (29) (SS/TT/FF; func and shift),49.1,0.0,2.8,0 over; 0 in reserve,0 deck markers (sampled),21707,130852,71.0,r19_power_gating.rst
+r21a,commit d3f8476 (release 1.1 with 107 spare groups after detailed placement),detailed route; sign-off slack: +26.0 ps at SS (flow's routed report +15.4),26.0,,,,,,,,r21_spares.rst
+r21b,r21a with setup repair spending more area at global route,global route,5.0,,,,,,,,r21_spares.rst
+r21c,r21a with setup repair spending more area at the tree and global route,detailed route (flow's report; 28% SLVT),45.0,,,,,,,,r21_spares.rst
+r21d,commit 8f7c448 (hold repair keeps the setup margin),detailed route; sign-off slack and power: 111.2 mW (1.77 mW leakage),50.4,,3.0,0 over,,,131485,,r21_spares.rst
+r21e,ECO of release 1.3 on a layout with spares built before the flow change of r21d,ECO and sign-off frozen/equiv/rtl/structure: cells added/removed/moved/resized 0/0/0/0; 33 nets rerouted,,,,,0 router violations,,,,r21_spares.rst
