@@ -16,3 +16,20 @@ vtx,setup_slack_ns,0.050416
 vtx,synth_cells,115268
 vtx,timed_endpoints,115906
 vtx,wire_length_um,687103
+vtx_eco,bench_event_cycles_32,29039
+vtx_eco,bench_sweep_cycles_1,64
+vtx_eco,bench_sweep_cycles_16,1024
+vtx_eco,bench_turnaround_cycles,28
+vtx_eco,cell_area_um2,21758.9
+vtx_eco,core_area_um2,32201.4
+vtx_eco,die_area_um2,33804
+vtx_eco,excepted_endpoints,696
+vtx_eco,exceptions,12
+vtx_eco,hold_slack_ns,0.003041
+vtx_eco,max_delays_ns,13.209
+vtx_eco,period_ns,0.709
+vtx_eco,power_mw,111.219
+vtx_eco,setup_slack_ns,0.050416
+vtx_eco,synth_cells,115268
+vtx_eco,timed_endpoints,115914
+vtx_eco,wire_length_um,687406
