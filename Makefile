@@ -347,4 +347,14 @@ eco-signoff-run: eco-layout
 eco-function: eco-src
 	signoff run signoff/vtx_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-eco-function
 
-.PHONY: eco-src eco-synth eco-layout eco-views eco-signoff-run eco-function
+# Sign-off's DRC judges a draw of windows. Further draws for the ECO's wires, each in a folder of its
+# own (make eco-drc-seed-1), and the share of the changed nets' wire that the judged windows drew
+eco-drc-seed-%: eco-layout
+	signoff run signoff/vtx_eco.toml --only drc --seed $* -j $(SIGNOFF_JOBS) --out build/signoff-eco-drc-seed$*
+ECO_DRC_DIRS ?= $(ECO_SIGNOFF_OUT)/drc $(wildcard build/signoff-eco-drc-seed*/drc)
+eco-drc-windows:
+	@mkdir -p build/checks/eco
+	$(PYTHON_EXE) scripts/eco_drc_windows.py $(ECO_FLOW)/final.def $(ECO_FLOW)/reports/eco_nets.txt $(ECO_DRC_DIRS) \
+	  > build/checks/eco/drc_windows.txt; status=$$?; tail -1 build/checks/eco/drc_windows.txt; exit $$status
+
+.PHONY: eco-src eco-synth eco-layout eco-views eco-signoff-run eco-function eco-drc-windows
