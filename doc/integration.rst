@@ -8,9 +8,12 @@ every 24 us. The ports and protocols are specified in the Inverurie-VTX
 interface, and the floorplan and clocking in the Inverurie-VTX block
 specification.
 
-Every figure below comes from release 1.1, the layout of run r20. That run
-built the block from a clean checkout with ``make signoff``, ran the whole
-sign-off and wrote the views from its own layout. Power, IR drop and any path through a bank rest on the banks'
+Every figure below comes from release 1.2, the layout of run r22, unless it
+names another release. That run built the block from a clean checkout with
+``make signoff``, ran the whole sign-off and wrote the views from its own
+layout. Release 1.3 has the same outline, pins and abstract (the LEF files
+of run r22 are identical) and differs only as the section Release 1.3 says.
+Power, IR drop and any path through a bank rest on the banks'
 typical-only Liberty view, so those figures are estimates.
 
 Views
@@ -73,7 +76,9 @@ Pins
 ~~~~
 
 Every signal pin sits on the die edge. Positions are pin centres in um from
-the southwest corner, in run r20.
+the southwest corner, in run r20. Release 1.2 builds its floorplan and
+pins with release 1.1's unchanged scripts and netlist, and release 1.3's
+frozen-layer check found 0 pin changes against release 1.2.
 
 =================================  =====  =====  ===================
 Pins                               Edge   Layer  Position
@@ -122,12 +127,12 @@ held at the supply.
 
 The chip's static IR drop of 3% per rail is shared: 1.5% (10.5 mV of 0.7 V)
 inside the block, measured from its M9 pins, and 1.5% in your grid from the
-bumps to those pins. Run r20 drew an estimated 112.2 mW per instance at the
+bumps to those pins. Run r22 drew an estimated 111.2 mW per instance at the
 workload's activity, of which the twelve banks took 65.1 mW, so each rail
-carries about 160 mA. It measured 1.04% (7.26 mV) on VDD, at a clock buffer
-of lane 3 (205.8, 118.0 um), and 1.33% (9.29 mV) on VSS, at the clock buffer
-of bank 11 beside the east bank column (206.0, 108.0 um), inside the block.
-These drops are estimates too, and they are within the block's share.
+carries about 160 mA. It measured 1.21% (8.47 mV) on VDD, at a clock buffer
+of lane 3 (206.0, 105.6 um), and 1.18% (8.23 mV) on VSS, at another clock
+buffer of lane 3 (205.6, 117.7 um), inside the block. These drops are
+estimates too, and they are within the block's share.
 
 Clocks
 ------
@@ -145,26 +150,26 @@ own tree. Treat each instance's ``clk`` and ``pclk`` pins as sinks with the
 insertion delays of the timing models.
 
 =======================================================  ==================  ==================
-Figure (release 1.1)                                     SS                  FF
+Figure (release 1.2, run r22)                            SS                  FF
 =======================================================  ==================  ==================
-``clk`` insertion delay, min to max (model, 20 ps slew)  327.7 to 418.4 ps   183.1 to 240.1 ps
-``clk`` mean arrival at the registers (sign-off)         383.0 ps            216.4 ps
-``clk`` skew at the registers (flow's routed report)     71.3 ps             45.8 ps
-``clk`` skew at the port registers (sign-off)            29.7 ps             20.4 ps
-``clk`` pin capacitance (model)                          2.71 fF             3.16 fF
-``pclk`` insertion delay, min to max (model)             101.3 to 123.2 ps   60.1 to 70.9 ps
-``pclk`` mean arrival at the registers (sign-off)        127.1 ps            70.1 ps
-``pclk`` pin capacitance (model)                         4.20 fF             4.65 fF
+``clk`` mean arrival at the registers (sign-off)         398.0 ps            223.1 ps
+``clk`` skew at the port registers (sign-off)            31.8 ps             24.6 ps
+``clk`` pin capacitance (model)                          2.71 fF             3.17 fF
+``pclk`` mean arrival at the registers (sign-off)        127.9 ps            70.5 ps
+``pclk`` pin capacitance (model)                         4.29 fF             4.75 fF
 =======================================================  ==================  ==================
 
-The port budgets count from the mean arrival at the block's registers. The
-registers of the track router, the event builder and the APB master must
-therefore be clocked at that mean arrival, which means that your tree must
-deliver ``clk`` to each instance's pin 383.0 ps (SS) or 216.4 ps (FF) ahead
-of those registers, and ``pclk`` 127.1 ps or 70.1 ps ahead. Sign-off's
-mean is taken over the registers and includes the 5% OCV derates and its own
-clock slew, so it differs from the middle of the model's range by 5 to 10 ps
-on ``clk`` and by up to 15 ps on ``pclk``.
+The timing models give each clock's insertion delay as tables of the input
+slew (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock
+pins). The port budgets count from the mean arrival at the block's
+registers. The registers of the track router, the event builder and the APB
+master must therefore be clocked at that mean arrival, which means that
+your tree must deliver ``clk`` to each instance's pin 398.0 ps (SS) or
+223.1 ps (FF) ahead of those registers, and ``pclk`` 127.9 ps or 70.5 ps
+ahead. Sign-off's mean is taken over the registers and includes the 5% OCV
+derates and its own clock slew. Release 1.1's tree gave 383.0 and 216.4 ps
+on ``clk``: the spares and the hold repair of release 1.2 moved it, so
+balance your tree to the release that you place.
 
 Resets
 ------
@@ -250,8 +255,9 @@ Scan
 ----
 
 Every register is a scan flop. Chains 0 to 14 hold ``clk`` registers
-(1,882 to 1,884 flops each in release 1.1) and chain 15 holds ``pclk``
-registers (496 flops), so no chain mixes clocks. Chain i runs from ``scan_in[i]`` to
+(1,884 to 1,886 flops each in release 1.2) and chain 15 holds ``pclk``
+registers (496 flops), so no chain mixes clocks. The spare flops of release
+1.2 are on no chain; release 1.3 stitches two of them in (see Release 1.3). Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
 =============  ==============  ==============
@@ -284,8 +290,47 @@ The links take no event until the core holds a configuration. After a core
 reset the core receives the APB side's committed set (the reset values
 unless a set was committed) about 110 ns after ``rst_n`` rises, and
 ``STATUS`` bit 1 then reads 1. An event of 32 sweeps took 29,039 cycles in
-the testbench's 32-sweep run in run r20, against the 33,840 cycles of the
+the testbench's 32-sweep run in runs r20 and r22, against the 33,840 cycles of the
 24 us share. With the result link ready, the first header beat leaves at
 most 128 cycles plus the event's annealing cycles after its last track beat.
 The packet formats, registers and error rules are given in the
 Inverurie-VTX interface.
+
+Spare cells
+-----------
+
+Release 1.2 holds 107 groups of 12 spare cells (1,284 cells) for a
+metal-only fix: two scan flops, NAND2, NOR2, two inverters, AOI21, OAI21,
+XOR2, an AO22 as a 2:1 select, a buffer and the tie-low cell that holds
+their inputs. Their instance names start with ``spare_``, then the column
+and row of the group (``spare_c05r01_ff0``). Each is fixed and do-not-touch;
+its inputs, the flops' clock, scan and enable pins included, are tied low
+and its outputs are open. They draw only leakage. Every logic cell has a
+group within 15 um.
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of release 1.2: header beat 0 bit [53]
+carries the ``capped`` flag and ``ID`` reads 0x5654_0206 (the Inverurie-VTX
+interface, section Release 1.3 difference). Its base layers, outline, pins,
+their order and the abstract are those of release 1.2, so an instance of
+release 1.2 can be replaced by one of 1.3 in place. It takes 12 spares of
+groups ``spare_c05r01``, ``spare_c11r00`` and ``spare_c06r00``. Its views
+are written by ``make eco-views`` into ``build/eco/flow/views``.
+
+Two chains grow by one flop each, with one more inversion along the chain:
+
+=========  ===========  ===========  ==========================================
+Chain      Release 1.2  Release 1.3  Flop added
+=========  ===========  ===========  ==========================================
+8          1,884        1,885        ``spare_c05r01_ff0`` (the flag at the
+                                     sequencer), ahead of
+                                     ``u_seq.ev_sweep_cycles[10]``
+14         1,885        1,886        ``spare_c11r00_ff0`` (header bit 53), ahead
+                                     of ``u_out.header0[52]``
+=========  ===========  ===========  ==========================================
+
+Every other chain keeps its length. The chain lists of both releases are
+written by the flow (``reports/scan_chains.txt`` of each).
+

@@ -575,7 +575,9 @@ which a group spreads around its point. The core, 220.86 x 145.80 um, takes
 across its nearer edge, and one of them is dropped because another point
 already stands within half a pitch of where it would go. That leaves 107
 groups, 1,284 cells: 1.06% of the 120,649 cells placed before the clock
-tree, and about 1% of the routed cell count. The grid covers each lane band,
+tree, and 0.99% of the 129,911 logic cells of the function in the routed
+layout (run r22, counted by the floorplan check with the spares, fill, taps
+and tie cells apart). The grid covers each lane band,
 the spine, the output assembler's east strip, the APB and configuration
 corner at the south, and the link receivers beside the west banks.
 
