@@ -546,20 +546,20 @@ made in metal alone once the base layers are released. A late fix in this
 block is a flag or a field bit: a register or two, and the gates of a small
 compare, select or count step. One group holds what such a step takes:
 
-=================  ======================  =====  ===================================
-Kind               Cell (RVT)              Count  Use
-=================  ======================  =====  ===================================
-scan flop          ``SDFHx1``              2      a new register, stitched into a
-                                                  chain by the ECO
-NAND2, NOR2        ``NAND2x1``, ``NOR2x1``   1, 1   compare and enable terms
-inverter           ``INVx1``               2      polarity, a select's complement
-AOI21, OAI21       ``AOI21x1``, ``OAI21x1``  1, 1   and-or terms, a count step's carry
-XOR2               ``XOR2x1``              1      compare, count step
-2:1 select         ``AO22x1``              1      with an inverter on the select; the
-                                                  kit has no multiplexer cell
-buffer             ``BUFx2``               1      a long new net, a hold fix
-tie-low            ``TIELOx1``             1      ties the group's inputs
-=================  ======================  =====  ===================================
+=================  ==========================  =====  ===================================
+Kind               Cell (RVT)                  Count  Use
+=================  ==========================  =====  ===================================
+scan flop          ``SDFHx1``                  2      a new register, stitched into a
+                                                      chain by the ECO
+NAND2, NOR2        ``NAND2x1``, ``NOR2x1``     1, 1   compare and enable terms
+inverter           ``INVx1``                   2      polarity, a select's complement
+AOI21, OAI21       ``AOI21x1``, ``OAI21x1``    1, 1   and-or terms, a count step's carry
+XOR2               ``XOR2x1``                  1      compare, count step
+2:1 select         ``AO22x1``                  1      with an inverter on the select; the
+                                                      kit has no multiplexer cell
+buffer             ``BUFx2``                   1      a long new net, a hold fix
+tie-low            ``TIELOx1``                 1      ties the group's inputs
+=================  ==========================  =====  ===================================
 
 The flop is the design's own scan flop. RVT is the kit's lowest-leakage
 flavour, and unit drive is what the flow's cell filter admits. A group is
@@ -777,22 +777,22 @@ Header bit, assembler. In group ``spare_c11r00`` (centre 213.7, 10.3),
 beside ``u_out.header0[52]`` (210.3, 10.8) and ``u_out.emit_beat[53]``
 (209.7, 5.7):
 
-===================  ==============================================  =======================
+===================  ==============================================  ==================================
 Spare                Function                                        Inputs
-===================  ==============================================  =======================
+===================  ==============================================  ==================================
 ``_mux``             header0[53] next = take ? capped : header0[53]  take and not take, from
                                                                      ``u_out._08803_`` B2, A1;
                                                                      ``spare_c05r01_buf``; ``_inv1``
-``_ff0``             ``header0[53]``, on the assembler's gated clock D from ``_mux``
+``_ff0``             ``header0[53]``, on the assembler's gated       D from ``_mux``
+                     clock
 ``_inv1``            header0[53] true polarity                       ``_ff0`` QN
 ``_nand``            p = not (advance and header0[53])               advance (``u_out._07749_`` B1),
                                                                      ``_inv1``
 ``_inv0``            not (old next value of emit_beat[53])           ``u_out._07749_`` Y
-``_oai``             emit_beat[53] next = not ((phase not HEADER0    phase not HEADER0 (a branch of
-                     or p) and not old) = old or (advance and phase  the ``u_out._07390_`` output
-                     = HEADER0 and header0[53])                      nearest the group), ``_nand``,
-                                                                     ``_inv0``
-===================  ==============================================  =======================
+``_oai``             emit_beat[53] next = not ((phase not HEADER0    phase not HEADER0 (a branch of the
+                     or p) and not old) = old or (advance and phase  ``u_out._07390_`` output nearest
+                     = HEADER0 and header0[53])                      the group), ``_nand``, ``_inv0``
+===================  ==============================================  ==================================
 
 ``emit_beat[53]`` D moves from ``u_out._07749_`` to ``spare_c11r00_oai``.
 In the HEADER0 beat the old next value of bit 53 is 0, so the OR gives the

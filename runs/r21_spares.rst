@@ -1,5 +1,5 @@
 Runs r21 and r22: release 1.2, spare cells in the layout, and the ECO of release 1.3
-===================================================================================
+====================================================================================
 
 Release 1.2 is release 1.1 with 107 groups of spare cells placed after
 detailed placement (the plan's "Spare cells"). Its RTL and testbench are
