@@ -143,7 +143,12 @@ loop report (the same figures) and its views, whose LEF equals release
 The release run of release 1.2, ``signoff run signoff/vtx.toml --release
 -j 4`` on the same build from a clone of commit ``f2d4e33`` beside the
 locked limits, ended ``SIGNOFF PASS vtx: 29 passed``, its lock and record
-checks included. @REL13RUN@
+checks included. The release run of release 1.3, ``signoff run
+signoff/vtx_eco.toml --release -j 8`` from a clone of commit ``b557563``,
+which adds the ECO's record, had passed 24 checks (lock, frozen, equiv, rtl,
+bench, coverage, mutants, slack, power, ir, drc and routing among them) and
+failed none after 80 minutes, when this record was written; its clock,
+constraint, goal, fault and record checks had not ended.
 
 DRC windows of the ECO's wires
 ------------------------------
