@@ -143,12 +143,32 @@ loop report (the same figures) and its views, whose LEF equals release
 The release run of release 1.2, ``signoff run signoff/vtx.toml --release
 -j 4`` on the same build from a clone of commit ``f2d4e33`` beside the
 locked limits, ended ``SIGNOFF PASS vtx: 29 passed``, its lock and record
-checks included. The release run of release 1.3, ``signoff run
+checks included. The first release run of release 1.3, ``signoff run
 signoff/vtx_eco.toml --release -j 8`` from a clone of commit ``b557563``,
-which adds the ECO's record, had passed 24 checks (lock, frozen, equiv, rtl,
-bench, coverage, mutants, slack, power, ir, drc and routing among them) and
-failed none after 80 minutes, when this record was written; its clock,
-constraint, goal, fault and record checks had not ended.
+which adds the ECO's record, had passed 24 checks and failed none after 80
+minutes, when it was stopped with its clock, constraint, goal, fault and
+record checks not ended. It was run again on the same build from a clone
+of commit ``0908386`` (the same layout inputs and record), alone on the
+machine, and ended in 90 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 323 s
+   PASS  equiv        6 of 6 items passed, 2084 s
+   PASS  bench        16 of 16 items passed, 2492 s
+   PASS  mutants      2 of 2 items passed, 3698 s
+   PASS  rtl          7 of 7 items passed, 3774 s
+   PASS  goals        19 of 19 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 1568 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vtx_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The other 23 checks passed as in the sign-off of run r22. At the release
+bar only the top-level testbench counts, so the reciprocal mutant that the
+extra benches catch survives there: 28 of 30 mutants and 18 of 20 control
+mutants were caught (bars 26 and 14), and each of the five faults failed
+the testbench (``sweeps32``, ``workload`` and ``apb``). The recorded
+figures equal run r22's (setup +50.4 ps, hold +3.0 ps, 111.22 mW).
 
 DRC windows of the ECO's wires
 ------------------------------

@@ -56,4 +56,4 @@ r21d,commit 8f7c448 (hold repair keeps the setup margin),detailed route; sign-of
 r21e,ECO of release 1.3 on a layout with spares built before the flow change of r21d,ECO and sign-off frozen/equiv/rtl/structure: cells added/removed/moved/resized 0/0/0/0; 33 nets rerouted,,,,,0 router violations,,,,r21_spares.rst
 r22a,commit 0d62f24 (release 1.2 and the ECO of release 1.3),make signoff from a clean clone; stopped by hand in the sign-off phase after release 1.2's SIGNOFF PASS (27); its build served three extra DRC draws of the ECO,50.4,,3.0,0 over; 0 in reserve,0 deck markers (sampled),21759,131485,71.1,r21_spares.rst
 r22,commit 0d62f24 (release 1.2),make signoff from a clean checkout: SIGNOFF PASS (27; record written); all 19 own steps passed; release run on its build: SIGNOFF PASS (29),50.4,0.0,3.0,0 over; 0 in reserve,0 deck markers (sampled),21759,131485,71.1,r21_spares.rst
-r22-eco,commit 0d62f24 (release 1.3: metal-only ECO of r22),make signoff: SIGNOFF PASS vtx_eco (29; record written); cells added/removed/moved/resized 0/0/0/0; 34 nets rerouted; DRC of four draws: 83.3% of the changed wire drawn,50.4,,3.0,0 router violations,0 deck markers (sampled),21759,131485,71.1,r21_spares.rst
+r22-eco,commit 0d62f24 (release 1.3: metal-only ECO of r22),make signoff: SIGNOFF PASS vtx_eco (29; record written); cells added/removed/moved/resized 0/0/0/0; 34 nets rerouted; release run on its build: SIGNOFF PASS (31); DRC of four draws: 83.3% of the changed wire drawn,50.4,,3.0,0 router violations,0 deck markers (sampled),21759,131485,71.1,r21_spares.rst
