@@ -115,7 +115,11 @@ Bits       Field
 [50]       over-length: the packet had more than 384 tracks
 [51]       framing: the packet was ended by a beat with ``tuser`` high
 [52]       first result after a core reset, power-on included
-[63:53]    0
+[53]       capped: the sweep cap (``CAP``, or the 32-sweep maximum) ended the
+           annealing while the last sweep's temperature was above
+           T\ :sub:`stop`; 0 when the stop temperature ended it, also on the
+           same sweep
+[63:54]    0
 =========  ==================================================================
 
 Header beat 1, cycle counts of the annealing:
@@ -173,7 +177,7 @@ Offset  Name         Access  Reset        Meaning
 0x14    ``COMMIT``   W       \            write 1 in bit 0 to commit the pending set
 0x18    ``STATUS``   R       0            see below
 0x1C    ``EVENTS``   R       0            results sent in full since the last core reset
-0x20    ``ID``       R       0x5654_0106  block identifier and ``LANES``
+0x20    ``ID``       R       0x5654_0206  block identifier, revision and ``LANES``
 ======  ===========  ======  ===========  ================================================
 
 A write outside a register's range, a write to a read-only or unused
@@ -277,39 +281,11 @@ synchronized request rises. A reset of one side alone returns that side to
 idle, and the other side completes or restarts its handshake, so a reset
 never changes data while the other side samples it.
 
-Release 1.3 difference
-----------------------
+Release 1.3
+-----------
 
-Release 1.3 changes two fields. The header and register tables above give
-release 1.2; release 1.3's copy of this document carries the new values in
-them. Everything else at the ports, cycle counts included, is as in release
-1.2. Inside, two scan chains grow by one flop each (the integration notes
-give their lengths). Data on the result link is meaningful only while
-``res_tvalid`` is high, in both releases.
-
-Header beat 0, bit [53], ``capped``: 1 when the event's last sweep was set
-by the sweep cap (``CAP``, or the 32-sweep maximum) while that sweep's
-temperature was still above the stop temperature (T\ :sub:`n` >
-T\ :sub:`stop`). It is 0 when the stop temperature ended the annealing, and
-also when both happen on the same sweep. The event builder uses it to mark
-events whose annealing was cut short. Bits [63:54] stay 0.
-
-=========  ==================================================================
-Bits       Field (header beat 0, release 1.3)
-=========  ==================================================================
-[52:0]     as release 1.2
-[53]       ``capped``: the sweep cap ended the annealing above T\ :sub:`stop`
-[63:54]    0
-=========  ==================================================================
-
-``ID`` reads 0x5654_0206. Bits [15:8] are the revision of the block: 1 in
-releases 1.0 to 1.2 and 2 from release 1.3. Bits [31:16] (0x5654) and
-bits [7:0] (``LANES``) are unchanged.
-
-=========  ==================================================================
-Bits       Field (``ID``)
-=========  ==================================================================
-[7:0]      ``LANES``, 6
-[15:8]     revision: 1 up to release 1.2, 2 from release 1.3
-[31:16]    block identifier, 0x5654
-=========  ==================================================================
+This copy describes release 1.3, which adds header beat 0 bit [53]
+(``capped``) and reads revision 2 in ``ID``: bits [31:16] are the block
+identifier 0x5654, bits [15:8] the revision (1 up to release 1.2, 2 from
+release 1.3) and bits [7:0] ``LANES``. Everything else at the ports, cycle
+counts included, is as in release 1.2.

@@ -94,19 +94,20 @@ Script                             What it checks                            Bad
                                    path at each corner, and the sweep        and a sweep output without its
                                    check's output its verdict, before both   verdict line (``tests/checks``)
                                    are written into ``runs/``
-``scripts/check_targets.py``       power at the workload at most 113.3 mW    a power and a margin miss, a power
-                                   and routed setup at SS in both modes at   of 113.5 mW, a met target with its
-                                   least 35 ps, from sign-off's report, a    pending row, an ECO's row read for
-                                   miss only with its pending row (rows of   the base layout, a report without
-                                   release 1.3 start ``eco-``)               the figures and no report
-                                                                             (``tests/checks``)
+``scripts/check_targets.py``       power at the workload at most 121.8 mW    a power and a margin miss, a power
+                                   at the 1.5 GHz grade (reported only at    of 121.9 mW, a met target with its
+                                   1.41 GHz), and routed setup at SS in      pending row, a row of the other
+                                   both modes at least 20 ps at each         grade, a report without the figures
+                                   grade, from sign-off's report, a miss     and no report (``tests/checks``)
+                                   only with its pending row (rows of the
+                                   1.41 GHz grade end ``-1410``)
 ``scripts/check_floorplan.tcl``    the spare groups: count and mix, share    a group removed, a spare removed,
 (spares, stage ``placed``)         of the logic cells, every logic cell      one in the keep-out, a spare flop's
                                    within 15 um of a group, none in the      clock pin on ``clk``, and a spare
                                    keep-out or on a bank, inputs of unused   listed as taken that is unused
                                    spares tied, no unused spare flop on a    (``tests/floorplan/run_spares.sh``)
                                    clock, and the spares in use exactly
-                                   those that the ECO took
+                                   those that an ECO took
 ``tests/xprop/run.sh``             no unknown control output after reset     an RTL without the framing flops'
                                                                              reset (``res_tlast`` unknown)
 ``tests/bench4/run.sh``            every testbench run from unknown values   lanes that take a slot's position
@@ -116,43 +117,42 @@ Script                             What it checks                            Bad
                                    only supply pins obstructed there on M8   track pin on the south edge
                                    and M9, and the rest obstructed           (``tests/floorplan/run_lef.sh``)
 ``scripts/check_sdc.tcl``          each mode's hand-off SDC: no sourced      a sourced helper, a reference pin
-                                   file, variable or reference pin, read     and an unknown port, and the shift
-                                   without a warning, and the mode's         SDC read as the functional one
-                                   clocks, case values, port delays and      (``tests/sdc/run.sh``)
-                                   bounds
+                                   file, variable or reference pin, read     and an unknown port, the shift SDC
+                                   without a warning, and the mode's         read as a functional one, and the
+                                   clocks, case values, port delays and      1.41 GHz SDC read as the 1.5 GHz
+                                   bounds, for each grade's functional SDC   one (``tests/sdc/run.sh``)
 =================================  ========================================  ====================================
 
 The loop report's 640 ps case was run once by hand, because CI has no
 routed layout when it runs the tests of the checks.
 
-Release 1.3
------------
+Capped flag and ID revision
+---------------------------
 
-Release 1.3's tests live in its patch (``eco/release_1_3.patch``), which
-``make eco-src`` applies to a copy of the sources in ``build/eco/src``; the
-model there writes every case again with the capped flag and ID revision 2.
-Fourteen cases of the model's ``--release 1.3`` (``tests/cases/capped_*``)
+Release 1.3 added the capped flag (bit 53 of header beat 0) and ``ID``
+revision 2, first as a metal-only change of release 1.2's layout. From
+release 2.0 both stand in the RTL, the model and the testbench, and the
+model writes every case with them. Fourteen cases (``tests/cases/capped_*``)
 set the flag each way: the stop temperature, the cap on the sweep before
 T\ :sub:`n` reaches the stop, both on the same sweep, T\ :sub:`0` one above
 and equal to the stop at a cap of 1, 32 sweeps with T\ :sub:`31` above, equal
-to and never near the stop, and temperatures from 2\ :sup:`31` up. In
-release 1.3 the ``review`` run also runs them, each under its own
-configuration, then capped and stop-ended events in turn with header beat 0
-held under back-pressure, and core resets in mid-event and while a header
-is held. It fails if the cases do not expect both values of the flag. The
-scoreboard checks that bits [63:54] of header beat 0 are 0, and the run
-reads ``ID`` at its start and end.
+to and never near the stop, and temperatures from 2\ :sup:`31` up. The
+``review`` run also runs them, each under its own configuration, then capped
+and stop-ended events in turn with header beat 0 held under back-pressure,
+and core resets in mid-event and while a header is held. It fails if the
+cases do not expect both values of the flag. The scoreboard checks that
+bits [63:54] of header beat 0 are 0, and the run reads ``ID`` at its start
+and end.
 
-Five faults planted in the patched sources must each fail sign-off's
-testbench check (``[[fault]]`` in ``signoff/vtx_eco.toml``): the flag
-inverted, the flag also set when the last sweep ends exactly at the stop
-temperature, the header register that never takes the flag, header beat 0
-without bit 53, and ``ID`` left at revision 1. Sign-off's equivalence check
-proves the ECO's netlist against the synthesis of the patched RTL, and its
-RTL check that synthesis against the patched RTL. ``make eco-checks`` runs
-the spare and chain check on the ECO's layout with the list of spares that
-it took, the SLVT share, and the scan shift through every chain of the
-ECO's netlist at the new chain lengths.
+Five faults in ``tests/faults/`` must each fail sign-off's testbench check
+(``[[fault]]`` in both grades' sign-off configurations): the flag inverted,
+the flag also set when the last sweep ends exactly at the stop temperature,
+the header register that never takes the flag, header beat 0 without bit
+53, and ``ID`` left at revision 1.
+
+The metal-only change itself, with its spare-cell checks, frozen-layer
+check and scan shift at the new chain lengths, is kept with release 1.3 at
+commit ``3c3a715``.
 
 Known limits of the tests
 -------------------------

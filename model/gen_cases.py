@@ -778,7 +778,7 @@ def main():
     parser.add_argument("--cases", nargs="+", metavar="NAME", help="write only these cases")
     args = parser.parse_args()
 
-    # tests/cases holds the release 1.2 results of every case but the flag cases
+    # tests/cases holds the default release's results; another release's go to a folder of their own
     if args.release != model.DEFAULT_RELEASE and os.path.realpath(args.out) == os.path.realpath(ROOT):
         parser.error(f"release {args.release} results go to a folder of their own, give --out")
     return generate(args.out, args.seed, release=args.release, names=args.cases)

@@ -11,7 +11,7 @@ RESET_CONFIG = (0x0100_0000, 0x0000_0100, 0x0000_C000, 0x0000_4000, 0x0000_0020)
 
 # ID register of each release; revision 2 adds the capped flag of header beat 0
 ID_WORDS = {"1.2": 0x5654_0106, "1.3": 0x5654_0206}
-DEFAULT_RELEASE = "1.2"
+DEFAULT_RELEASE = "1.3"
 
 
 def id_word(release=DEFAULT_RELEASE):

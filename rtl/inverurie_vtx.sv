@@ -525,6 +525,7 @@ module inverurie_vtx
   logic        ev_over;
   logic        ev_framing;
   logic        ev_reset_flag;
+  logic        ev_capped;
   logic [31:0] ev_cutoff;
   logic [5:0]  ev_sweeps;
   logic [11:0] ev_sweep_cycles;
@@ -584,6 +585,7 @@ module inverurie_vtx
     .ev_over         (ev_over),
     .ev_framing      (ev_framing),
     .ev_reset_flag   (ev_reset_flag),
+    .ev_capped       (ev_capped),
     .ev_cutoff       (ev_cutoff),
     .ev_sweeps       (ev_sweeps),
     .ev_sweep_cycles (ev_sweep_cycles),
@@ -611,6 +613,7 @@ module inverurie_vtx
     .ev_count        (ev_count),
     .ev_over         (ev_over),
     .ev_framing      (ev_framing),
+    .ev_capped       (ev_capped),
     .ev_cutoff       (ev_cutoff),
     .ev_sweeps       (ev_sweeps),
     .ev_sweep_cycles (ev_sweep_cycles),

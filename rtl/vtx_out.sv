@@ -14,6 +14,7 @@ module vtx_out
   input  logic [8:0]        ev_count,
   input  logic              ev_over,
   input  logic              ev_framing,
+  input  logic              ev_capped,
   input  logic [31:0]       ev_cutoff,
   input  logic [5:0]        ev_sweeps,
   input  logic [11:0]       ev_sweep_cycles,
@@ -58,7 +59,7 @@ module vtx_out
   logic [8:0]        track_total;
   logic [4:0]        vertex_total;
   logic [31:0]       cutoff;
-  logic [52:0]       header0;
+  logic [53:0]       header0;
   logic [53:0]       header1;
   logic [15:0][11:0] vertex_y;
   logic [15:0][16:0] vertex_m0;
@@ -123,7 +124,7 @@ module vtx_out
       track_total <= ev_count;
       vertex_total <= fin_count;
       cutoff <= ev_cutoff;
-      header0 <= {reset_flag, ev_framing, ev_over, ev_sweeps, fin_count, ev_count, event_number, ev_id};
+      header0 <= {ev_capped, reset_flag, ev_framing, ev_over, ev_sweeps, fin_count, ev_count, event_number, ev_id};
       header1 <= {ev_total_cycles, ev_turn_max, ev_turn_cycles, ev_fill_cycles, ev_sweep_cycles};
       vertex_y <= fin_y;
       vertex_m0 <= fin_m0;
@@ -566,7 +567,7 @@ module vtx_out
   always_ff @(posedge gated_clk) begin
     if (emit_advance) begin
       case (phase)
-        HEADER0: emit_beat <= {1'b1, 1'b0, 11'd0, header0};
+        HEADER0: emit_beat <= {1'b1, 1'b0, 10'd0, header0};
         HEADER1: emit_beat <= {1'b0, 1'b0, 10'd0, header1};
         VERTEX: emit_beat <= {1'b0, vertex_last && track_total == 9'd0, 31'd0, vertex_m0[emit_vertex], emit_vertex, vertex_y[emit_vertex]};
         default: emit_beat <= {1'b0, fifo_head[60], 4'd0, fifo_head[59:0]};

@@ -54,7 +54,7 @@ package vtx_pkg;
   localparam logic [31:0] CUTOFF_RESET = 32'h0000_4000;
   localparam logic [5:0] CAP_RESET = 6'd32;
 
-  // block identifier, LANES in the low byte
-  localparam logic [23:0] BLOCK_ID = 24'h5654_01;
+  // block identifier and revision, LANES in the low byte
+  localparam logic [23:0] BLOCK_ID = 24'h5654_02;
 
 endpackage

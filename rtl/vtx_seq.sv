@@ -55,6 +55,7 @@ module vtx_seq
   output logic                  ev_over,
   output logic                  ev_framing,
   output logic                  ev_reset_flag,
+  output logic                  ev_capped,
   output logic [31:0]           ev_cutoff,
   output logic [5:0]            ev_sweeps,
   output logic [11:0]           ev_sweep_cycles,
@@ -476,6 +477,8 @@ module vtx_seq
     ev_over <= slot_over[anneal_slot];
     ev_framing <= slot_framing[anneal_slot];
     ev_reset_flag <= after_reset;
+    // The last sweep's temperature is still held here: the cap ended it
+    ev_capped <= !(temperature <= stop_temperature);
     ev_cutoff <= cutoff;
     ev_sweeps <= sweeps_run;
     ev_sweep_cycles <= sweep_cycles;

@@ -1,4 +1,6 @@
-# Inverurie-VTX sign-off configuration
+# Inverurie-VTX sign-off configuration of the 1.41 GHz speed grade
+# The layout is built at the 1.5 GHz grade's period (signoff/vtx_1500.toml judges it there); this
+# configuration judges the same layout at 709 ps, which the constraints take from VTX_CLK_PERIOD_PS.
 include = "signoff/vtx.limits.toml"
 design = "design.json"
 
@@ -10,10 +12,12 @@ gds = "build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/vtx.sdc"]
+vars = { VTX_CLK_PERIOD_PS = "709" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vtx.sdc"]
+vars = { VTX_CLK_PERIOD_PS = "709" }
 
 [[macro]]
 name = "fakeram7_64x28"
@@ -119,3 +123,24 @@ files = [
   "tests/extra/vtx_gate_tb.sv",
 ]
 plusargs = ["+case=tc_bound"]
+
+# Faults of release 1.3's capped flag and ID: each must fail the testbench, which passes without it
+[[fault]]
+patch = "tests/faults/capped_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/capped_at_stop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/header_bit_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/beat_bit_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_one.patch"
+fails = "bench"

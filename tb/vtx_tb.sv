@@ -16,7 +16,6 @@ module vtx_tb;
   localparam logic [7:0] STATUS = 8'h18;
   localparam logic [7:0] EVENTS = 8'h1C;
   localparam logic [7:0] ID = 8'h20;
-  localparam logic [31:0] ID_VALUE = 32'h5654_0106;
   localparam logic [31:0] RESET_VALUES[5] = '{32'h0100_0000, 32'h0000_0100, 32'h0000_C000, 32'h0000_4000, 32'h0000_0020};
 
   // minimum reset lengths from the interface specification
@@ -29,6 +28,9 @@ module vtx_tb;
   int    seed = 1;
   string test = "workload";
   string case_root = "tests/cases";
+
+  // ID of the release under test
+  logic [31:0] id_value = 32'h5654_0206;
 
   int unsigned random_state = 32'h2545_F491;
   int          errors = 0;
@@ -554,7 +556,7 @@ module vtx_tb;
     apb.access_now(1'b0, T_START, 32'h0, data, slverr, done);
     if (!done || slverr !== 1'b0 || data !== RESET_VALUES[0])
       error($sformatf("first read after presetn: done %0d, apb_pslverr %b, T_START 0x%08h", done, slverr, data));
-    apb_expect(ID, ID_VALUE);
+    apb_expect(ID, id_value);
   endtask
 
   task automatic pick_reset_lead();
@@ -885,7 +887,7 @@ module vtx_tb;
     int          y_first;
 
     // identifier, reset values and counts
-    apb_expect(ID, ID_VALUE);
+    apb_expect(ID, id_value);
     apb_expect(EVENTS, 32'h0);
     apb_read(STATUS, data);
     progress($sformatf("STATUS after reset 0x%08h", data));
@@ -916,7 +918,7 @@ module vtx_tb;
     apb_read(8'hFC, data, 1'b1);
     for (int i = 0; i < 5; i++)
       apb_expect(8'(4 * i), pending[i]);
-    apb_expect(ID, ID_VALUE);
+    apb_expect(ID, id_value);
     apb_expect(EVENTS, 32'h0);
 
     // writes at the ends of each range
@@ -1014,7 +1016,7 @@ module vtx_tb;
     void'(send_packet(0));
     wait_quiet(200_000);
 
-    apb_expect(ID, ID_VALUE);
+    apb_expect(ID, id_value);
     check_status();
   endtask
 
@@ -1234,6 +1236,193 @@ module vtx_tb;
     check_status();
   endtask
 
+  // Capped flag runs
+  localparam int FLAG_HOLD_CYCLES = 6000;
+
+  int flag_ones = 0;
+  int flag_zeros = 0;
+
+  task automatic load_flag_case(input string name);
+    load_case(name);
+    for (int line = 0; line < case_result_lines; line++)
+      if (case_results[line][65]) begin
+        if (case_results[line][53])
+          flag_ones++;
+        else
+          flag_zeros++;
+      end
+  endtask
+
+  task automatic report_flags(input int first);
+    for (int i = first; i < scoreboard.event_count; i++)
+      if (scoreboard.state_of(i) == 4)
+        progress($sformatf("%s: event 0x%06h capped %0d after %0d sweeps", scoreboard.e_name[i], scoreboard.e_id[i],
+                           scoreboard.e_hdr0[i][53], scoreboard.e_hdr0[i][49:44]));
+      else
+        progress($sformatf("%s: event 0x%06h %s", scoreboard.e_name[i], scoreboard.e_id[i],
+                           scoreboard.state_name(scoreboard.state_of(i))));
+  endtask
+
+  task automatic wait_header_offered(input string name);
+    for (int count = 0; count < 50_000; count++) begin
+      @(negedge clk);
+      if (res_tvalid === 1'b1 && res_tuser === 1'b1)
+        return;
+    end
+    error($sformatf("no result header offered for %s", name));
+    finish_run();
+  endtask
+
+  // Stall the result link from the beat after the last beat of the packet being sent
+  task automatic stall_after_packet();
+    for (int count = 0; count < 50_000; count++) begin
+      @(negedge clk);
+      if (res_tvalid === 1'b1 && res_tready === 1'b1 && res_tlast === 1'b1) begin
+        result_link.stall = 1'b1;
+        return;
+      end
+    end
+    error("no result packet ended");
+    finish_run();
+  endtask
+
+  task automatic wait_loaded(input int index);
+    for (int count = 0; count < 50_000 && scoreboard.state_of(index) < 2; count++)
+      @(posedge clk);
+  endtask
+
+  // Two events under two configurations. The first header is held while the second
+  // event loads and anneals, so its flag is decided while the first one is shown.
+  task automatic flag_sequence(input string first, input string second);
+    int first_index;
+    int second_index;
+    int start;
+
+    start = scoreboard.event_count;
+    load_flag_case(first);
+    commit_config(case_config);
+    result_link.stall = 1'b1;
+    first_index = send_packet(0);
+    wait_loaded(first_index);
+    load_flag_case(second);
+    commit_config(case_config);
+    second_index = send_packet(0);
+
+    // hold the first header
+    wait_header_offered(first);
+    progress($sformatf("header of %s held with capped %0d", first, res_tdata[53]));
+    wait_cycles(FLAG_HOLD_CYCLES);
+    if (scoreboard.state_of(first_index) != 2 || scoreboard.state_of(second_index) != 2)
+      error($sformatf("%s is %s and %s is %s at the end of the hold, so the run proves nothing", first,
+                      scoreboard.state_name(scoreboard.state_of(first_index)), second,
+                      scoreboard.state_name(scoreboard.state_of(second_index))));
+    result_link.stall = 1'b0;
+
+    // hold the second header too
+    stall_after_packet();
+    wait_header_offered(second);
+    progress($sformatf("header of %s held with capped %0d", second, res_tdata[53]));
+    wait_cycles(100);
+    result_link.stall = 1'b0;
+    wait_quiet();
+    report_flags(start);
+  endtask
+
+  // Core reset while the first event anneals, then the second event. The second runs
+  // without a commit when it is the same case, on the set sent again after the reset.
+  task automatic flag_reset_annealing(input string first, input string second, input int delay);
+    int index;
+    int start;
+
+    start = scoreboard.event_count;
+    load_flag_case(first);
+    commit_config(case_config);
+    index = send_packet(0);
+    wait_loaded(index);
+    wait_cycles(delay);
+    if (scoreboard.state_of(index) != 2)
+      error($sformatf("%s is %s, not annealing, when the core reset comes", first,
+                      scoreboard.state_name(scoreboard.state_of(index))));
+    progress($sformatf("core reset while %s anneals", first));
+    core_reset();
+    wait_quiet();
+    if (scoreboard.state_of(index) != 5)
+      error($sformatf("%s annealing at the core reset was not discarded", first));
+
+    load_flag_case(second);
+    if (second != first)
+      commit_config(case_config);
+    void'(send_packet(0));
+    wait_quiet();
+    report_flags(start);
+  endtask
+
+  // Core reset while the first header is offered and held, then the second event
+  task automatic flag_reset_held(input string first, input string second);
+    int index;
+    int start;
+
+    start = scoreboard.event_count;
+    load_flag_case(first);
+    commit_config(case_config);
+    result_link.stall = 1'b1;
+    index = send_packet(0);
+    wait_header_offered(first);
+    wait_cycles(20);
+    progress($sformatf("core reset while the header of %s is held with capped %0d", first, res_tdata[53]));
+    core_reset();
+    result_link.stall = 1'b0;
+    wait_quiet();
+    if (scoreboard.state_of(index) != 5)
+      error($sformatf("%s held at the core reset was not discarded", first));
+
+    load_flag_case(second);
+    commit_config(case_config);
+    void'(send_packet(0));
+    wait_quiet();
+    report_flags(start);
+  endtask
+
+  task automatic run_capped();
+    string names[12] = '{"capped_stop", "capped_cap", "capped_cap_early", "capped_both", "capped_one_above",
+                         "capped_one_equal", "capped_max", "capped_max_stop", "capped_max_above", "capped_top",
+                         "capped_top_far", "capped_top_stop"};
+    apb_expect(ID, id_value);
+
+    // each schedule under its own configuration
+    foreach (names[c]) begin
+      int first;
+      int start;
+      first = scoreboard.results_done;
+      start = scoreboard.event_count;
+      load_flag_case(names[c]);
+      commit_config(case_config);
+      send_case();
+      wait_quiet();
+      if (scoreboard.results_done - first != result_count)
+        error($sformatf("%s: %0d results checked, the case holds %0d", names[c], scoreboard.results_done - first,
+                        result_count));
+      report_flags(start);
+    end
+
+    progress("capped event and stop-ended event in turn, headers held");
+    flag_sequence("capped_seq_cap", "capped_seq_stop");
+    flag_sequence("capped_seq_stop", "capped_seq_cap");
+
+    progress("core resets in mid-event");
+    flag_reset_annealing("capped_seq_cap", "capped_seq_stop", 1000);
+    flag_reset_annealing("capped_seq_stop", "capped_seq_cap", 100);
+    flag_reset_annealing("capped_seq_cap", "capped_seq_cap", 1000);
+    flag_reset_held("capped_seq_cap", "capped_seq_stop");
+    flag_reset_held("capped_seq_stop", "capped_seq_cap");
+
+    apb_expect(ID, id_value);
+    progress($sformatf("%0d headers expected with capped 1 and %0d with capped 0", flag_ones, flag_zeros));
+    if (flag_ones == 0 || flag_zeros == 0)
+      error("the cases do not expect both values of the capped flag, so the run proves nothing");
+    check_status();
+  endtask
+
   // Start-up and dispatch
   initial begin
     real high_ns;
@@ -1241,11 +1430,13 @@ module vtx_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("id=%h", id_value));
     random_state = random_state ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
     high_ns = $floor(period_ns * 500.0) / 1000.0;
-    $display("vtx_tb: test %s, seed %0d, clk %0.3f ns, pclk %0.1f ns", test, seed, period_ns, PCLK_PERIOD_NS);
+    $display("vtx_tb: test %s, seed %0d, clk %0.3f ns, pclk %0.1f ns, cases %s, ID 0x%08h", test, seed, period_ns,
+             PCLK_PERIOD_NS, case_root, id_value);
 
     fork
       forever begin
@@ -1288,8 +1479,10 @@ module vtx_tb;
         run_dr4();
       end
       "review": begin
-        watchdog.limit = 200_000;
+        // release 1.3: the review run also takes the capped flag's cases and sequences
+        watchdog.limit = 500_000;
         run_review();
+        run_capped();
       end
       "stress": begin
         watchdog.limit = 800_000;
@@ -1306,6 +1499,10 @@ module vtx_tb;
       "resets": begin
         watchdog.limit = 400_000;
         run_resets();
+      end
+      "capped": begin
+        watchdog.limit = 300_000;
+        run_capped();
       end
       default: error($sformatf("unknown test %s", test));
     endcase

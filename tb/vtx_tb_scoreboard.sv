@@ -420,8 +420,8 @@ module vtx_tb_scoreboard #(
       error($sformatf("event 0x%06h: event number %0d, expected %0d", id, beat[29:22], results_since_reset & 255));
     if (beat[52] != first_after_reset)
       error($sformatf("event 0x%06h: reset flag %0d, expected %0d", id, beat[52], first_after_reset));
-    if (beat[63:53] != 0)
-      error($sformatf("event 0x%06h: header beat 0 bits [63:53] not zero", id));
+    if (beat[63:54] != 0)
+      error($sformatf("event 0x%06h: header beat 0 bits [63:54] not zero", id));
     first_after_reset = 1'b0;
     results_since_reset++;
   endfunction
