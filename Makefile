@@ -141,7 +141,7 @@ final: $(FLOW_DIR)/final.gds runs/layout.png
 # Each mode's constraints are written first, since both timing models come from the functional
 # ones. The fast session waits for the slow one, so that the two never load the layout side by side.
 VIEW_DIR := $(FLOW_DIR)/views
-VIEW_MODES := func shift
+VIEW_MODES := func_1500 func_1410 shift
 $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_final.odb
 $(foreach mode,$(VIEW_MODES),$(eval $(call stamp,12_sdc_$(mode),flow/views_sdc.tcl flow/kit.tcl $(SDC) $(FLOW_DIR)/final.v)))
 
@@ -149,7 +149,7 @@ $(VIEW_DIR)/inverurie_vtx_%.sdc: $(STAMPS)/12_sdc_%.sha
 	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl > $(FLOW_DIR)/12_sdc_$*.log 2>&1
 	@grep '^views:' $(FLOW_DIR)/12_sdc_$*.log
 
-VIEW_INPUTS := flow/views.tcl $(VIEW_DIR)/inverurie_vtx_func.sdc $(FLOW_DIR)/11_final.odb
+VIEW_INPUTS := flow/views.tcl $(VIEW_DIR)/inverurie_vtx_func_1500.sdc $(FLOW_DIR)/11_final.odb
 $(eval $(call stamp,12_views_ss,$(VIEW_INPUTS)))
 $(eval $(call stamp,12_views_ff,$(VIEW_INPUTS)))
 
@@ -207,7 +207,7 @@ test: $(FLOW_DIR)/4_scan_swap.odb $(FLOW_DIR)/7_spares.odb
 
 # Sign-off of constraints and taps on the placed design
 signoff-early: $(FLOW_DIR)/7_place.odb
-	signoff run signoff/vtx.toml --early $(FLOW_DIR)/7_place.def --out build/signoff-early
+	signoff run signoff/vtx_1500.toml --early $(FLOW_DIR)/7_place.def --out build/signoff-early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -217,8 +217,20 @@ FORCE:
 .PHONY: all synth floorplan taps pdn scan_swap global_place scan_stitch place spares report cts shift_hold groute route final check-floorplan test \
 	signoff-early clean-flow FORCE
 
+# Speed grades of the one layout: 1500 (666 ps, the layout's own) or 1410 (709 ps)
+GRADE ?= 1500
+ifeq ($(GRADE),1500)
+GRADE_CONFIG := signoff/vtx_1500.toml
+GRADE_PERIOD := 666
+else ifeq ($(GRADE),1410)
+GRADE_CONFIG := signoff/vtx.toml
+GRADE_PERIOD := 709
+else
+$(error GRADE must be 1500 or 1410, not $(GRADE))
+endif
+
 # Own checks on the routed block, next to a whole sign-off run
-SIGNOFF_OUT ?= build/signoff/vtx
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(GRADE_CONFIG)))
 WORKLOAD_LOG ?= $(SIGNOFF_OUT)/bench/run.test=workload.log
 LOOP_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 CHECKS_DIR := build/checks
@@ -234,27 +246,39 @@ check-sweeps:
 # Excerpts of the loop paths and the sweep check for runs/, named by the commit they come from
 RUN ?= $(shell git rev-parse --short HEAD)
 excerpts:
-	python3 scripts/excerpt_reports.py $(RUN) $(CHECKS_DIR)/loop $(CHECKS_DIR)/sweeps.txt runs
+	python3 scripts/excerpt_reports.py $(RUN) $(CHECKS_DIR)/sweeps.txt runs $(CHECKS_DIR)/loop_1500 $(CHECKS_DIR)/loop_1410
 
+# The accumulator loop at SS and FF at one grade's period
+LOOP_DIR := $(CHECKS_DIR)/loop_$(GRADE)
 loop-report: $(FLOW_DIR)/final.gds
-	@mkdir -p $(CHECKS_DIR)/loop
+	@mkdir -p $(LOOP_DIR)
 	for corner in SS FF; do \
 	  LOOP_CORNER=$$corner LOOP_DEF=$(FLOW_DIR)/final.def LOOP_SPEF=$(LOOP_SPEF_DIR)/$$corner.spef LOOP_SDC=$(SDC) \
-	    LOOP_OUT=$(CHECKS_DIR)/loop/$$corner.rpt openroad -no_splash -exit scripts/report_loop.tcl \
-	    > $(CHECKS_DIR)/loop/$$corner.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL)  ' $(CHECKS_DIR)/loop/$$corner.log; \
+	    VTX_CLK_PERIOD_PS=$(GRADE_PERIOD) LOOP_OUT=$(LOOP_DIR)/$$corner.rpt openroad -no_splash -exit scripts/report_loop.tcl \
+	    > $(LOOP_DIR)/$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)  ' $(LOOP_DIR)/$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# Clock skew of clk at the registers at SS, on sign-off's parasitics
+SKEW_LIMIT_PS := 45
+SKEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+skew-report: $(FLOW_DIR)/final.gds
+	@mkdir -p $(CHECKS_DIR)/skew
+	SKEW_DEF=$(FLOW_DIR)/final.def SKEW_SPEF=$(SKEW_SPEF_DIR)/SS.spef SKEW_SDC=$(SDC) SKEW_CORNER=SS \
+	  SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_OUT=$(CHECKS_DIR)/skew/SS.rpt \
+	  openroad -no_splash -exit scripts/report_skew.tcl > $(CHECKS_DIR)/skew/SS.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)  ' $(CHECKS_DIR)/skew/SS.log; exit $$status
 
 # Whole sign-off run, alone, then the own checks; RECORD=1 writes runs/signoff.csv
 SIGNOFF_JOBS ?= 4
 signoff-run: $(FLOW_DIR)/final.gds
-	signoff run signoff/vtx.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 
 signoff:
 	python3 scripts/ci_steps.py signoff
 
-.PHONY: check-vt check-sweeps excerpts loop-report signoff-run signoff
+.PHONY: check-vt check-sweeps excerpts loop-report skew-report signoff-run signoff
 
 # Model tests
 model-test:
@@ -281,80 +305,3 @@ ci:
 	python3 scripts/ci_steps.py
 
 .PHONY: model-test unit-test bench4 signoff-function ci
-
-# Release 1.3: the patch on a copy of the sources, and the metal-only ECO of release 1.2's layout
-# The copy is made afresh whenever the patch or a patched source changes. Every case's
-# expected result is written again there by the patched model.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_PATCH := eco/release_1_3.patch
-ECO_COPIED := rtl model tb doc tests/cases tests/extra design.json
-ECO_INPUTS := $(ECO_PATCH) scripts/eco_copy.py $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort)
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_LISTED))
-ECO_NETLIST := $(ECO_DIR)/synth/synth.v
-
-$(eval $(call stamp,eco_src,$(ECO_INPUTS)))
-$(ECO_DIR)/design.json: $(STAMPS)/eco_src.sha
-	python3 scripts/eco_copy.py $(ECO_PATCH) $(ECO_SRC) $@ $(ECO_COPIED)
-
-$(ECO_RTL): $(ECO_DIR)/design.json
-$(eval $(call stamp,eco_synth,$(ECO_DIR)/design.json $(ECO_RTL) tools/synth.tcl $(SDC),LANES=$(LANES)))
-$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
-	@mkdir -p $(dir $@)
-	SYNTH_TOP=inverurie_vtx SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(SDC) SYNTH_OUT=$(dir $@) \
-	  SYNTH_LANES=$(LANES) SIGNOFF_MODE=func $(SYNTHESIZE) > $(dir $@)synth.log 2>&1
-
-# The ECO itself, on release 1.2's routed database and chain list
-$(eval $(call stamp,eco_layout,flow/eco.tcl $(CORNERS_KIT) $(FLOW_DIR)/11_final.odb $(FLOW_DIR)/reports/scan_chains.txt))
-$(ECO_FLOW)/11_final.odb: $(STAMPS)/eco_layout.sha
-	@mkdir -p $(ECO_FLOW)/reports
-	ECO_BEFORE=1 ECO_BASE=$(FLOW_DIR)/11_final.odb ECO_BASE_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt FLOW_DIR=$(ECO_FLOW) \
-	  $(LAYOUT) flow/eco.tcl > $(ECO_FLOW)/eco_before.log 2>&1
-	ECO_BASE=$(FLOW_DIR)/11_final.odb ECO_BASE_CHAINS=$(FLOW_DIR)/reports/scan_chains.txt FLOW_DIR=$(ECO_FLOW) \
-	  $(LAYOUT) flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1
-	@grep -E '^eco: ' $(ECO_FLOW)/eco.log
-	@cat $(ECO_FLOW)/reports/eco_points.txt
-	@grep -q '^0$$' $(ECO_FLOW)/reports/eco_route.violations || { echo "eco: router violations left"; exit 1; }
-$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/11_final.odb
-$(eval $(call stamp,eco_gds,flow/gds_merge.py $(ECO_FLOW)/final.def))
-$(ECO_FLOW)/final.gds: $(STAMPS)/eco_gds.sha
-	$(PYTHON_EXE) flow/gds_merge.py $(ECO_FLOW)/final.def $@ > $(ECO_FLOW)/gds.log 2>&1
-	@tail -2 $(ECO_FLOW)/gds.log
-
-# The ECO's views, one mode or corner a session, as release 1.2's
-ECO_VIEW_DIR := $(ECO_FLOW)/views
-$(ECO_VIEW_DIR)/inverurie_vtx_%.sdc: $(ECO_FLOW)/final.v flow/views_sdc.tcl
-	VIEW_MODE=$* FLOW_DIR=$(ECO_FLOW) $(LAYOUT) flow/views_sdc.tcl > $(ECO_FLOW)/views_sdc_$*.log 2>&1
-	@grep '^views:' $(ECO_FLOW)/views_sdc_$*.log
-$(ECO_VIEW_DIR)/inverurie_vtx_ss.lib: $(ECO_VIEW_DIR)/inverurie_vtx_func.sdc $(ECO_FLOW)/11_final.odb flow/views.tcl
-	VIEW_CORNER=ss FLOW_DIR=$(ECO_FLOW) $(LAYOUT) flow/views.tcl > $(ECO_FLOW)/views_ss.log 2>&1
-	@grep '^views:' $(ECO_FLOW)/views_ss.log
-$(ECO_VIEW_DIR)/inverurie_vtx_ff.lib: $(ECO_VIEW_DIR)/inverurie_vtx_ss.lib
-	VIEW_CORNER=ff FLOW_DIR=$(ECO_FLOW) $(LAYOUT) flow/views.tcl > $(ECO_FLOW)/views_ff.log 2>&1
-	@grep '^views:' $(ECO_FLOW)/views_ff.log
-
-eco-src: $(ECO_DIR)/design.json
-eco-synth: $(ECO_NETLIST)
-eco-layout: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
-eco-views: $(ECO_VIEW_DIR)/inverurie_vtx_ff.lib $(ECO_VIEW_DIR)/inverurie_vtx_shift.sdc
-
-ECO_SIGNOFF_OUT ?= build/signoff/vtx_eco
-eco-signoff-run: eco-layout
-	signoff run signoff/vtx_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(if $(RECORD),--record)
-
-# The patched sources' lock, design and testbench by sign-off, as CI runs them
-eco-function: eco-src
-	signoff run signoff/vtx_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-eco-function
-
-# Sign-off's DRC judges a draw of windows. Further draws for the ECO's wires, each in a folder of its
-# own (make eco-drc-seed-1), and the share of the changed nets' wire that the judged windows drew
-eco-drc-seed-%: eco-layout
-	signoff run signoff/vtx_eco.toml --only drc --seed $* -j $(SIGNOFF_JOBS) --out build/signoff-eco-drc-seed$*
-ECO_DRC_DIRS ?= $(ECO_SIGNOFF_OUT)/drc $(wildcard build/signoff-eco-drc-seed*/drc)
-eco-drc-windows:
-	@mkdir -p build/checks/eco
-	$(PYTHON_EXE) scripts/eco_drc_windows.py $(ECO_FLOW)/final.def $(ECO_FLOW)/reports/eco_nets.txt $(ECO_DRC_DIRS) \
-	  > build/checks/eco/drc_windows.txt; status=$$?; tail -1 build/checks/eco/drc_windows.txt; exit $$status
-
-.PHONY: eco-src eco-synth eco-layout eco-views eco-signoff-run eco-function eco-drc-windows

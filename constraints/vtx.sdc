@@ -10,8 +10,18 @@ if {$mode ni {func shift}} {
 }
 
 # Core clock
+# The functional period comes from one variable. The layout is built at the 1.5 GHz grade's 666 ps;
+# sign-off judges the same layout at each grade's period, which its configuration passes in
+# VTX_CLK_PERIOD_PS (709 for the 1.41 GHz grade, 666 for the 1.5 GHz grade).
+set clk_func_period 666
+if {[info exists ::env(VTX_CLK_PERIOD_PS)] && $::env(VTX_CLK_PERIOD_PS) ne ""} {
+  set clk_func_period $::env(VTX_CLK_PERIOD_PS)
+}
+if {![string is double -strict $clk_func_period] || $clk_func_period <= 0} {
+  error "vtx.sdc: VTX_CLK_PERIOD_PS is not a period: $clk_func_period"
+}
 if {$mode eq "func"} {
-  set clk_period 709
+  set clk_period $clk_func_period
 } else {
   set clk_period 10000
 }

@@ -173,7 +173,7 @@ puts "views: parasitics of $corner written"
 # Read the hand-off constraints of the functional mode
 # They carry no input driver, since a driver's delay would enter every arc of the model and the
 # top drives the ports with its own cells. Their clocks are propagated through the built tree.
-read_sdc $view_dir/${design}_func.sdc
+read_sdc $view_dir/${design}_func_1500.sdc
 
 # Read the parasitics again, since the SDC sets the output loads after them
 read_spef $view_dir/${design}_$corner.spef

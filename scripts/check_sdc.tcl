@@ -6,7 +6,7 @@ set sdc_file $::env(CHECK_SDC)
 set netlist $::env(CHECK_NETLIST)
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
-if {$mode ni {func shift}} {
+if {$mode ni {func_1500 func_1410 shift}} {
   puts "check: unknown mode $mode"
   exit 2
 }
@@ -18,8 +18,8 @@ foreach file [list $sdc_file $netlist] {
 }
 
 # Targets of each mode
-set clk_period [dict get {func 709 shift 10000} $mode]
-set test_value [dict get {func 0 shift 1} $mode]
+set clk_period [dict get {func_1500 666 func_1410 709 shift 10000} $mode]
+set test_value [dict get {func_1500 0 func_1410 0 shift 1} $mode]
 set pclk_period 10000
 
 set passed 0

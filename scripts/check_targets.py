@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Project targets of releases 1.2 and 1.3 on sign-off's report: power at the workload and routed setup margin."""
+"""Project targets of release 2.0 on sign-off's report of one speed grade: power at the workload and routed setup margin."""
 
 import argparse
 import json
@@ -8,10 +8,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Release 1.1 drew 112.2 mW at the workload, and spares may add 1%; the routed margin is 5% of
-# the 709 ps period
-POWER_LIMIT_MW = 113.3
-SETUP_MARGIN_NS = 0.035
+# Release 1.2 drew 111.2 mW at 1.41 GHz: its energy per cycle at 1.5 GHz, plus 3%, is 121.8 mW.
+# The routed margin is the same 20 ps at each grade; power is judged at the 1.5 GHz grade and
+# only reported at the 1.41 GHz grade, whose rows end in -1410.
+POWER_LIMIT_MW = 121.8
+SETUP_MARGIN_NS = 0.020
 SETUP_FIGURES = ["setup_slack_func_SS_ns", "setup_slack_shift_SS_ns"]
 
 
@@ -39,7 +40,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", nargs="?", default=str(ROOT / "build/signoff/vtx/report.json"))
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"))
-    parser.add_argument("--rows", default="", help="prefix of the pending rows, eco- for the ECO's")
+    parser.add_argument("--grade", default="1500", choices=["1500", "1410"])
+    parser.add_argument("--rows", default="", help="prefix of the pending rows")
     arguments = parser.parse_args()
 
     print(f"targets: reading {arguments.report}")
@@ -53,11 +55,17 @@ def main():
         return 2
 
     keys = pending_keys(Path(arguments.pending))
-    ok = judge("power at the workload", f"{power:.1f} mW ({leakage:.2f} mW leakage) against {POWER_LIMIT_MW} mW",
-               power <= POWER_LIMIT_MW, arguments.rows + "power-workload", keys)
+    suffix = "" if arguments.grade == "1500" else "-" + arguments.grade
+    print(f"targets: {arguments.grade} grade")
+    if arguments.grade == "1500":
+        ok = judge("power at the workload", f"{power:.1f} mW ({leakage:.2f} mW leakage) against {POWER_LIMIT_MW} mW",
+                   power <= POWER_LIMIT_MW, arguments.rows + "power-workload", keys)
+    else:
+        print(f"targets: power at the workload {power:.1f} mW ({leakage:.2f} mW leakage), reported only")
+        ok = True
     worst = min(setups)
     ok &= judge("routed setup at SS in both modes", f"{worst * 1000:.1f} ps against {SETUP_MARGIN_NS * 1000:.0f} ps",
-                worst >= SETUP_MARGIN_NS, arguments.rows + "route-margin", keys)
+                worst >= SETUP_MARGIN_NS, arguments.rows + "route-margin" + suffix, keys)
     print(f"targets: {'PASS' if ok else 'FAIL'}")
     return 0 if ok else 1
 

@@ -28,8 +28,6 @@ KEEP_SYNTH = ["-o", f"{FLOW}/synth/synth.v"]
 KEEP_PLACED = ["-o", f"{FLOW}/4_scan_swap.odb", "-o", f"{FLOW}/7_place.odb", "-o", f"{FLOW}/7_spares.odb"]
 KEEP_FINAL = ["-o", f"{FLOW}/11_final.odb", "-o", f"{FLOW}/final.gds"]
 ROUTED_NETLIST = ["CHECK_STAGE=final", "CHECK_TARGET=final"]
-ECO_DIR = "build/eco"
-ECO_DESIGN = f"{ECO_DIR}/design.json"
 
 
 class Step:
@@ -86,51 +84,31 @@ CI_STEPS = [
     Step("vt", "SLVT share of the routed netlist", ["make", "-o", f"{FLOW}/final.gds", "check-vt"], ("route",)),
     Step("picture", "layout picture", ["make", "-o", f"{FLOW}/11_final.odb", "runs/layout.png"], ("route",)),
     Step("model", "model tests", ["make", "model-test"]),
-    # Release 1.3: the patch on a copy of the sources, the patched testbench by sign-off, and the
-    # metal-only ECO on the routed layout with its frozen-layer and equivalence checks
-    Step("eco_src", "release 1.3: patch on a copy of the sources", ["make", "eco-src"]),
-    Step("eco_function", "release 1.3: lock, design and testbench by sign-off",
-         ["make", "-o", ECO_DESIGN, "eco-function", f"SIGNOFF_JOBS={SMALL_THREADS}"], ("eco_src",), SMALL_THREADS),
-    Step("eco_synth", "release 1.3: synthesis of the patched sources",
-         ["make", "-o", ECO_DESIGN, "eco-synth"], ("eco_src",), LAYOUT_THREADS),
-    Step("eco_layout", "release 1.3: metal-only ECO on the routed layout",
-         ["make", *KEEP_FINAL, "-o", ECO_DESIGN, "-o", f"{ECO_DIR}/synth/synth.v", "eco-layout"],
-         ("gds", "eco_synth"), LAYOUT_THREADS),
-    Step("eco_checks", "release 1.3: spares, chains, SLVT share and scan shift of the ECO's netlist",
-         ["make", "-o", "eco-layout", "eco-checks", f"THREADS={CHECK_THREADS}"], ("eco_layout",), CHECK_THREADS),
-    Step("eco_layout_signoff", "release 1.3: frozen layers and equivalence of the ECO by sign-off",
-         ["signoff", "run", "signoff/vtx_eco.toml", "--only", "frozen,equiv", "-j", str(CHECK_THREADS),
-          "--out", "build/signoff-eco-layout"], ("eco_layout",), CHECK_THREADS),
 ]
 
-# The whole build from a clean checkout: release 1.2's layout, release 1.3's patch and ECO on it,
-# one whole sign-off run of each side by side, then the own scripts on each
-ECO_SIGNOFF = "build/signoff/vtx_eco"
+# The whole build from a clean checkout: the layout, one whole sign-off run of each speed grade side
+# by side on it, then the own scripts on each
+SIGNOFF_1500 = "build/signoff/vtx_1500"
 SIGNOFF_STEPS = [
     ("flow through detailed routing and the GDS", ["make", "final"]),
-    ("release 1.3: patched sources and their synthesis", ["make", "eco-src", "eco-synth"]),
-    ("release 1.3: ECO on release 1.2's routed layout", ["make", "eco-layout"]),
-    ("whole sign-off runs of releases 1.2 and 1.3", "signoff"),
-    ("power and routed margin against the project's targets", ["python3", "scripts/check_targets.py"]),
+    ("whole sign-off runs of the 1.41 GHz and 1.5 GHz grades", "signoff"),
+    ("1.41 GHz grade: power and routed margin against the project's targets",
+     ["python3", "scripts/check_targets.py", "build/signoff/vtx/report.json", "--grade", "1410"]),
+    ("1.5 GHz grade: power and routed margin against the project's targets",
+     ["python3", "scripts/check_targets.py", f"{SIGNOFF_1500}/report.json", "--grade", "1500"]),
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("SLVT share of the routed netlist", ["make", "check-vt"]),
+    ("clock skew at the registers on sign-off's parasitics", ["make", "skew-report", f"SKEW_SPEF_DIR={SIGNOFF_1500}/parasitics"]),
     ("sweep cycles of the workload run against the formula", ["make", "check-sweeps"]),
-    ("accumulator loop at SS and FF", ["make", "loop-report"]),
+    ("1.41 GHz grade: accumulator loop at SS and FF", ["make", "loop-report", "GRADE=1410"]),
+    ("1.5 GHz grade: accumulator loop at SS and FF",
+     ["make", "loop-report", "GRADE=1500", f"LOOP_SPEF_DIR={SIGNOFF_1500}/parasitics"]),
     ("loop and sweep excerpts for runs/", ["make", "excerpts"]),
     ("scan shift through every chain of the routed netlist",
      ["make", "scan-sim", "CHECK_STAGE=final", "CHECK_TARGET=final"]),
     ("four-state run after reset", "xprop"),
     ("testbench runs from unknown start values", ["make", "bench4"]),
     ("hand-off views", ["make", "views"]),
-    ("release 1.3: power and routed margin against the targets",
-     ["python3", "scripts/check_targets.py", f"{ECO_SIGNOFF}/report.json", "--rows", "eco-"]),
-    ("release 1.3: spares, chains, SLVT share and scan shift of the ECO's netlist", ["make", "eco-checks"]),
-    ("release 1.3: sweep cycles of the workload run against the formula",
-     ["make", "check-sweeps", f"WORKLOAD_LOG={ECO_SIGNOFF}/bench/run.test=workload,cases=cases.log"]),
-    ("release 1.3: accumulator loop at SS and FF",
-     ["make", "loop-report", "FLOW_DIR=build/eco/flow", f"LOOP_SPEF_DIR={ECO_SIGNOFF}/parasitics",
-      "CHECKS_DIR=build/checks/eco", "-o", "build/eco/flow/final.gds"]),
-    ("release 1.3: hand-off views", ["make", "eco-views"]),
 ]
 
 
@@ -224,11 +202,10 @@ def check_xprop(make_arguments=()):
 
 
 def whole_signoff():
-    # Both releases' runs side by side, each on four jobs; each is judged by its verdict line:
+    # Both grades' runs side by side, each on four jobs; each is judged by its verdict line:
     # only PASS passes, OPEN passes while the rows stand
     jobs = os.environ.get("SIGNOFF_JOBS", "4")
-    runs = [("vtx", ["make", "signoff-run", f"SIGNOFF_JOBS={jobs}"]),
-            ("vtx_eco", ["make", "-o", "eco-layout", "eco-signoff-run", f"SIGNOFF_JOBS={jobs}"])]
+    runs = [(grade, ["make", "signoff-run", f"GRADE={grade}", f"SIGNOFF_JOBS={jobs}"]) for grade in ("1410", "1500")]
     LOG_DIR.mkdir(parents=True, exist_ok=True)
     processes = []
     for name, command in runs:

@@ -50,7 +50,8 @@ if {[llength $from] == 0 || [llength $to] == 0} {
   exit 2
 }
 set out [open $out_file w]
-puts $out "Accumulator loop at $corner, [llength $to] entry data pins, DEF $def_file, SPEF $spef_file"
+set period [get_property [get_clocks clk] period]
+puts $out "Accumulator loop at $corner, clk period [format %.0f $period] ps, [llength $to] entry data pins, DEF $def_file, SPEF $spef_file"
 close $out
 set misses 0
 foreach kind {max min} {
@@ -64,8 +65,8 @@ foreach kind {max min} {
   if {$worst < 0} {
     incr misses
   }
-  puts [format "%s  accumulator loop at %s: worst %s slack %.1f ps over %d paths" $verdict $corner $kind $worst \
-    [llength $paths]]
+  puts [format "%s  accumulator loop at %s, %.0f ps: worst %s slack %.1f ps over %d paths" $verdict $corner $period $kind \
+    $worst [llength $paths]]
   set out [open $out_file a]
   puts $out [format "worst %s slack %.1f ps" $kind $worst]
   close $out

@@ -101,9 +101,9 @@ loop_report $work/loop_bad/SS.rpt SS "max min"
 loop_report $work/loop_bad/FF.rpt FF "max"
 printf 'PASS  sweep_cycles_1 64\n1 passed, 0 failed\n' > $work/sweeps_good.txt
 printf 'PASS  sweep_cycles_1 64\n' > $work/sweeps_cut.txt
-expect 0 excerpts_good python3 scripts/excerpt_reports.py test $work/loop_good $work/sweeps_good.txt $work/out_good
-expect 1 excerpts_no_hold python3 scripts/excerpt_reports.py test $work/loop_bad $work/sweeps_good.txt $work/out_bad
-expect 1 excerpts_no_verdict python3 scripts/excerpt_reports.py test $work/loop_good $work/sweeps_cut.txt $work/out_cut
+expect 0 excerpts_good python3 scripts/excerpt_reports.py test $work/sweeps_good.txt $work/out_good $work/loop_good
+expect 1 excerpts_no_hold python3 scripts/excerpt_reports.py test $work/sweeps_good.txt $work/out_bad $work/loop_good $work/loop_bad
+expect 1 excerpts_no_verdict python3 scripts/excerpt_reports.py test $work/sweeps_cut.txt $work/out_cut $work/loop_good
 
 # Targets: power and routed margin met pass, each miss fails unless its pending row stands
 echo "checks: project targets"
@@ -114,20 +114,25 @@ report() {
 }
 report $work/targets_good.json 112.2 0.049
 report $work/targets_power.json 121.9 0.049
-report $work/targets_margin.json 112.2 0.030
-report $work/targets_spares.json 113.5 0.049
+report $work/targets_margin.json 112.2 0.015
+report $work/targets_edge.json 121.9 0.049
 echo '{"figures": {"power_mw": 112.2}}' > $work/targets_cut.json
 : > $work/pending_none
 echo "power-workload   power above the target" > $work/pending_power
-echo "eco-power-workload   power above the target" > $work/pending_eco
+echo "old-power-workload   power above the target" > $work/pending_old
+echo "route-margin-1410   margin below the target" > $work/pending_margin_1410
 expect 0 targets_good python3 scripts/check_targets.py $work/targets_good.json --pending $work/pending_none
 expect 1 targets_power python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_none
 expect 0 targets_power_listed python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_power
 expect 1 targets_stale_row python3 scripts/check_targets.py $work/targets_good.json --pending $work/pending_power
 expect 1 targets_margin python3 scripts/check_targets.py $work/targets_margin.json --pending $work/pending_none
-expect 1 targets_spares_power python3 scripts/check_targets.py $work/targets_spares.json --pending $work/pending_none
-expect 0 targets_eco_row python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_eco --rows eco-
-expect 1 targets_eco_other_row python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_power --rows eco-
+expect 1 targets_edge_power python3 scripts/check_targets.py $work/targets_edge.json --pending $work/pending_none
+expect 0 targets_prefixed_row python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_old --rows old-
+expect 1 targets_other_row python3 scripts/check_targets.py $work/targets_power.json --pending $work/pending_power --rows old-
+expect 0 targets_1410_power_reported python3 scripts/check_targets.py $work/targets_power.json --grade 1410 --pending $work/pending_none
+expect 1 targets_1410_margin python3 scripts/check_targets.py $work/targets_margin.json --grade 1410 --pending $work/pending_none
+expect 0 targets_1410_margin_listed python3 scripts/check_targets.py $work/targets_margin.json --grade 1410 --pending $work/pending_margin_1410
+expect 1 targets_1410_row_not_1500 python3 scripts/check_targets.py $work/targets_margin.json --pending $work/pending_margin_1410
 expect 2 targets_cut python3 scripts/check_targets.py $work/targets_cut.json --pending $work/pending_none
 expect 2 targets_missing python3 scripts/check_targets.py $work/none.json --pending $work/pending_none
 

@@ -10,7 +10,7 @@ mkdir -p $work
 passed=0
 failed=0
 
-for file in $netlist $views/inverurie_vtx_func.sdc $views/inverurie_vtx_shift.sdc; do
+for file in $netlist $views/inverurie_vtx_func_1500.sdc $views/inverurie_vtx_func_1410.sdc $views/inverurie_vtx_shift.sdc; do
   if [ ! -f $file ]; then
     echo "SDC test: $file is missing; run 'make views' first"
     echo "0 passed, 1 failed"
@@ -44,13 +44,16 @@ expect() {
 
 # The written constraints must pass in their own mode
 echo "SDC test: checking the written constraints"
-check func $views/inverurie_vtx_func.sdc 0 $work/func.log
+check func_1500 $views/inverurie_vtx_func_1500.sdc 0 $work/func_1500.log
+check func_1410 $views/inverurie_vtx_func_1410.sdc 0 $work/func_1410.log
 check shift $views/inverurie_vtx_shift.sdc 0 $work/shift.log
 
-# The shift constraints must fail as functional ones
-check func $views/inverurie_vtx_shift.sdc 1 $work/shift_as_func.log
+# The shift constraints must fail as functional ones, and each grade as the other
+check func_1410 $views/inverurie_vtx_shift.sdc 1 $work/shift_as_func.log
 expect $work/shift_as_func.log "FAIL  clk period 709 ps"
 expect $work/shift_as_func.log "FAIL  scan_en held at 0"
+check func_1500 $views/inverurie_vtx_func_1410.sdc 1 $work/1410_as_1500.log
+expect $work/1410_as_1500.log "FAIL  clk period 666 ps"
 
 # A sourced helper, a reference pin and a port that the netlist lacks must each fail
 echo "SDC test: planting faults"
@@ -59,9 +62,9 @@ echo "SDC test: planting faults"
   echo "source /opt/signoff/sdc.tcl"
   echo "set_input_delay 355.0000 -clock [get_clocks {clk}] -max [get_ports {trk2_tvalid}]"
   sed -e '0,/set_input_delay 355.0000 -clock \[get_clocks {clk}\] -max/s//set_input_delay 355.0000 -clock [get_clocks {clk}] -reference_pin [get_pins {u_seq\/CLK}] -max/' \
-    $views/inverurie_vtx_func.sdc
+    $views/inverurie_vtx_func_1500.sdc
 } > $work/bad.sdc
-check func $work/bad.sdc 1 $work/bad.log
+check func_1500 $work/bad.sdc 1 $work/bad.log
 expect $work/bad.log "FAIL  no file sourced"
 expect $work/bad.log "FAIL  no variable, expression or reference pin"
 expect $work/bad.log "FAIL  SDC reads without error"
