@@ -120,13 +120,22 @@ proc nearest_in_row {y x0 width} {
     lassign $span span_start span_end
     set right [expr {min($span_start, [$box xMax])}]
     if {$right - $left >= $width} {
-      # Put the cell as near x0 as the span and the site grid allow
-      set x [expr {max($left, min($x0 - $width / 2, $right - $width))}]
-      set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
-      if {$x + $width > $right} {
-        set x [expr {$origin + (($right - $width - $origin) / $site) * $site}]
+      # Try the place nearest x0 that the span and the site grid allow, then the places flush
+      # with a band's edge, since a cell may not stand partly inside a band
+      set wanted [list [expr {$x0 - $width / 2}]]
+      foreach edge $::band_edges {
+        lappend wanted $edge [expr {$edge - $width}]
       }
-      if {$x >= $left} {
+      foreach x $wanted {
+        set x [expr {max($left, min($x, $right - $width))}]
+        set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+        if {$x + $width > $right} {
+          set x [expr {$origin + (($right - $width - $origin) / $site) * $site}]
+        }
+        if {$x < $left || [barred_at $x $y [expr {$x + $width}] [expr {$y + $::row_height}]]
+            || [straddles_band $x $y [expr {$x + $width}] [expr {$y + $::row_height}]]} {
+          continue
+        }
         set cost [expr {abs($x + $width / 2 - $x0)}]
         if {$best eq "" || $cost < $best_cost} {
           set best $x
@@ -159,6 +168,36 @@ proc region_at {x y} {
   return NULL
 }
 
+# Left and right edges of the lane bands
+set band_edges {}
+foreach region [$block getRegions] {
+  foreach boundary [$region getBoundaries] {
+    lappend band_edges [$boundary xMin] [$boundary xMax]
+  }
+}
+set band_edges [lsort -integer -unique $band_edges]
+
+# Tell whether a cell would stand partly inside a lane band, which the legalizer rejects
+# The legalizer takes a cell as inside a band only when one rectangle of the band holds it whole.
+proc straddles_band {x1 y1 x2 y2} {
+  foreach region [[ord::get_db_block] getRegions] {
+    set overlaps 0
+    set inside 0
+    foreach boundary [$region getBoundaries] {
+      if {$x1 < [$boundary xMax] && $x2 > [$boundary xMin] && $y1 < [$boundary yMax] && $y2 > [$boundary yMin]} {
+        set overlaps 1
+      }
+      if {$x1 >= [$boundary xMin] && $x2 <= [$boundary xMax] && $y1 >= [$boundary yMin] && $y2 <= [$boundary yMax]} {
+        set inside 1
+      }
+    }
+    if {$overlaps && !$inside} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Put one cell in the free sites nearest the point, on the rows within the search radius,
 # outside the barred areas; returns the cell's lower-left corner
 proc place_near {inst x0 y0} {
@@ -173,7 +212,7 @@ proc place_near {inst x0 y0} {
       continue
     }
     set x [nearest_in_row $y $x0 $width]
-    if {$x eq "" || [barred_at $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} {
+    if {$x eq ""} {
       continue
     }
     set cost [expr {abs($x + $width / 2 - $x0) + $dy}]
@@ -253,12 +292,14 @@ for {set row 0} {$row < $rows} {incr row} {
       }
       lappend members $inst
     }
-    # Join the band that the point stands in, so that the legalizer takes the spares as its own
-    set region [region_at $x0 $y0]
+    # Join each cell to the band that it stands in, so that the legalizer takes it as its own
+    # A cell can stand up to the search radius from its point, across the edge of the point's band.
     foreach inst $members {
       [$inst findITerm VDD] connect $vdd
       [$inst findITerm VSS] connect $vss
       $inst setDoNotTouch 1
+      set box [$inst getBBox]
+      set region [region_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       if {$region ne "NULL"} {
         [lindex [$region getGroups] 0] addInst $inst
       }
