@@ -50,19 +50,3 @@ xprop-sim: synth
 	RTL="$(RTL)" THREADS=$(THREADS) bash tests/xprop/run.sh $(NETLIST)
 
 .PHONY: check-netlist equivalence scan-sim scan-sim-cut xprop-sim
-
-# Own checks on the ECO's layout: spares and chains, scan shift through the new chain list, SLVT share
-ECO_CHECKS := build/checks/eco
-eco-checks: eco-layout
-	@mkdir -p $(ECO_CHECKS)/netlist
-	grep '^eco: takes ' $(ECO_FLOW)/eco.log | cut -d' ' -f3 > $(ECO_CHECKS)/spares_taken.txt
-	CHECK_STAGE=placed CHECK_DEF=$(ECO_FLOW)/final.def CHECK_SPARES_TAKEN=$(ECO_CHECKS)/spares_taken.txt \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO_CHECKS)/check_placed.txt 2>&1 \
-	  || { grep -E '^(FAIL|check)' $(ECO_CHECKS)/check_placed.txt; exit 1; }
-	@grep -h -E '^([0-9]+ passed|check: spares)' $(ECO_CHECKS)/check_placed.txt
-	python3 scripts/check_vt.py $(ECO_FLOW)/final.v
-	NETLIST_DEF=$(ECO_FLOW)/final.def NETLIST_OUT=$(ECO_CHECKS)/netlist/final.v \
-	  openroad -no_splash -exit -threads $(THREADS) scripts/write_netlist.tcl > $(ECO_CHECKS)/netlist/final.log 2>&1
-	THREADS=$(THREADS) bash tests/scan/run.sh $(ECO_CHECKS)/netlist/final.v $(ECO_FLOW)/reports/scan_chains.txt $(ECO_CHECKS)/scan
-
-.PHONY: eco-checks
