@@ -129,7 +129,8 @@ def case_release(folder):
         for line in handle:
             if line.startswith("# release "):
                 return line.split()[2].rstrip(":")
-    return model.DEFAULT_RELEASE
+    # only release 1.2 writes its notes without a release line
+    return "1.2"
 
 
 def write_case(root, case, release=model.DEFAULT_RELEASE):

@@ -311,7 +311,7 @@ def test_capped_flag_on_sweep_31():
 def test_release_12_output_unchanged():
     config = model.Config(0x1000, 0x100, 0x8000, 0xFFFF_FFFF, 4)
     beats = model.event_beats(FLAG_TRACKS, 0x12_3456) + model.event_beats(FLAG_TRACKS[:2], 0x12_3457, link=1)
-    _, results, old, _ = model.run(beats, config)
+    _, results, old, _ = model.run(beats, config, "1.2")
     _, _, new, _ = model.run(beats, config, "1.3")
     assert all(result.capped for result in results)
 
@@ -320,30 +320,31 @@ def test_release_12_output_unchanged():
     assert [header_fields(old[n][2])["capped"] for n in headers] == [0, 0]
     assert [header_fields(new[n][2])["capped"] for n in headers] == [1, 1]
     assert [(t, l, d | (1 << 53) if n in headers else d) for n, (t, l, d) in enumerate(old)] == new
-    assert model.run(beats, config, "1.2")[2] == old
+    assert model.run(beats, config)[2] == new
 
 
 def test_id_register():
-    assert model.id_word() == model.id_word("1.2") == 0x5654_0106
-    assert model.id_word("1.3") == 0x5654_0206
+    assert model.id_word() == model.id_word("1.3") == 0x5654_0206
+    assert model.id_word("1.2") == 0x5654_0106
     assert not model.reports_capped("1.2") and model.reports_capped("1.3")
     with pytest.raises(ValueError):
         model.id_word("1.4")
 
 
-def test_release_13_cases_elsewhere(tmp_path):
+def test_release_12_cases_elsewhere(tmp_path):
     lines = []
-    assert gen_cases.generate(str(tmp_path), report=lines.append, release="1.3", names=["workload", "capped_both"]) == 0
+    assert gen_cases.generate(str(tmp_path), report=lines.append, release="1.2", names=["workload", "capped_both"]) == 0
     assert sorted(os.listdir(tmp_path)) == ["capped_both", "workload"]
     committed = os.path.join(REPO, "tests", "cases")
 
-    # workload gains the flag of its capped events and keeps the rest
+    # workload loses the flag of its capped events and keeps the rest
     old = open(os.path.join(committed, "workload", "expected.hex")).read().splitlines()[1:]
     new = open(os.path.join(tmp_path, "workload", "expected.hex")).read().splitlines()[1:]
     changed = [n for n, (a, b) in enumerate(zip(old, new)) if a != b]
     assert len(old) == len(new) and len(changed) == 3
-    assert all(int(new[n], 16) == int(old[n], 16) | (1 << 53) for n in changed)
-    assert gen_cases.case_release(os.path.join(tmp_path, "workload")) == "1.3"
+    assert all(int(old[n], 16) == int(new[n], 16) | (1 << 53) for n in changed)
+    assert gen_cases.case_release(os.path.join(tmp_path, "workload")) == "1.2"
+    assert gen_cases.case_release(os.path.join(committed, "workload")) == "1.3"
 
     # the flag cases hold release 1.3 results in every folder
     for file in ("expected.hex", "notes.txt"):
