@@ -7,6 +7,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Read the layout tool's own repair options, where it has a hook
 set ::repair_options {}
 set ::repair_design_options {}
+set ::place_opt_config {}
 if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
   source $::env(LAYOUT_OPTIONS)
 }
@@ -54,10 +55,18 @@ proc join_bands {} {
   puts "place: $joined cells joined the band they stand in, $left left their own"
 }
 
-# Repair setup against ideal clocks, 30 ps past zero for what legalizing in the bands costs
-repair_timing -setup -setup_margin 30 {*}$::repair_options
+# Repair setup against ideal clocks, 10 ps past zero for what legalizing in the bands costs
+if {$::place_opt_config ne ""} {
+  set_opt_config {*}$::place_opt_config
+}
+repair_timing -setup -setup_margin 10 {*}$::repair_options
 join_bands
 detailed_placement
 check_placement -verbose
+
+# Clear this stage's repair settings, which the database would carry into the clock tree stage
+if {$::place_opt_config ne ""} {
+  reset_opt_config {*}[dict keys $::place_opt_config]
+}
 
 save_stage 7_place 1
