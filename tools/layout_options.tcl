@@ -14,3 +14,6 @@ set ::repair_design_options {-case_ports}
 # Setup repair on global routes changes only the cells of failing paths, so that it does
 # not swap thresholds all over the die for its margin.
 set ::groute_setup_options {-few_cells}
+
+# Close every end within reach at placement, because the repair stops at a clock gate enable it cannot mend
+set ::place_opt_config {-close_reachable 1}
