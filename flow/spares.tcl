@@ -39,8 +39,10 @@ set rows 9
 # Clearance of a spare cell from a bank's outline and from the keep-out
 set bank_clearance 1.0
 set keepout_clearance 1.0
-# Largest distance from a planned point to a spare cell of its group
+# Largest distance from a planned point to a spare cell of its group, and the wider one
+# tried where the rows near a point are full
 set search_radius 10.0
+set wide_search_radius 14.0
 
 set core [$block getCoreArea]
 set core_llx [$core xMin]
@@ -107,8 +109,8 @@ foreach y [dict keys $occupied] {
 
 # The free span of a row nearest to x that holds a cell of the given width: the cell's left
 # edge, or "" where the row has no such span within the search radius
-proc nearest_in_row {y x0 width} {
-  global occupied row_at search_radius dbu
+proc nearest_in_row {y x0 width radius} {
+  global occupied row_at dbu
   set row [dict get $row_at $y]
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
@@ -145,7 +147,7 @@ proc nearest_in_row {y x0 width} {
     }
     set left [expr {max($left, $span_end)}]
   }
-  if {$best ne "" && $best_cost > $search_radius * $dbu} {
+  if {$best ne "" && $best_cost > $radius * $dbu} {
     return ""
   }
   return $best
@@ -201,28 +203,33 @@ proc straddles_band {x1 y1 x2 y2} {
 # Put one cell in the free sites nearest the point, on the rows within the search radius,
 # outside the barred areas; returns the cell's lower-left corner
 proc place_near {inst x0 y0} {
-  global occupied row_at row_height search_radius dbu
+  global occupied row_at row_height search_radius wide_search_radius dbu
   set master [$inst getMaster]
   set width [$master getWidth]
   set best ""
-  set best_cost 0
-  foreach y [dict keys $row_at] {
-    set dy [expr {abs($y + $row_height / 2 - $y0)}]
-    if {$dy > $search_radius * $dbu} {
-      continue
+  foreach radius [list $search_radius $wide_search_radius] {
+    set best_cost 0
+    foreach y [dict keys $row_at] {
+      set dy [expr {abs($y + $row_height / 2 - $y0)}]
+      if {$dy > $radius * $dbu} {
+        continue
+      }
+      set x [nearest_in_row $y $x0 $width $radius]
+      if {$x eq ""} {
+        continue
+      }
+      set cost [expr {abs($x + $width / 2 - $x0) + $dy}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $x $y]
+        set best_cost $cost
+      }
     }
-    set x [nearest_in_row $y $x0 $width]
-    if {$x eq ""} {
-      continue
-    }
-    set cost [expr {abs($x + $width / 2 - $x0) + $dy}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best [list $x $y]
-      set best_cost $cost
+    if {$best ne ""} {
+      break
     }
   }
   if {$best eq ""} {
-    error "spares: no free sites for [$inst getName] within $search_radius um"
+    error "spares: no free sites for [$inst getName] within $wide_search_radius um"
   }
   lassign $best x y
   set orient [[dict get $row_at $y] getOrient]
