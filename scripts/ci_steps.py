@@ -99,6 +99,7 @@ SIGNOFF_STEPS = [
     ("floorplan and scan targets", ["make", "check-floorplan"]),
     ("SLVT share of the routed netlist", ["make", "check-vt"]),
     ("clock skew at the registers on sign-off's parasitics", ["make", "skew-report", f"SKEW_SPEF_DIR={SIGNOFF_1500}/parasitics"]),
+    ("clock skew report on a limit that no tree meets and on a missing SPEF", ["bash", "tests/checks/run_skew.sh"]),
     ("sweep cycles of the workload run against the formula", ["make", "check-sweeps"]),
     ("1.41 GHz grade: accumulator loop at SS and FF", ["make", "loop-report", "GRADE=1410"]),
     ("1.5 GHz grade: accumulator loop at SS and FF",
