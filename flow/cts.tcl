@@ -23,9 +23,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $bank_pins] bank clock pins taken off clk"
 
+# Build the clock gates from LVT ICGx2
+# The wrapper's RVT ICGx1 drove its subtree slowly at SS, which made the gated branches late and the tree 125 ps deeper.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "cts: $swapped clock gates built from [$gate_master getName]"
+detailed_placement
+
 # Build both trees from LVT buffers
-# The layout tool's options bound the skew to 30 ps, which keeps the port registers inside
-# what sign-off allows around the mean arrival.
+# The tree builder's reserve for routing takes up the whole skew bound, so the early branches are padded below.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -127,6 +139,110 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 8_cts_built
+
+# Find the earliest and latest register below each tree cell, into the caller's spans
+proc tree_span {net arrivals} {
+  upvar 1 spans spans
+  set low ""
+  set high ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      set below [uplevel 1 [list tree_span [$output getNet] $arrivals]]
+      if {$below eq ""} {
+        continue
+      }
+      dict set spans $name $below
+      lassign $below first last
+    } elseif {[dict exists $arrivals $name]} {
+      set first [dict get $arrivals $name]
+      set last $first
+    } else {
+      continue
+    }
+    if {$low eq "" || $first < $low} {
+      set low $first
+    }
+    if {$high eq "" || $last > $high} {
+      set high $last
+    }
+  }
+  if {$low eq ""} {
+    return ""
+  }
+  return [list $low $high]
+}
+
+# Put a buffer ahead of the highest tree cells whose registers all arrive early
+proc pad_early {net latest window step} {
+  upvar 1 spans spans block block dbu dbu pad_buffer pad_buffer
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $spans $name]} {
+      continue
+    }
+    lassign [dict get $spans $name] low high
+    if {$low >= $latest - $window} {
+      continue
+    }
+    if {$high + $step <= $latest} {
+      set pin [[$iterm getMTerm] getName]
+      set box [$inst getBBox]
+      insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins "$name/$pin"] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name clock_pad -net_name clock_pad_net
+      [[$inst findITerm $pin] getNet] setSigType CLOCK
+      incr added
+    } else {
+      set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+      incr added [uplevel 1 [list pad_early [$output getNet] $latest $window $step]]
+    }
+  }
+  return $added
+}
+
+# Delay the early parts of the clk tree until its registers lie within about 30 ps at SS
+# The tree builder balances a gate's pin as a register, so lanes and gated branches ended up to 65 ps apart.
+# A part is padded only where its latest register stays 25 ps, a pad buffer's delay at SS, ahead of the tree's latest.
+set pad_buffer BUFx2_ASAP7_75t_L
+set padded 0
+if {[info commands ::clock_arrival::sinks] eq ""} {
+  error "cts: the SDC's helper lists no clock sinks, so the early parts of the tree cannot be found"
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set arrivals [dict create]
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] ss] {
+    dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] $time
+  }
+  set spans [dict create]
+  set root [[$block findBTerm clk] getNet]
+  lassign [tree_span $root $arrivals] earliest latest
+  set added [pad_early $root $latest 30.0 25.0]
+  incr padded $added
+  puts [format "cts: pad round %d, registers %.1f to %.1f ps, %d cells delayed" $round $earliest $latest $added]
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $padded pad buffers in the clk tree"
+
+# Read the constraints again, with the port budgets on the padded tree
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 8_cts_padded
 
 # Repair setup at SS and hold at FF, both corners loaded
 # Setup keeps 30 ps in hand toward the routed margin of 35 ps. A 5 ps hold margin covers what a block loses against its own timing at the top.
