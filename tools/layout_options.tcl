@@ -2,6 +2,8 @@
 
 # Bound the tree's skew, which the tree builder would otherwise spend on setup, and build it
 # from buffers alone, so that a bank can be hung on any level of the tree.
+# Keep the bound, although the builder's reserve for routing (CTS-0911) takes it up. With -no_timing the
+# padded tree routed 7 ps wider, and -max_slew 40 with clusters of 24 added 1,200 buffers without narrowing it.
 set ::tree_options {-max_skew 30 -no_inverters}
 
 # Keep repair from moving cells, which would pull them out of their lane bands.
