@@ -81,7 +81,8 @@ $(eval $(call stamp,8_cts,flow/cts.tcl $(CORNERS_KIT) $(FLOW_DIR)/7_spares.odb))
 $(eval $(call stamp,8_shift_hold,flow/shift_hold.tcl $(CORNERS_KIT) $(FLOW_DIR)/8_cts.odb))
 $(eval $(call stamp,9_groute,flow/groute.tcl $(CORNERS_KIT) $(FLOW_DIR)/8_shift_hold.odb))
 $(eval $(call stamp,10_route,flow/route.tcl $(CORNERS_KIT) $(FLOW_DIR)/9_groute.odb))
-$(eval $(call stamp,11_final,flow/final.tcl $(CORNERS_KIT) $(FLOW_DIR)/10_route.odb))
+$(eval $(call stamp,10_eco,flow/route_eco.tcl $(CORNERS_KIT) $(FLOW_DIR)/10_route.odb))
+$(eval $(call stamp,11_final,flow/final.tcl $(CORNERS_KIT) $(FLOW_DIR)/10_eco.odb))
 $(eval $(call stamp,11_gds,flow/gds_merge.py $(FLOW_DIR)/final.def))
 $(eval $(call stamp,11_picture,flow/picture.tcl $(FLOW_DIR)/final.def))
 
@@ -110,6 +111,14 @@ $(FLOW_DIR)/10_route.odb: $(STAMPS)/10_route.sha
 	  || { mv $@ $(FLOW_DIR)/10_route_failed.odb; echo "route: kept as 10_route_failed.odb"; exit 1; }
 	@grep -h -E '^(worst|tns|clk (ss|ff))' $(FLOW_DIR)/reports/10_route.slack $(FLOW_DIR)/reports/10_route.clock
 
+# Hold repair on the routed wires, with the touched nets routed again
+$(FLOW_DIR)/10_eco.odb: $(STAMPS)/10_eco.sha
+	$(LAYOUT) flow/route_eco.tcl > $(FLOW_DIR)/10_eco.log 2>&1
+	@grep -h '^route eco:' $(FLOW_DIR)/10_eco.log
+	@grep -q '^0$$' $(FLOW_DIR)/reports/10_eco.violations \
+	  || { mv $@ $(FLOW_DIR)/10_eco_failed.odb; echo "route eco: kept as 10_eco_failed.odb"; exit 1; }
+	@grep -h -E '^(worst|tns|clk (ss|ff))' $(FLOW_DIR)/reports/10_eco.slack $(FLOW_DIR)/reports/10_eco.clock
+
 # Fill, final views, the GDS merge and the picture
 $(FLOW_DIR)/11_final.odb: $(STAMPS)/11_final.sha
 	$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/11_final.log 2>&1
@@ -135,6 +144,7 @@ cts: $(FLOW_DIR)/8_cts.odb
 shift_hold: $(FLOW_DIR)/8_shift_hold.odb
 groute: $(FLOW_DIR)/9_groute.odb
 route: $(FLOW_DIR)/10_route.odb
+route_eco: $(FLOW_DIR)/10_eco.odb
 final: $(FLOW_DIR)/final.gds runs/layout.png
 
 # Hand-off views, one mode or corner a session
@@ -214,7 +224,7 @@ clean-flow:
 
 FORCE:
 
-.PHONY: all synth floorplan taps pdn scan_swap global_place scan_stitch place spares report cts shift_hold groute route final check-floorplan test \
+.PHONY: all synth floorplan taps pdn scan_swap global_place scan_stitch place spares report cts shift_hold groute route route_eco final check-floorplan test \
 	signoff-early clean-flow FORCE
 
 # Speed grades of the one layout: 1500 (666 ps, the layout's own) or 1410 (709 ps)

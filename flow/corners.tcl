@@ -157,3 +157,21 @@ proc buffer_input_pins {} {
   puts "ports: $buffered input pins buffered again"
 }
 
+# Count the violations in the router's report, and name the signal nets that they touch
+proc read_violations {report_file} {
+  set count 0
+  set names {}
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    foreach line [split [read $report] \n] {
+      if {[string match "violation type*" [string trim $line]]} {
+        incr count
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+    }
+    close $report
+  }
+  return [list $count [lsort -unique $names]]
+}

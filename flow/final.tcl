@@ -1,7 +1,7 @@
 # Fill and final views
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
-open_stage 10_route
+open_stage 10_eco
 
 # Fill the rows' gaps, next to each flavour with its own implant
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -47,25 +47,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "route: $stubs unused bank pins extended on M4"
 
-# Count the violations in the router's report, and name the signal nets that they touch
-proc read_violations {report_file} {
-  set count 0
-  set names {}
-  if {[file exists $report_file]} {
-    set report [open $report_file]
-    foreach line [split [read $report] \n] {
-      if {[string match "violation type*" [string trim $line]]} {
-        incr count
-      }
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        lappend names $name
-      }
-    }
-    close $report
-  }
-  return [list $count [lsort -unique $names]]
-}
-
 # Route from M2 and count what the checker leaves
 set drc_report $report_dir/10_route.drc
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

@@ -148,8 +148,8 @@ def check_routed():
     reports = ROOT / FLOW / "reports"
     keys = pending_keys()
     ok = True
-    slack_file = reports / "10_route.slack"
-    violation_file = reports / "10_route.violations"
+    slack_file = reports / "10_eco.slack"
+    violation_file = reports / "10_eco.violations"
     if not slack_file.exists() or not violation_file.exists():
         print("ci: missing routed reports")
         return False
