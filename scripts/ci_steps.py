@@ -206,7 +206,10 @@ def whole_signoff():
     # Both grades' runs side by side, each on four jobs; each is judged by its verdict line:
     # only PASS passes, OPEN passes while the rows stand
     jobs = os.environ.get("SIGNOFF_JOBS", "4")
-    runs = [(grade, ["make", "signoff-run", f"GRADE={grade}", f"SIGNOFF_JOBS={jobs}"]) for grade in ("1410", "1500")]
+    # The layout is built by then: both take it as it stands, so that neither re-judges its stages
+    # while the other does
+    runs = [(grade, ["make", "-o", f"{FLOW}/final.gds", "signoff-run", f"GRADE={grade}", f"SIGNOFF_JOBS={jobs}"])
+            for grade in ("1410", "1500")]
     LOG_DIR.mkdir(parents=True, exist_ok=True)
     processes = []
     for name, command in runs:
