@@ -40,7 +40,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 
 # Layout stages, each from the previous stage's database
 KIT := flow/kit.tcl $(SDC)
-$(eval $(call stamp,1_floorplan,flow/floorplan.tcl $(KIT) $(NETLIST)))
+$(eval $(call stamp,1_floorplan,flow/floorplan.tcl flow/pins.txt $(KIT) $(NETLIST)))
 $(eval $(call stamp,2_taps,flow/taps.tcl $(KIT) $(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stamp,3_pdn,flow/pdn.tcl $(KIT) $(FLOW_DIR)/2_taps.odb))
 $(eval $(call stamp,4_scan_swap,flow/scan_swap.tcl $(KIT) $(FLOW_DIR)/3_pdn.odb))

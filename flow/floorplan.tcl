@@ -202,42 +202,32 @@ dict for {lane members} $lane_members {
 }
 puts [format "floorplan: lane bands %.2f um wide, spine %.2f um" $lane_width [expr {$east_llx - $west_urx}]]
 
-# Place the ports by interface
-set track_0 {}
-set track_1 {}
-set result {}
-set south {}
+# Put every pin where release 1.2 has it
+# The pins keep release 1.2's places, so that an instance can be swapped in place at the top.
+# Those places followed the interface sides of the plan: track links on the west, the result
+# link on the east below the keep-out, clk at the south centre, each clk chain's scan pins
+# under its strip of the core and the rest along the south edge.
+set pin_table [open $::env(FLOW_SCRIPTS)/pins.txt]
+set placed_pins {}
+foreach line [split [read $pin_table] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name layer x y pin_width pin_height
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: pin table names $name, which the netlist lacks"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height] \
+    -force_to_die_boundary
+  lappend placed_pins $name
+}
+close $pin_table
 foreach term [$block getBTerms] {
-  set name [$term getName]
-  switch -glob -- $name {
-    trk0_* { lappend track_0 $name }
-    trk1_* { lappend track_1 $name }
-    res_* { lappend result $name }
-    clk { }
-    default { lappend south $name }
+  if {[[$term getNet] getSigType] ni {POWER GROUND} && [$term getName] ni $placed_pins} {
+    error "floorplan: pin [$term getName] is not in the pin table"
   }
 }
-set middle [expr {$height / 2.0}]
-set_io_pin_constraint -pin_names $track_0 -region left:[format %.2f $middle]-[format %.2f [expr {$height - 5}]]
-set_io_pin_constraint -pin_names $track_1 -region left:5-[format %.2f $middle]
-set_io_pin_constraint -pin_names $result -region right:5-[format %.2f [expr {$keepout_lly - 5}]]
-set_io_pin_constraint -pin_names $south -region bottom:5-[format %.2f [expr {$width - 5}]]
-
-# Bring the core clock in at the south centre
-place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2.0}] 0.1] -force_to_die_boundary
-
-# Put each clk chain's scan pins under its strip of the core, and the pclk chain's beside the clock
-# The chains are stitched in 15 strips of equal flop count from west to east.
-set strip [expr {($core_urx - $core_llx) / 15.0}]
-for {set chain 0} {$chain < 15} {incr chain} {
-  set x_in [expr {$core_llx + ($chain + 0.25) * $strip}]
-  set x_out [expr {$core_llx + ($chain + 0.75) * $strip}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x_in 0.1] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x_out 0.1] -force_to_die_boundary
-}
-place_pin -pin_name "scan_in\[15\]" -layer M5 -location [list [expr {$width / 2.0 - 12.0}] 0.1] -force_to_die_boundary
-place_pin -pin_name "scan_out\[15\]" -layer M5 -location [list [expr {$width / 2.0 - 11.0}] 0.1] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5
+puts "floorplan: [llength $placed_pins] pins placed from the pin table"
 
 report_design_area
 save_stage 1_floorplan
