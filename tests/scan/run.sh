@@ -32,7 +32,9 @@ grep -q '^module SDFHx1_ASAP7_75t_R' "$work/cells.v" || stop "no scan flop model
 
 # Map every Vt onto the regular-Vt models, which have the same function
 echo "scan: netlist $netlist"
-sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' "$netlist" > "$work/netlist.v"
+# The layout builds the clock gates from ICGx2, which has ICGx1's function, so the gate model serves both.
+sed -E -e 's/^( *)ICGx2_ASAP7_75t_(R|L|SL) /\1ICGx1_ASAP7_75t_R /' -e 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
+  "$netlist" > "$work/netlist.v"
 
 # Expected lengths from the stitching report
 plusargs=""
