@@ -296,7 +296,7 @@ module tb_apb;
     read_expect(8'h0C, CUTOFF_RESET, 0);
     read_expect(8'h10, {26'd0, CAP_RESET}, 0);
     read_expect(8'h1C, 32'd0, 0);
-    read_expect(8'h20, 32'h5654_0106, 0);
+    read_expect(8'h20, 32'h5654_0206, 0);
     read_expect(8'h14, 32'd0, 0);
     wait_core(RESET_SET, 2000);
     wait_not_busy();
