@@ -9,6 +9,10 @@ synth = "build/flow/synth/synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# Power at this grade's clock: the bench takes the first period it is given
+[power]
+workload = "test=workload +period_ns=0.666"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vtx.sdc"]
