@@ -5,12 +5,14 @@ Inverurie-VTX is one instance of the correlator's deterministic-annealing
 vertex clusterer. It takes an event of up to 384 tracks from either of two
 track links, anneals up to 16 prototype vertices against the tracks, and
 sends the vertex list and each track's vertex index on the result link. The
-correlator deals events to 24 instances in turn at up to 1 MHz, so an
-instance must accept a new event every 24 us, which is 33,840 cycles of the
-1.41 GHz core clock.
+correlator deals events to its instances in turn at up to 1 MHz. The block
+comes in two speed grades of one layout (see Speed grades). At 1.41 GHz the
+correlator places 24 instances, so an instance must accept a new event every
+24 us, which is 33,840 cycles. At 1.5 GHz it places 23, and an instance must
+accept one every 23 us, which is 34,500 cycles.
 
 The ports, packet formats, registers and reset behaviour are given in the
-interface specification (doc/interface.rst). This document gives the
+Inverurie-VTX interface specification. This document gives the
 function, the number formats, the pipeline and its cycle budget, the
 floorplan and the clocking. The bit-exact reference model in ``model/``
 implements every formula below, and the testbench compares the block with it.
@@ -666,29 +668,33 @@ the deck's cut spacing.
 Clocking
 --------
 
-=========  ==========  ===================================================
-Clock      Period      Use
-=========  ==========  ===================================================
-``clk``    709 ps      core, functional mode; 10 ns in scan shift
-``pclk``   10 ns       APB and its side of the configuration crossing
-=========  ==========  ===================================================
+=========  ========  ========================  ==============================
+Clock      Built at  Judged at                 Use
+=========  ========  ========================  ==============================
+``clk``    666 ps    709 ps (1.41 GHz grade)   core, and 10 ns in scan shift
+                     and 666 ps (1.5 GHz
+                     grade)
+``pclk``   10 ns     10 ns                     APB and its side of the
+                                               configuration crossing
+=========  ========  ========================  ==============================
 
 The two clocks are asynchronous. Only the configuration and status
 crossings and the reset synchronizers join them.
+
+The constraints take the functional period of ``clk`` from the variable
+``VTX_CLK_PERIOD_PS``, which is 666 when it is not set. The flow therefore
+synthesizes, places and repairs the layout at 666 ps, and each grade's
+sign-off configuration sets its own period (see Speed grades).
 
 ``clk`` enters at the south centre, and its tree is balanced from the spine.
 The banks' clock pins are taken off the tree ahead of the lane flops that
 drive them, which covers the banks' 50 ps hold without a delay chain on each
 input.
 
-Setup budget at the slow corner: 709 ps less 21 ps of uncertainty, about
-95 ps of scan flop clock-to-output and 40 ps of setup leaves 553 ps, and 5%
-OCV on data and unshared clock takes about 30 to 50 ps more. A local path
-may therefore have about 520 ps of logic, and a path across the die about
-500 ps. The accumulator loop needs about 360 ps in LVT (465 ps in RVT),
-which is why it is built in LVT. A bank read takes 218 ps plus the 10% derate
-on its typical-only view and is captured next to the macro. A track port has
-355 ps outside, which leaves about 300 ps to a flop beside the pin.
+The accumulator loop is built in LVT, because it needs about 360 ps of logic
+in LVT and 465 ps in RVT. A bank read takes 218 ps plus the 10% derate on
+its typical-only view and is captured next to the macro. The setup budget of
+each class of path at 666 ps is derived in Speed grades.
 
 Every clock gate is a kit integrated clock gate behind ``vtx_clock_gate``,
 with its test enable tied to ``scan_en``. Gates stop each
@@ -732,6 +738,297 @@ trial, from the free clock. The clock tree then balanced the many small
 gated branches poorly: its skew at SS rose from 51 to 100 ps, and routed
 setup missed by 11 ps. Those gates are not part of the design.
 
+Clock tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 (run r22) ``clk`` reached 28,269 registers through 124 clock
+gates, and release 2.0 keeps that structure. 100 gates hang on the free
+clock, and the 24 tail gates of the lanes hang behind their lane's own gate,
+so no register is more than two gates from the port. 743 registers stay on
+the free clock. The placer puts each gate beside the logic
+of its enable, so the median gate stands 19 um from the centre of the
+registers that it clocks, and the prototype unit's pass gate 116 um away.
+The gates stay where the placer puts them. Moved to the centre of their
+registers before the tree, they made the tree wider (91 against 83 ps at the
+tree stage, and 41.9 against 39.6 ps routed with the early parts padded).
+
+The table gives run r22's placement, its branches routed, and the same
+placement with the tree described below, built at 666 ps and routed (trial
+cts-t17 of run r23's record).
+
+====================  =====  =========  =================  ===============  ===============
+Gates                 Count  Registers  Gate to centre of  Branch means,    Branch means,
+                                        its registers,     run r22 (SS)     trial cts-t17
+                                        mean (largest)                      (SS)
+====================  =====  =========  =================  ===============  ===============
+Lane gates            6      16,452     32.6 um (46.3)     382.3 to 402.8   288.5 to 298.4
+Tail gates            24     2,700      25.4 um (50.3)     375.6 to 432.7   283.4 to 303.2
+Gates of the spine,   94     8,374      24.6 um (115.6)    380.0 to 432.2   286.9 to 307.6
+links and banks
+Free clock            \-     743        \-                 388.0            295.0
+====================  =====  =========  =================  ===============  ===============
+
+The tree builder balances each gate's clock pin as if it were a register and
+builds the subtree behind the gate apart. In release 1.2 a lane gate was
+reached 90 to 125 ps after the port with 265 to 305 ps of subtree behind
+it, and a small gate of the spine 230 to 360 ps after the port with 70 to
+180 ps behind it. The lane bands and the spine's gated branches therefore
+landed up to 57 ps apart, and registers of the free clock spread over
+44 ps. The builder's own skew bound does not act, because its reserve for
+routing takes the whole bound. The tree stage therefore does two things
+around the builder:
+
+- Before the tree, every gate is built from the kit's LVT ``ICGx2``, as the
+  tree's buffers are. The wrapper's RVT ``ICGx1`` drove its subtree slowly
+  at SS and made the whole tree 125 ps deeper. The cell is swapped in the
+  layout, so the RTL and the testbench's gate model keep ``ICGx1``, and the
+  two cells have the same function.
+- After the tree is built and the banks are hung, the stage takes each
+  register's arrival at SS and puts a ``BUFx2`` ahead of the highest tree
+  buffer or gate whose registers all arrive more than 30 ps before the
+  latest register, provided that its own latest register stays at least
+  25 ps (one pad buffer's delay) ahead of the tree's latest. A lane or a
+  gated branch that is early as a whole costs one buffer, and only leaves
+  that are early on their own are padded one by one. Six rounds add about
+  450 buffers.
+
+The banks hang as before, two levels above the leaf of the nearest free
+register. They now arrive inside the registers' spread rather than ahead of
+it, and hold repair covers their inputs. Expect a skew of about 30 ps at SS
+and 40 ps at FF at the tree stage with a mean insertion delay of about
+320 ps at SS, and about 41 ps at SS once routed. The port registers then lie
+within about 12 ps of the mean, well inside sign-off's 33.3 ps. The
+derate's part of each port path's skew term counts the whole insertion
+delay, so it shrinks by about a quarter with the shallower tree.
+
+``scripts/report_skew.tcl`` (``make skew-report``) measures the skew on
+sign-off's parasitics. It counts the register clock pins that the ``clk``
+port reaches through buffers, inverters and clock gates, lists the banks'
+12 clock pins apart, and leaves out the gates' own pins, the ``pclk``
+registers and the spare flops, whose clock is tied. The latency of a pin is
+its rising arrival midway between early and late, and the skew is the
+latest less the earliest. The report groups the registers by the gate above
+each and lists the ten earliest and latest. On run r22's routed layout with
+sign-off's SS parasitics it gives 70.9 ps over the same 28,269 pins as
+sign-off's ``clock_skew_ns``. On placement estimates it reads 30 to 70%
+above the flow's tree-stage report, because the estimate prices every clock
+wire at M5, so judge the tree stage by the flow's report and the routed
+layout by sign-off's parasitics. The trials that led to this tree are
+recorded with run r23.
+
+Speed grades
+------------
+
+Release 2.0 is one layout in two speed grades. The layout is built at the
+1.5 GHz grade's period, and sign-off judges it at each grade's period with
+the same limits otherwise.
+
+=========  =======  ================  ==========  ==========================
+Grade      ``clk``  Event of 32       Instances   Sign-off configuration
+                    sweeps            for 1 MHz
+=========  =======  ================  ==========  ==========================
+1.41 GHz   709 ps   24.0 us           24          ``signoff/vtx.toml``
+1.5 GHz    666 ps   22.5 us           23          ``signoff/vtx_1500.toml``
+=========  =======  ================  ==========  ==========================
+
+The cycle budget holds the worst event of 32 sweeps to 33,800 cycles. With
+N instances and events at 1 MHz, each instance takes one event every N us.
+At 709 ps the bound takes 24.0 us, so the correlator needs 24 instances. At
+666 ps it takes 22.5 us, which fits the 23 us share of 23 instances, so the
+chip places one instance fewer.
+
+The grades differ only in the period. Every path between ``clk`` registers
+and every path from or to a track or result port has exactly 43 ps more
+slack at 709 ps than at 666 ps. The scan ports' functional budget is a fifth
+of the period (141.8 or 133.2 ps), so their slack moves by 34.4 ps. The
+configuration and status crossings are bounded to the shorter period of the
+two clocks, 709 or 666 ps. A layout that meets the targets at 666 ps
+therefore meets them at 709 ps.
+
+Setup budget at 666 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+A path between two ``clk`` registers meets the release target, a routed
+setup slack of at least +20 ps at SS, when
+
+    clock-to-output + logic + setup + skew term <= 666 - 21 - 20 = 625 ps,
+
+with the 21 ps of setup uncertainty. The skew term is the launch clock's
+late arrival less the capture clock's early arrival, less the credit for the
+part of the tree that the two clock paths share. It has two parts. The
+tree's part is the difference between the two registers' mean arrivals. The
+derate's part is what the 5% OCV derates add on the two clock paths below
+the point where they part, and it grows with the insertion delay.
+
+A port's budget counts from the mean clock arrival at the registers, taken
+at a register near the mean. That register's late arrival launches an input,
+and the capture register's early arrival closes it, with no credit for a
+shared tree. A port path therefore carries the derate of the whole insertion
+delay, about 66 ps at the track inputs.
+
+The table gives the worst path of each class at SS. It was re-timed at
+666 ps from run r22's routed layout and sign-off parasitics, with the
+propagated tree, as sign-off loads them, and the slack at 709 ps is that of
+run r22's sign-off. Times are in ps. The clock gates column tells whether
+launch and capture hang on one gate's branch, on two gates' branches, or on
+the free clock and a gate. A port's delay outside the block stands in place
+of the clock-to-output or the setup.
+
+====================  ==========================  ======  ======  ======  =======  ======  =======  ===================
+Class                 Worst path                  Clock   709 ps  666 ps  Clock    Logic   Setup    Skew term
+                                                  gates                   to out                    (tree + derate)
+====================  ==========================  ======  ======  ======  =======  ======  =======  ===================
+Loop, across entries  entry 14 to entry 0         two     +50.6   +7.6    100.9    425.4   37.1     73.9 (38.4 + 35.5)
+Loop, one entry       entry 1 to entry 1          one     +83.1   +40.1   106.2    435.8   31.5     31.5 (20.8 + 10.7)
+Loop, read select     ``read_select`` to entry 3  free,   +72.2   +29.2   69.5     480.2   37.0     29.2 (-4.4 + 33.6)
+                                                  gated
+Final bus             entry 14 to ``fin_m0``      two     +56.9   +13.9   100.9    425.6   44.9     59.6 (25.7 + 33.9)
+Lane w x bm           ``u_weight_beta``, lane 1   one     +54.9   +11.9   59.9     535.3   13.4     24.5 (3.7 + 20.9)
+Lane exponent rows    ``u_exponent``, lane 5      one     +55.4   +12.4   77.7     513.9   22.1     18.8 (4.3 + 14.5)
+Lane first moment     ``u_first``, lane 4         one     +50.4   +7.4    72.4     515.3   28.1     21.8 (2.4 + 19.4)
+Lane second moment    ``u_second``, lane 5        one     +53.3   +10.3   73.0     524.7   26.9     10.1 (-4.3 + 14.4)
+Lane t0               ``u_zeroth``, lane 5        one     +52.8   +9.8    61.6     540.9   17.0     15.8 (1.5 + 14.3)
+Lane G x R            ``u_gibbs_recip``, lane 3   one     +54.3   +11.3   70.4     535.3   22.0     6.1 (-3.3 + 9.4)
+Lane w \|d\|          ``u_weighted_distance``,    one     +53.5   +10.5   85.1     501.1   26.5     21.8 (8.5 + 13.3)
+                      lane 5
+Lane interpolation    ``u_interpolate``, lane 3   one     +52.7   +9.7    111.8    466.2   27.8     29.5 (17.2 + 12.3)
+Lane d squared        ``u_square``, lane 0        one     +56.6   +13.6   77.8     534.7   11.8     7.2 (-1.0 + 8.2)
+Lane reciprocal       ``u_recip``, lane 5         one     +52.1   +9.1    77.4     515.0   24.1     19.5 (4.1 + 15.4)
+Tc multiplier         ``back_m2`` to              free,   +54.3   +11.3   68.3     510.6   27.0     27.8 (-6.3 + 34.1)
+                      ``u_tc_mul``                gated
+Shift multiplier      ``back_m1`` to              free,   +60.0   +17.0   79.1     494.8   26.5     27.5 (-4.9 + 32.4)
+                      ``u_shift_mul``             gated
+Prototype reciprocal  ``u_proto.u_recip``         one     +58.4   +15.4   99.4     488.9   25.0     16.3 (1.0 + 15.3)
+Prototype tag delay   ``pass_sh2`` to             two     +52.5   +9.5    102.5    459.9   25.5     47.5 (10.5 + 37.0)
+                      ``u_tag_delay``
+Reduction trees       lane 0 t2 to                two     +59.0   +16.0   138.1    376.3   41.5     73.0 (17.8 + 55.2)
+                      ``u_reduce_m2``
+Broadcast             stage 1 to lane 0           two     +112.9  +69.9   139.2    357.5   16.3     62.1 (5.5 + 56.6)
+Constant unit         ``u_seq.u_const`` divider   one     +55.3   +12.3   90.8     527.9   14.0     0.0 (-0.4 + 0.4)
+Sweep times           ``u_seq.elapsed`` to        two     +56.9   +13.9   72.0     497.2   32.7     29.3 (7.1 + 22.2)
+                      ``turn_max``
+Merger to link        ``u_merger`` to             free,   +79.5   +36.5   110.2    421.8   19.6     56.9 (33.9 + 23.0)
+                      ``u_link1``                 gated
+Track inputs          ``trk1_tdata[38]`` to       port    +64.8   +21.8   355      180.2   26.0     62.1 (-4.5 + 66.6)
+                      ``u_link1``                                         outside
+Track ready           ``u_link1`` to              port    +88.6   +45.6   95.4     159.6   355      -10.6 (-8.0 - 2.6)
+                      ``trk1_tready``                                                      outside
+Result outputs        ``u_out`` to                port    +155.3  +112.3  130.6    86.9    285      30.2 (27.7 + 2.5)
+                      ``res_tdata[13]``                                                    outside
+Result ready          ``res_tready`` to           port    +74.5   +31.5   285      275.0   14.4     39.1 (-28.1 + 67.2)
+                      ``u_out``                                           outside
+====================  ==========================  ======  ======  ======  =======  ======  =======  ===================
+
+Re-timed at 666 ps, run r22 has a worst setup slack of +7.4 ps (at
+``g_lane[4].u_lane.u_first.part[0][20]``), and 674 endpoints lie below
++20 ps. The worst 200 endpoints lie between +7.4 and +15.1 ps. Of these,
+190 are in the lanes (75 in the reciprocal, 29 in G x R, 26 in the first
+moment, 18 in the second moment's rows, 15 in the exponent's rows, 14 in t0,
+6 in w \|d\|, 3 in w x bm, 2 in the interpolation and 2 in d squared), 3
+in the accumulator loop, 2 in the sequencer's sweep times and 1 in its
+constant unit, 2 in the Tc multiplier, 1 on the final bus and 1 in the
+prototype unit's tag delay. The shift multiplier, the prototype unit's
+reciprocal and the reduction trees also lie below +20 ps, further down. The
+clock gates' enables keep +43.0 ps (at ``u_proto.u_sweep_gate``), the bank
+addresses from the broadcast +65.9 ps and the scan ports in functional use
++217.8 ps. The TT and FF corners were not re-timed, since run r22's setup
+slack there at 709 ps (+153.8 and +197.8 ps) exceeds the 43 ps by far.
+
+The margin comes mainly from the clock tree. Release 2.0's tree must hold
+sign-off's clock skew, the spread between the earliest and the latest
+``clk`` register at SS, to 45 ps. Run r22 had 70.9 ps, with mean arrivals
+from 369.5 to 440.4 ps about a mean of 398.0 ps. The budget below takes the
+tree's part of each skew term as shrinking with the spread, by 45 / 70.9,
+and keeps the derate's part, which stays while the insertion delay does.
+Fixed terms are the clock-to-output and setup of run r22's cells, or a
+port's outside delay, and the logic budget is what remains of the 625 ps.
+Change is the logic budget less run r22's logic.
+
+====================  ========  =========  ========  =========  ========
+Class                 Fixed     Skew       Logic     Logic in   Change
+                      terms     term                 run r22
+====================  ========  =========  ========  =========  ========
+Loop, across entries  138.0     59.9       427.1     425.4      +1.7
+Loop, one entry       137.7     23.9       463.4     435.8      +27.6
+Loop, read select     106.5     30.8       487.7     480.2      +7.5
+Final bus             145.8     50.2       429.0     425.6      +3.4
+Lane w x bm           73.3      23.2       528.5     535.3      -6.8
+Lane exponent rows    99.8      17.2       508.0     513.9      -5.9
+Lane first moment     100.5     20.9       503.6     515.3      -11.7
+Lane second moment    99.9      11.7       513.4     524.7      -11.3
+Lane t0               78.6      15.3       531.1     540.9      -9.8
+Lane G x R            92.4      7.3        525.3     535.3      -10.0
+Lane w \|d\|          111.6     18.7       494.7     501.1      -6.4
+Lane interpolation    139.6     23.2       462.2     466.2      -4.0
+Lane d squared        89.6      7.6        527.8     534.7      -6.9
+Lane reciprocal       101.5     18.0       505.5     515.0      -9.5
+Tc multiplier         95.3      30.1       499.6     510.6      -11.0
+Shift multiplier      105.6     29.3       490.1     494.8      -4.7
+Prototype reciprocal  124.4     15.9       484.7     488.9      -4.2
+Prototype tag delay   128.0     43.7       453.3     459.9      -6.6
+Reduction trees       179.6     66.5       378.9     376.3      +2.6
+Broadcast             155.5     60.1       409.4     357.5      +51.9
+Constant unit         104.8     0.2        520.0     527.9      -7.9
+Sweep times           104.7     26.7       493.6     497.2      -3.6
+Merger to link        129.8     44.5       450.7     421.8      +28.9
+Track inputs          381.0     63.7       180.3     180.2      +0.1
+Track ready           450.4     -7.7       182.3     159.6      +22.7
+Result outputs        415.6     20.1       189.3     86.9       +102.4
+Result ready          299.4     49.4       276.2     275.0      +1.2
+====================  ========  =========  ========  =========  ========
+
+The classes that cross between two gates' branches gain most. Among the
+worst 3,000 endpoints at 666 ps, a path between two gates' branches carried
+a skew term of up to 84.4 ps (between accumulator entries), a path from the
+free clock into a gate's branch up to 57.1 ps (merger to link receiver), and
+a path within one branch no more than 44.9 ps. The accumulator loop's worst
+paths run from one entry to another (entry 14 to entry 0), whose gates reach
+their registers 38.4 ps apart. The read and write selects always name one
+entry, so no sum moves between entries, but the block has no exception for
+these paths, and the budget times them like the rest. Within one entry the
+loop keeps +40.1 ps at 666 ps. With the tree's spread at 45 ps, the loop,
+the final bus and the reduction trees meet +20 ps on run r22's logic.
+
+The lanes, the prototype unit's multipliers, reciprocal and tag delay and
+the sequencer gain little from the tree, because the tree's part of their
+skew term is a few ps or already in their favour. They need about 4 to 12 ps
+less logic, some 2% of their 500 ps, and this is the work of synthesis and
+repair at 666 ps. Run r22 was built at 709 ps, and its repair stopped once
+these paths met 709 ps with the repair's own margin, while release 2.0 is
+synthesized, placed and repaired at 666 ps. A tree with less insertion delay
+also shrinks the derate's part of every class, and most at the ports.
+
+The track inputs have 311 ps inside the block at 666 ps (354 ps at 709 ps).
+The worst of them spent 180.2 ps on the pin's wire, the input buffer and
+four hold buffers that hold repair added for the 0 ps minimum delay, and
+kept +21.8 ps. The result link's outputs have 381 ps inside (424 ps at
+709 ps) and keep +112.3 ps, and ``res_tready``, which enables the output
+registers, keeps +31.5 ps. Sign-off holds the port registers' clock arrival
+within 5% of the period of the mean, which is 33.3 ps at 666 ps against
+35.45 ps at 709 ps, and run r22 had 31.8 ps.
+
+The targets at SS and 666 ps follow from this budget:
+
+- Synthesis reports its estimate with the worst paths. Release 1.2 missed
+  709 ps by 11 ps at the lanes' w x bm rows.
+- Placement reaches a setup slack of at least -33 ps with ideal clocks,
+  which is release 1.2's -35 ps scaled with the period. Run r22's placement
+  had -21.5 ps at 709 ps, so by subtraction about -64.5 ps at 666 ps (not
+  re-timed).
+- The clock tree keeps the skew at the registers within 45 ps, and the port
+  registers within 33.3 ps of the mean arrival.
+- The routed layout has a setup slack of at least +20 ps in both modes, and
+  a hold slack of at least 0 at every corner.
+
+Run r23 built release 2.0 to these targets. Synthesis met 666 ps with
++2.5 ps, and placement reached +4.5 ps once its repair closed every end
+within reach. The planned tree held the skew to 39.4 ps at SS on sign-off's
+parasitics, and routed setup at SS was +31.8 ps. The worst paths are the
+track inputs (+31.8 ps at ``trk1_tdata[43]``), whose capture registers sit
+within about 12 ps of the mean arrival, and then the lanes (+37.2 ps at lane
+3's exponent). Routing took some 12 ps of hold from one track input, which the
+hold repair on the routed wires restores (``flow/route_eco.tcl``).
+
 Scan
 ----
 
@@ -742,6 +1039,15 @@ so no chain mixes clocks and none ends on a synchronizer's first stage.
 
 Metal-only ECO of release 1.3
 -----------------------------
+
+Release 2.0 takes release 1.3's function into the RTL, so the ``capped``
+flag and revision 2 of ``ID`` are synthesized with the rest of the block.
+The ECO stage of release 1.3 (its script, patch, sign-off configuration and
+checks) is kept at commit ``3c3a715`` and is no longer in the main line, and
+release 1.2's layout, on which it runs, is rebuilt from commit ``0d62f24``.
+A metal-only fix of release 2.0 would start from that stage and from the
+spare-cell groups, which the layout of release 2.0 keeps. The rest of this
+section describes the ECO as it was made on release 1.2.
 
 Release 1.3 adds the ``capped`` flag and revision 2 of ``ID`` (the
 interface's release 1.3 difference) by changing only the wiring of release

@@ -89,7 +89,11 @@ Script                             What it checks                            Bad
                                    (384 / ``LANES``) x prototypes            (``tests/checks``)
 ``scripts/report_loop.tcl``        worst accumulator-loop setup and hold     the r13 layout timed with a 640 ps
                                    at SS and at FF into the entries' data    clock (-15.2 ps of setup at SS,
-                                   pins, on sign-off's parasitics            exit 1), and a missing SPEF (exit 2)
+                                   pins, on sign-off's parasitics, at each   exit 1), and a missing SPEF (exit 2)
+                                   grade's period
+``scripts/report_skew.tcl``        skew of ``clk`` at the registers at SS    a limit of 5 ps, which no tree of
+                                   on sign-off's parasitics, at most 45 ps   this size meets, and a missing SPEF
+                                                                             (``tests/checks/run_skew.sh``)
 ``scripts/excerpt_reports.py``     the loop report has a setup and a hold    an FF report without its hold path,
                                    path at each corner, and the sweep        and a sweep output without its
                                    check's output its verdict, before both   verdict line (``tests/checks``)
