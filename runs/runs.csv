@@ -57,3 +57,7 @@ r21e,ECO of release 1.3 on a layout with spares built before the flow change of 
 r22a,commit 0d62f24 (release 1.2 and the ECO of release 1.3),make signoff from a clean clone; stopped by hand in the sign-off phase after release 1.2's SIGNOFF PASS (27); its build served three extra DRC draws of the ECO,50.4,,3.0,0 over; 0 in reserve,0 deck markers (sampled),21759,131485,71.1,r21_spares.rst
 r22,commit 0d62f24 (release 1.2),make signoff from a clean checkout: SIGNOFF PASS (27; record written); all 19 own steps passed; release run on its build: SIGNOFF PASS (29),50.4,0.0,3.0,0 over; 0 in reserve,0 deck markers (sampled),21759,131485,71.1,r21_spares.rst
 r22-eco,commit 0d62f24 (release 1.3: metal-only ECO of r22),make signoff: SIGNOFF PASS vtx_eco (29; record written); cells added/removed/moved/resized 0/0/0/0; 34 nets rerouted; release run on its build: SIGNOFF PASS (31); DRC of four draws: 83.3% of the changed wire drawn,50.4,,3.0,0 router violations,0 deck markers (sampled),21759,131485,71.1,r21_spares.rst
+r23a,commit 1e1a8ec-ef0ecdb (release 2.0 RTL; release 1.2's flow at 666 ps),sign-off --only slack/clocks at 666 ps: setup -4.6 ps at a track input; port skew 37.3 ps against 33.3 ps,-4.6,,4.2,0 over,,,,,r23_release_2_0.rst
+r23b,commit 00680fa (tree of trial cts-t17; placement trial place-a4),sign-off --only slack at 666 ps: setup +46.9 ps; hold -7.3 ps at one track input; skew 42.2 ps,46.9,,-7.3,0 over,,,,,r23_release_2_0.rst
+r23c,commit c786f44 (routed hold repair),make signoff stopped after 34 min of sign-off: 274 of 319 pins away from release 1.2's places,43.5,,5.2,0 over,,,,,r23_release_2_0.rst
+r23,commit 3a081db (release 2.0: pins from release 1.2's table),make signoff from a clean checkout; whole sign-off runs of both grades not ended at landing: every ended check passed but the 1.5 GHz power check (workload at 709 ps; mended in 357c696 and passed with ir alone: 118.7 mW; 1.11/1.24%),31.8,0.0,5.9,0 over; 0 in reserve,0 deck markers (sampled),23146,133087,72,r23_release_2_0.rst
