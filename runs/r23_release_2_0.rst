@@ -207,8 +207,10 @@ checks that had ended when this record was written:
 
 The lock, size, design, structure, crossings, placement, LVS, grid,
 equivalence, RTL, corners, parasitics, electrical, SDC, constraints,
-exceptions, routing, macros, bench and coverage checks passed at both
-grades as well. The gate simulation ran the routed netlist with the LVT
+exceptions, routing, macros, bench, coverage, DRC, mutants and goals checks
+passed at both grades as well. The mutants check counted 93.3% (28 of 30)
+caught by the top-level testbench alone; the one survivor of all benches is
+the merger's ``|offer`` inverted in ``u_merger.busy``. The gate simulation ran the routed netlist with the LVT
 ``ICGx2`` gates of the tree stage, and the equivalence check proved it
 against the RTL.
 
@@ -239,7 +241,6 @@ That is 118.7 mW at 1.5 GHz with 1.89 mW of leakage, against the target of
 the drop analysis read 1.05% and 1.17%, and the instances' power summed to
 94.9 mW, about 112.9 mW with the banks' allowance.
 
-Not run in this record: the mutants, faults, goals and record checks of
-either run, the own steps of ``make signoff`` after the sign-off runs, and
+Not ended in this record: the faults and record checks of either run, the own steps of ``make signoff`` after the sign-off runs, and
 the release runs of both grades. Release 2.0 therefore still needs one
 whole ``make signoff`` of the current commit and both release runs.
