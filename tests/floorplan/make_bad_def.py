@@ -33,7 +33,7 @@ for number, line in enumerate(lines):
     # move a track pin to the south edge
     if section == "PINS" and "pin" not in faults and re.match(r"^\s*- trk0_tdata\[0\] ", line):
         for offset in range(1, 6):
-            if "+ PLACED" in lines[number + offset]:
+            if "+ PLACED" in lines[number + offset] or "+ FIXED" in lines[number + offset]:
                 lines[number + offset] = re.sub(r"\( -?\d+ -?\d+ \)", "( 60048 12 )", lines[number + offset])
                 faults.add("pin")
                 break
