@@ -163,8 +163,8 @@ Known limits of the tests
 
 These are the places where a fault could pass the tests as they stand.
 
-- One of the 30 mutants drawn over all modules survives every bench in run
-  r20: the merger granting one cycle earlier after an idle period, which the
+- One of the 30 mutants drawn over all modules survives every bench in runs
+  r20 and r24: the merger granting one cycle earlier after an idle period, which the
   interface leaves free. One more survives the top-level testbench alone. It
   holds on the ``two`` select of digit 1 of R0 in the copy that drives bits
   10 to 19 of M2 in the Tc product. Where that digit is 0 or 1, the wrong select adds up to
@@ -175,9 +175,9 @@ These are the places where a fault could pass the tests as they stand.
   The mutant adds 6,103,040 there and splits the prototype, so the event
   ends with two vertices instead of one. Sign-off runs the case as a second
   extra bench on the lane clock gate testbench, which compares the whole
-  result packet, and it catches the mutant (run r20). Like the clock gate
+  result packet, and it catches the mutant (runs r20 and r24). Like the clock gate
   mutant below, it still counts as a survivor at a release.
-- Two of the 20 control mutants survive in run r20, beside three that
+- Two of the 20 control mutants survive in runs r20 and r24, beside three that
   sign-off proves equivalent. The constant unit's table flag set during
   reset only loads the table registers early, and they are loaded again
   before the table step reads them. With the unit's clock stopped while it
