@@ -9,10 +9,9 @@ grades, so the correlator places 24 copies at 1.41 GHz or 23 copies at
 interface, and the floorplan and clocking in the Inverurie-VTX block
 specification.
 
-This guide describes release 2.0, whose layout is built by run r23. Release
-2.0 is not yet signed off, and a figure that run r23's checks had not given
-is marked "not yet given". Figures that name run r22 are those of release
-1.2's layout. Power, IR drop and any path through a bank rest on the banks'
+This guide describes release 2.0, whose layout is built by run r23 and
+rebuilt byte for byte and signed off at both grades by run r24. Figures
+that name run r22 are those of release 1.2's layout. Power, IR drop and any path through a bank rest on the banks'
 typical-only Liberty view, so those figures are estimates.
 
 Speed grades
@@ -46,7 +45,7 @@ Track links inside the block (355 ps outside)         354 ps      311 ps
 Result link inside the block (285 ps outside)         424 ps      381 ps
 Scan ports in functional use (a fifth of the period)  141.8 ps    133.2 ps
 Your bound from the reset source to ``rst_n``         209 ps      166 ps
-Setup slack at SS, sign-off (run r23)                 +74.8 ps    +31.8 ps
+Setup slack at SS, sign-off (run r24)                 +74.8 ps    +31.8 ps
 ====================================================  ==========  ==========
 
 The port delays outside the block are the same at both grades, so the share
@@ -171,11 +170,11 @@ bumps to those pins. The power and the drop grow with the clock, so each
 grade has its own figures:
 
 ==========================================  ==================  ==================
-Figure (release 2.0, run r23)               1.41 GHz            1.5 GHz
+Figure (release 2.0, run r24)               1.41 GHz            1.5 GHz
 ==========================================  ==================  ==================
-Power per instance at the workload          about 112.9 mW      118.7 mW
-Of which the twelve banks                   not yet given       68.0 mW
-Current per rail                            about 161 mA        170 mA
+Power per instance at the workload          112.9 mW            118.7 mW
+Of which the twelve banks                   65.1 mW             68.0 mW
+Current per rail                            161 mA              170 mA
 Static IR drop inside the block, VDD        1.05%               1.11%
 Static IR drop inside the block, VSS        1.17%               1.24%
 ==========================================  ==================  ==================
@@ -206,12 +205,13 @@ insertion delays of the timing models.
 The clock figures belong to the layout, so both grades share them.
 
 =======================================================  ==================  ==================
-Figure (release 2.0, run r23)                            SS                  FF
+Figure (release 2.0, run r24)                            SS                  FF
 =======================================================  ==================  ==================
-``clk`` mean arrival at the registers (own script)       307.4 ps            not yet given
-``clk`` skew at the port registers (sign-off)            not yet given       not yet given
+``clk`` mean arrival at the registers (sign-off)         307.4 ps            180.8 ps
+``clk`` port registers, farthest from the mean           13.7 ps             12.3 ps
+(sign-off)
 ``clk`` pin capacitance (model)                          2.59 fF             3.05 fF
-``pclk`` mean arrival at the registers (sign-off)        not yet given       not yet given
+``pclk`` mean arrival at the registers (sign-off)        127.0 ps            72.9 ps
 ``pclk`` pin capacitance (model)                         2.71 fF             3.16 fF
 =======================================================  ==================  ==================
 

@@ -1027,7 +1027,9 @@ parasitics, and routed setup at SS was +31.8 ps. The worst paths are the
 track inputs (+31.8 ps at ``trk1_tdata[43]``), whose capture registers sit
 within about 12 ps of the mean arrival, and then the lanes (+37.2 ps at lane
 3's exponent). Routing took some 12 ps of hold from one track input, which the
-hold repair on the routed wires restores (``flow/route_eco.tcl``).
+hold repair on the routed wires restores (``flow/route_eco.tcl``). Run r24
+rebuilt the same layout from a clean checkout and signed it off at both
+grades.
 
 Scan
 ----

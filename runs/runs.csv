@@ -61,3 +61,7 @@ r23a,commit 1e1a8ec-ef0ecdb (release 2.0 RTL; release 1.2's flow at 666 ps),sign
 r23b,commit 00680fa (tree of trial cts-t17; placement trial place-a4),sign-off --only slack at 666 ps: setup +46.9 ps; hold -7.3 ps at one track input; skew 42.2 ps,46.9,,-7.3,0 over,,,,,r23_release_2_0.rst
 r23c,commit c786f44 (routed hold repair),make signoff stopped after 34 min of sign-off: 274 of 319 pins away from release 1.2's places,43.5,,5.2,0 over,,,,,r23_release_2_0.rst
 r23,commit 3a081db (release 2.0: pins from release 1.2's table),make signoff from a clean checkout; whole sign-off runs of both grades not ended at landing: every ended check passed but the 1.5 GHz power check (workload at 709 ps; mended in 357c696 and passed with ir alone: 118.7 mW; 1.11/1.24%),31.8,0.0,5.9,0 over; 0 in reserve,0 deck markers (sampled),23146,133087,72,r23_release_2_0.rst
+r24,commit 893ad06 (release 2.0; layout inputs of 3a081db),make signoff from a clean checkout: SIGNOFF PASS vtx (29; record written); the 1.5 GHz run was killed by the out-of-memory killer after 30 min; every own step that does not read its report passed,74.8,0.0,5.9,0 over; 0 in reserve,0 deck markers (sampled),23146,133087,72,r24_release_2_0_signoff.rst
+r24b,commit 893ad06 (r24's build),signoff run signoff/vtx_1500.toml --record: SIGNOFF PASS vtx_1500 (29; record written); its own steps passed,31.8,0.0,5.9,0 over; 0 in reserve,0 deck markers (sampled),23146,133087,72,r24_release_2_0_signoff.rst
+r24c,commit 893ad06 (r24's build),signoff run signoff/vtx.toml --release: SIGNOFF PASS vtx (30; record 19 of 19 within 2%),74.8,0.0,5.9,0 over; 0 in reserve,0 deck markers (sampled),23146,133087,72,r24_release_2_0_signoff.rst
+r24d,commit 893ad06 (r24's build),signoff run signoff/vtx_1500.toml --release: SIGNOFF PASS vtx_1500 (30; record 19 of 19 within 2%),31.8,0.0,5.9,0 over; 0 in reserve,0 deck markers (sampled),23146,133087,72,r24_release_2_0_signoff.rst
