@@ -47,11 +47,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 
 # Test controls
 if {$mode eq "func"} {
-  # Hold the scan enable and the reset bypass off: functional use keeps both at 0.
+  # Hold the scan enable and test mode off, as functional use keeps both at 0.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # Hold the scan enable on and the reset synchronizers bypassed for the whole of a shift.
+  # Hold the scan enable and test mode on for the whole of a shift.
+  # Test mode only holds the port-closed flags low. The logic reset still comes from the
+  # synchronizers' last stage, a scan flop.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }

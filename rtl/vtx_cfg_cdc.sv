@@ -44,6 +44,7 @@ module vtx_cfg_cdc
   logic config_ack;
   logic status_request;
   logic status_ack;
+  logic status_blocked;
 
   logic ask;
 
@@ -51,13 +52,14 @@ module vtx_cfg_cdc
   logic config_ack_apb;
   logic ask_apb;
   logic status_request_apb;
+  logic status_blocked_apb;
   logic config_request_core;
   logic status_ack_core;
 
-  vtx_sync #(.WIDTH(3), .STAGES(2)) u_sync_apb (
+  vtx_sync #(.WIDTH(4), .STAGES(2)) u_sync_apb (
     .clk (pclk),
-    .d   ({config_ack, ask, status_request}),
-    .q   ({config_ack_apb, ask_apb, status_request_apb})
+    .d   ({status_blocked, config_ack, ask, status_request}),
+    .q   ({status_blocked_apb, config_ack_apb, ask_apb, status_request_apb})
   );
 
   vtx_sync #(.WIDTH(2), .STAGES(2)) u_sync_core (
@@ -168,21 +170,40 @@ module vtx_cfg_cdc
     end
   end
 
-  // APB side: take the status once the request arrives
-  logic status_capture;
+  // Tell the APB side while the core is in reset or its guard
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_blocked <= 1'b1;
+    end else begin
+      status_blocked <= guard != 7'd0;
+    end
+  end
 
-  assign status_capture = status_request_apb & !status_ack;
+  // APB side: take the status once the request arrives
+  // A request that was already high when this side left reset is acknowledged without a
+  // capture, because its holding register was loaded before that reset. The copies read 0
+  // while the core is in reset or its guard, since the core's own values are then 0.
+  logic status_capture;
+  logic status_low_seen;
+
+  assign status_capture = status_request_apb & !status_ack & status_low_seen;
 
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       status_ack <= 1'b0;
+      status_low_seen <= 1'b0;
       apb_configured <= 1'b0;
       apb_framing_count <= 8'd0;
       apb_over_count <= 8'd0;
       apb_events_sent <= 32'd0;
     end else begin
       status_ack <= status_request_apb;
-      if (status_capture) begin
+      if (!status_request_apb) begin
+        status_low_seen <= 1'b1;
+      end
+      if (status_blocked_apb) begin
+        {apb_configured, apb_framing_count, apb_over_count, apb_events_sent} <= '0;
+      end else if (status_capture) begin
         {apb_configured, apb_framing_count, apb_over_count, apb_events_sent} <= status_hold;
       end
     end

@@ -594,4 +594,31 @@ module vtx_lane
   assign line_active = |front_valid | normal_valid | recip_busy | recip_valid | track_active;
   assign busy = line_active | gibbs_first | |back_valid;
 
+`ifndef SYNTHESIS
+  // Check the lane's input order from the first reset on
+  // The random start state breaks these rules before reset, so a flag that the first reset
+  // sets turns the assertions on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Expect the prototypes of a track in index order, one per cycle
+  always_ff @(posedge gated_clk) begin
+    if (reset_seen && rst_n && bc_valid) begin
+      assert (bc_first == (bc_k == 4'd0));
+    end
+  end
+
+  // Never start a track while the previous one is still being read
+  always_ff @(posedge gated_clk) begin
+    if (reset_seen && rst_n) begin
+      assert (!(recip_valid && track_active));
+    end
+  end
+`endif
+
 endmodule

@@ -74,7 +74,9 @@ module vtx_out
   end
 
   // Run the clock from the offer of an event until its packet has left
-  assign busy = !rst_n | running | ev_ready | ev_take | out_done;
+  // It also runs while the port closes, so that the port register takes the flag from the
+  // power-up state, in which the unit may be idle with its valid high.
+  assign busy = !rst_n | closed_next | running | ev_ready | ev_take | out_done;
 
   vtx_clock_gate u_gate (
     .clk         (clk),

@@ -753,4 +753,30 @@ module vtx_proto
   assign list_y = file_y;
   assign list_m0 = file_m0;
 
+`ifndef SYNTHESIS
+  // Check the final sums from the first reset on
+  // The random start state breaks this rule before reset, so a flag that the first reset
+  // sets turns the assertion on.
+  logic       reset_seen = 1'b0;
+  logic       fin_seen;
+  logic [3:0] fin_previous;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      fin_seen <= 1'b0;
+    end else begin
+      fin_seen <= fin_valid;
+    end
+    fin_previous <= fin_k;
+  end
+
+  // Expect the final sums in index order on consecutive cycles
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && fin_valid && fin_k != 4'd0) begin
+      assert (fin_seen && fin_k == fin_previous + 4'd1);
+    end
+  end
+`endif
+
 endmodule

@@ -43,8 +43,8 @@ reason = "four-phase request and acknowledge from pclk into two-flop synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.config_ack*", "u_cfg_cdc.ask*", "u_cfg_cdc.status_request*"]
-reason = "acknowledge, request for a configuration and status request from clk into two-flop synchronizers on pclk"
+from = ["u_cfg_cdc.config_ack*", "u_cfg_cdc.ask*", "u_cfg_cdc.status_request*", "u_cfg_cdc.status_blocked*"]
+reason = "acknowledge, request for a configuration, status request and the core-in-reset level from clk into two-flop synchronizers on pclk"
 
 [[crossing]]
 scheme = "qualified"
