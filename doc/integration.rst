@@ -327,9 +327,9 @@ Port           Functional      Scan shift
 ``pclk``       10 ns           10 ns
 =============  ==============  ==============
 
-``test_mode`` bypasses the reset synchronizers and holds the port-closed
-flags low, so that scan reaches every register and sees the ports.
-``scan_en`` also enables every clock gate. Both must be held at 0 in
+``test_mode`` holds the port-closed flags low, so that scan capture sees the
+ports. The reset pins reach only the synchronizers' first stage in every
+mode. ``scan_en`` also enables every clock gate. Both must be held at 0 in
 functional use. For capture, ``scan_en`` falls to 0 while ``test_mode``
 stays at 1. Neither SDC file covers that state, so capture is not timed.
 

@@ -4,8 +4,8 @@ Inverurie-VTX interface
 This document gives everything that you can see at the ports and registers
 of Inverurie-VTX: the ports, the track and result packets, the APB registers
 and what each reset does. It is complete enough to build a testbench from.
-The function and number formats are in the block specification
-(doc/plan.rst).
+The function and number formats are in the Inverurie-VTX block
+specification.
 
 Ports
 -----
@@ -76,12 +76,15 @@ halves.
 Arbitration. The merger grants one link for a whole packet. When it is idle,
 a slot is free and the core holds a configuration, it grants the link that
 presents a beat, and when both do, the link after the one granted last
-(round-robin). Each link has a port register and a small queue, so a link
-that is not granted takes at most two beats into its receiver and then shows
-``tready`` low until it is granted. Beats that a link took while its previous
-packet was open, at most four, are kept for its next packet. Because of
-these queues the grant order is not visible at the ports, and you must match
-results to events by the event identifier.
+(round-robin). A link presents a beat from the cycle in which its port takes
+the first beat of a packet, so a link whose first beat was taken by the time
+the granted packet's last beat was is granted next. Each link has a port
+register and a small queue, so a link that is not granted takes at most two
+beats into its receiver and then shows ``tready`` low until it is granted.
+Beats that a link took while its previous packet was open, at most four, are
+kept for its next packet. Because of these queues the grant order is not
+visible at the ports, and you must match results to events by the event
+identifier.
 
 Errors. Track 385 and later of a packet are dropped, the header's count is
 384, the over-length flag of the event is set and the over-length count in
@@ -98,8 +101,10 @@ Result link
 
 The result link is AXI4-Stream. Results leave in the order in which their
 events were granted. A result packet is two header beats, one beat for each
-final vertex and then the track indices, 12 to a beat. ``res_tuser`` is high
-on the first header beat and ``res_tlast`` on the last beat of the packet.
+final vertex, in index order, and then the track indices, 12 to a beat.
+``res_tuser`` is high on the first header beat and ``res_tlast`` on the last
+beat of the packet. ``res_tdata``, ``res_tlast`` and ``res_tuser`` are
+meaningful only while ``res_tvalid`` is high.
 
 Header beat 0:
 
@@ -150,8 +155,8 @@ tracks has no track beats.
 
 With the result link ready, the first header beat of an event leaves at
 most 128 cycles plus its total annealing cycles after the latest of its last
-track beat, the previous result's header and the previous result's last
-beat.
+track beat (for an event ended by a beat with ``tuser`` high, that beat), the
+previous result's header and the previous result's last beat.
 
 Between the sweep count of the last sweep S, the turnaround before it A and
 its fill F, the period from the last accumulate of the second last sweep to
@@ -164,7 +169,9 @@ The registers use APB with one wait state or more. A write fills a pending
 register. A write to ``COMMIT`` checks the whole pending set and, if it is
 legal, copies it into the committed set, which the block sends to the core.
 A slot takes the core's copy when it starts loading and keeps it for its
-whole event, so an event is always annealed with one committed set.
+whole event, so an event is always annealed with one committed set. The
+grant, and so the slot's copy, comes after the port has taken the packet's
+first beat and before it takes the fifth.
 
 ======  ===========  ======  ===========  ================================================
 Offset  Name         Access  Reset        Meaning
@@ -174,9 +181,11 @@ Offset  Name         Access  Reset        Meaning
 0x08    ``COOL``     RW      0x0000_C000  cooling factor c, 1 to 65,535 (c / 65,536)
 0x0C    ``CUTOFF``   RW      0x0000_4000  outlier cutoff C, any value
 0x10    ``CAP``      RW      0x0000_0020  sweep cap, 1 to 32
-0x14    ``COMMIT``   W       \            write 1 in bit 0 to commit the pending set
+0x14    ``COMMIT``   W       \            write 1 in bit 0 to commit the pending set,
+                                          bits [31:1] are ignored
 0x18    ``STATUS``   R       0            see below
-0x1C    ``EVENTS``   R       0            results sent in full since the last core reset
+0x1C    ``EVENTS``   R       0            results sent in full since the last core reset,
+                                          counted modulo 2\ :sup:`32`
 0x20    ``ID``       R       0x5654_0206  block identifier, revision and ``LANES``
 ======  ===========  ======  ===========  ================================================
 
@@ -203,8 +212,9 @@ Bits       Field
 
 Bits [7:2] read 0. The counts, ``EVENTS`` and the configured bit are copied
 from the core across the clock crossing. They may lag the core by up to ten
-``pclk`` cycles, and read 0 for that long after an APB reset. Commit busy is
-also 1 while the committed set is sent again after a core reset.
+``pclk`` cycles at the edge that completes the read, and read 0 for that
+long after an APB reset. Commit busy is also 1 while the committed set is
+sent again after a core reset.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -253,18 +263,20 @@ Reset         Minimum length  What it does
                               only after the next commit.
 ============  ==============  =================================================
 
-At the ports, a transfer can still take place at the first three rising
+At the ports, a transfer may still take place at the first three rising
 edges of the port's clock after its reset falls, and none from the fourth
 until the reset rises and for five edges after that. An APB access that meets
 ``presetn`` is held with ``apb_pready`` low until the port opens, and is then
 carried out on the reset values.
 
 After ``rst_n`` the APB side sends its committed set without a commit, also
-when an APB reset has returned that set to the reset values. When both resets
-are asserted together (``presetn`` no later than about 20 ns after
-``rst_n``), the core therefore runs with the reset values, which form a legal
-schedule. Every event whose first beat was taken before ``rst_n`` rises is
-discarded, including one whose result waits to be sent.
+when an APB reset has returned that set to the reset values. When both
+resets are asserted together (``presetn`` no later than about 20 ns after
+``rst_n``), the core therefore runs with the reset values, which form a
+legal schedule. If ``presetn`` falls later, but before the core holds its
+set, the core runs with either the committed set or the reset values. Every
+event whose first beat was taken before ``rst_n`` rises is discarded,
+including one whose result waits to be sent.
 
 Each minimum covers the two synchronizer stages, the port-closed flag, the
 clock gates' latches and the one-cycle synchronous reset of the logic, with
@@ -279,7 +291,9 @@ sending side copies its data into a holding register with no reset before it
 raises the request, and the receiving side copies that register once the
 synchronized request rises. A reset of one side alone returns that side to
 idle, and the other side completes or restarts its handshake, so a reset
-never changes data while the other side samples it.
+never changes data while the other side samples it. A commit still crossing
+when ``presetn`` falls reaches the core or is lost, never mixed with another
+set.
 
 Release 1.3
 -----------

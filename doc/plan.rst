@@ -251,9 +251,12 @@ that converges at each temperature only when the schedule gives the halves
 of a split time to settle. For events of four or more vertices, use a
 cooling factor of 0.8 or more (0.9 or more for positions within 3 LSB). Set
 T\ :sub:`0` to at least the largest w z\ :sup:`2` / 8 of the event, or far
-tracks never reach the first prototype. The outlier term also steers the
-annealing, so for multi-vertex events set C above the start temperature. The
-outlier flag is then rarely set.
+tracks never reach the first prototype. Choose c also so that
+T\ :sub:`0` c\ :sup:`CAP-1` lies below 2 ln2 w d\ :sup:`2` of the closest
+pair that must be separated (weight w at +/-d from the pair's midpoint). The
+outlier term also steers the annealing. For multi-vertex events set C to
+16 T\ :sub:`0` or more, so that the outlier term stays near 0 in every sweep.
+The outlier flag is then rarely set.
 
 Output assignment
 ~~~~~~~~~~~~~~~~~
