@@ -596,12 +596,14 @@ module vtx_lane
 
 `ifndef SYNTHESIS
   // Check the lane's input order from the first reset on
-  // The random start state breaks these rules before reset, so a flag that the first reset
-  // sets turns the assertions on.
-  logic reset_seen = 1'b0;
+  // The random start state breaks these rules before reset, and the reset copy may read low
+  // for up to three edges of it, so four low edges in a row mark the first reset.
+  logic [2:0] reset_edges = 3'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_edges <= rst_n ? 3'd0 : reset_edges + {2'd0, reset_edges != 3'd4};
+    if (reset_edges == 3'd4) begin
       reset_seen <= 1'b1;
     end
   end

@@ -755,15 +755,19 @@ module vtx_proto
 
 `ifndef SYNTHESIS
   // Check the final sums from the first reset on
-  // The random start state breaks this rule before reset, so a flag that the first reset
-  // sets turns the assertion on.
+  // The random start state breaks this rule before reset, and the reset copy may read low
+  // for up to three edges of it, so four low edges in a row mark the first reset.
+  logic [2:0] reset_edges = 3'd0;
   logic       reset_seen = 1'b0;
   logic       fin_seen;
   logic [3:0] fin_previous;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_edges <= rst_n ? 3'd0 : reset_edges + {2'd0, reset_edges != 3'd4};
+    if (reset_edges == 3'd4) begin
       reset_seen <= 1'b1;
+    end
+    if (!rst_n) begin
       fin_seen <= 1'b0;
     end else begin
       fin_seen <= fin_valid;
