@@ -77,11 +77,11 @@
       "+test=sweeps32",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=sizes",
+      "+test=sizes +verilator+rand+reset+2 +verilator+seed+97",
       "+test=dr4",
       "+test=apb",
       "+test=resets",
-      "+test=resets +seed=5 +verilator+rand+reset+2",
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+68",
       "+test=review",
       "+test=waiting",
       "+test=stress"

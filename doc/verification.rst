@@ -29,7 +29,11 @@ Run                    What it shows
                        allows (1, 2, 2, 4, 4, 8, 8, then 16 prototypes), at
                        the event bound; FIGURE event_cycles_32
 ``backpressure``       random stalls on both track links and the result link
-``sizes``              0, 1, 383, 384 and 385 tracks, both framing errors
+``sizes``              0, 1, 383, 384 and 385 tracks, both framing errors,
+                       from a random start state; then ``STATUS`` and
+                       ``EVENTS`` read back to back across core resets of 400
+                       and 16 cycles, and a read held by an APB reset while
+                       six results complete
 ``dr4``                a 16-prototype event followed by a one-prototype event
 ``apb``                range checks, a commit during an event, a commit while
                        another is crossing
@@ -46,6 +50,23 @@ Run                    What it shows
                        read back to back against the crossing's lag of ten
                        ``pclk`` cycles
 =====================  ========================================================
+
+Every run holds the two track links, the result link and APB to the
+interface's reset windows from time 0, the power-up reset included. Each
+port must be closed from the fourth edge of its clock after its reset falls
+through the fifth edge after the reset rises. A transfer at the first three
+edges of the power-up reset comes from the start state, so its content is
+not compared, and every other transfer is. A ``STATUS`` or ``EVENTS`` read
+passes when each field holds a value that the core held in the ten ``pclk``
+cycles before the edge that completed the read, or 0 within ten ``pclk``
+cycles of the end of an APB reset.
+
+The two random-start runs (``sizes`` and the second ``resets``) name their
+start state with a simulator seed, chosen so that the output assembler
+powers up idle with its port valid high. About one start state in 45 does
+this, and the testbench cannot set it from outside. A change of simulator
+version or of register names can move a seed to another state, so the seeds
+must be chosen again after such a change.
 
 Four-state runs
 ---------------

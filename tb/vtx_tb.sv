@@ -141,7 +141,6 @@ module vtx_tb;
   vtx_tb_apb apb (
     .pclk      (pclk),
     .presetn   (presetn),
-    .checks_on (checks_on),
     .psel      (apb_psel),
     .penable   (apb_penable),
     .pwrite    (apb_pwrite),
@@ -155,7 +154,6 @@ module vtx_tb;
   vtx_tb_scoreboard scoreboard (
     .clk         (clk),
     .cycle       (cycle),
-    .checks_on   (checks_on),
     .rst_n       (rst_n),
     .trk0_tdata  (trk0_tdata),
     .trk0_tvalid (trk0_tvalid),
@@ -527,6 +525,130 @@ module vtx_tb;
     progress($sformatf("STATUS 0x%08h, EVENTS %0d", status, events));
   endtask
 
+  // Core values behind STATUS and EVENTS, each kept with the time at which it began
+  localparam int COPY_LAG_PCLK = 10;
+  localparam int CORE_CLEAR_EDGES = 6;
+  localparam int CORE_GUARD_CYCLES = 101;
+
+  typedef struct {
+    realtime     at;
+    logic [31:0] events;
+    logic [7:0]  framing;
+    logic [7:0]  over;
+    int          configured;
+  } core_view_t;
+
+  // configured: 0 or 1, or 2 while the core may or may not hold its set
+  core_view_t core_views[$];
+  int         core_low_count = 0;
+  int         core_high_count = 0;
+  int         core_configured = 0;
+  realtime    apb_out_of_reset_at = 0;
+  bit         apb_was_in_reset = 1'b1;
+  realtime    rst_n_moved_at = 0;
+  logic       rst_n_previous = 1'b0;
+
+  // Note the first pclk edge after each APB reset
+  always @(posedge pclk) begin
+    if (presetn && apb_was_in_reset)
+      apb_out_of_reset_at = $realtime;
+    apb_was_in_reset = !presetn;
+  end
+
+  // Follow the core: its logic clears within six edges of rst_n falling, and it takes no set for
+  // 101 cycles after rst_n rises. The track links show ready only while it holds a set.
+  always @(posedge clk) begin
+    core_view_t view;
+    if (rst_n != rst_n_previous)
+      rst_n_moved_at = $realtime;
+    rst_n_previous = rst_n;
+    if (!rst_n) begin
+      core_low_count++;
+      core_high_count = 0;
+    end else begin
+      core_low_count = 0;
+      core_high_count++;
+    end
+    if (!rst_n && core_low_count >= CORE_CLEAR_EDGES)
+      core_configured = 0;
+    else if (rst_n && core_configured == 0 && core_high_count > CORE_GUARD_CYCLES)
+      core_configured = 2;
+    if (rst_n && core_configured == 2 && (trk0_tready === 1'b1 || trk1_tready === 1'b1))
+      core_configured = 1;
+
+    // keep the values from before rst_n until the core logic has cleared them
+    if (core_views.size() == 0) begin
+      view = '{at: $realtime, events: 0, framing: 0, over: 0, configured: core_configured};
+    end else begin
+      view = core_views[core_views.size() - 1];
+      view.configured = core_configured;
+      if (rst_n || core_low_count >= CORE_CLEAR_EDGES) begin
+        view.events = scoreboard.events_since_reset;
+        view.framing = scoreboard.framing_drops > 255 ? 8'd255 : 8'(scoreboard.framing_drops);
+        view.over = scoreboard.over_events > 255 ? 8'd255 : 8'(scoreboard.over_events);
+      end
+    end
+    if (core_views.size() == 0 || view.events != core_views[core_views.size() - 1].events
+        || view.framing != core_views[core_views.size() - 1].framing || view.over != core_views[core_views.size() - 1].over
+        || view.configured != core_views[core_views.size() - 1].configured) begin
+      view.at = $realtime;
+      core_views.push_back(view);
+    end
+  end
+
+  // Whether the core held a field's value within ten pclk cycles before the edge that completed a read
+  function automatic bit core_held(input realtime done_at, input int field, input logic [31:0] value);
+    realtime from;
+    from = done_at - COPY_LAG_PCLK * PCLK_PERIOD_NS;
+    foreach (core_views[i]) begin
+      realtime ended;
+      ended = i + 1 < core_views.size() ? core_views[i + 1].at : done_at;
+      if (core_views[i].at <= done_at && ended > from)
+        case (field)
+          0: if (core_views[i].events == value) return 1'b1;
+          1: if (core_views[i].framing == value[7:0]) return 1'b1;
+          2: if (core_views[i].over == value[7:0]) return 1'b1;
+          default: if (core_views[i].configured == 2 || core_views[i].configured == int'(value[0])) return 1'b1;
+        endcase
+    end
+    return 1'b0;
+  endfunction
+
+  // A copy may also read 0 for ten pclk cycles from the first edge after an APB reset
+  function automatic bit copy_allowed(input realtime done_at, input int field, input logic [31:0] value);
+    if (value == 0 && done_at <= apb_out_of_reset_at + COPY_LAG_PCLK * PCLK_PERIOD_NS + 0.001)
+      return 1'b1;
+    return core_held(done_at, field, value);
+  endfunction
+
+  // Check the copies of one STATUS or EVENTS read against the core
+  function automatic void check_copies(input logic [7:0] address, input logic [31:0] data, input realtime done_at);
+    string fields;
+    fields = "";
+    if (address == EVENTS) begin
+      if (!copy_allowed(done_at, 0, data))
+        fields = $sformatf(" EVENTS %0d", data);
+    end else begin
+      if (data[31:24] !== 8'h0 || data[7:2] !== 6'h0)
+        error($sformatf("STATUS 0x%08h: reserved bits not zero", data));
+      if (!copy_allowed(done_at, 1, 32'(data[15:8])))
+        fields = $sformatf(" framing count %0d", data[15:8]);
+      if (!copy_allowed(done_at, 2, 32'(data[23:16])))
+        fields = {fields, $sformatf(" over-length count %0d", data[23:16])};
+      if (!copy_allowed(done_at, 3, 32'(data[1])))
+        fields = {fields, $sformatf(" configured %0d", data[1])};
+    end
+    if (fields != "")
+      error($sformatf("read of 0x%02h gave%s, not held by the core in the %0d pclk cycles before the read ended (rst_n moved %0.1f ns and the APB reset ended %0.1f ns before, to the clock edge)",
+                      address, fields, COPY_LAG_PCLK, done_at - rst_n_moved_at, done_at - apb_out_of_reset_at));
+  endfunction
+
+  task automatic read_copies(input logic [7:0] address, output logic [31:0] data, output realtime done_at);
+    apb_read(address, data);
+    done_at = apb.done_at;
+    check_copies(address, data, done_at);
+  endtask
+
   // Resets, timed a set amount before a clock edge
   real reset_lead_ns = 0.1;
 
@@ -569,13 +691,20 @@ module vtx_tb;
   task automatic boot();
     rst_n = 1'b0;
     presetn = 1'b0;
+
+    // judge the result link from the fourth clk edge of the power-up reset
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        checks_on = 1'b1;
+      end
+    join_none
     repeat (12) @(posedge pclk);
     #1.3;
     presetn = 1'b1;
     #2.1;
     rst_n = 1'b1;
     repeat (3) @(posedge pclk);
-    checks_on = 1'b1;
     progress("out of reset");
   endtask
 
@@ -720,6 +849,125 @@ module vtx_tb;
     if (scoreboard.framing_drops == 0)
       error("no beat without tuser was dropped at a packet start");
     check_status();
+  endtask
+
+  // STATUS and EVENTS read back to back across a core reset alone. A read counts when the
+  // value from before the reset no longer stands within its lag, so the run proves something.
+  task automatic status_across_core_reset(input int cycles);
+    logic [31:0] before_status;
+    logic [31:0] before_events;
+    int          counted_events;
+    int          counted_configured;
+    int          reads;
+    bit          reading;
+    realtime     done_at;
+
+    repeat (2 * COPY_LAG_PCLK) @(posedge pclk);
+    read_copies(STATUS, before_status, done_at);
+    read_copies(EVENTS, before_events, done_at);
+    if (before_events == 0 || before_status[15:8] == 0 || before_status[23:16] == 0 || before_status[1] !== 1'b1)
+      error($sformatf("STATUS 0x%08h and EVENTS %0d before the core reset: a count or the configured bit is 0, so the run proves nothing",
+                      before_status, before_events));
+    progress($sformatf("core reset of %0d cycles, STATUS 0x%08h and EVENTS %0d before", cycles, before_status, before_events));
+
+    counted_events = 0;
+    counted_configured = 0;
+    reads = 0;
+    reading = 1'b1;
+    fork
+      begin
+        core_reset(cycles);
+        for (int count = 0; count < 2000 && trk0_tready !== 1'b1; count++)
+          @(posedge clk);
+        repeat (2 * COPY_LAG_PCLK) @(posedge pclk);
+        reading = 1'b0;
+      end
+      while (reading) begin
+        logic [31:0] status;
+        logic [31:0] events;
+        read_copies(STATUS, status, done_at);
+        if (!core_held(done_at, 3, 32'h1))
+          counted_configured++;
+        read_copies(EVENTS, events, done_at);
+        if (!core_held(done_at, 0, before_events))
+          counted_events++;
+        reads++;
+      end
+    join
+    progress($sformatf("%0d reads of STATUS and EVENTS, %0d after the old count expired, %0d while the core held no set",
+                       reads, counted_events, counted_configured));
+    if (trk0_tready !== 1'b1)
+      error("track links not ready after the core reset, so the core never took its set again");
+    if (counted_events == 0)
+      error("no read of EVENTS fell where the old count had expired, so the run proves nothing");
+    if (cycles >= 200 && counted_configured == 0)
+      error("no read of STATUS fell where the core held no set, so the run proves nothing");
+  endtask
+
+  // EVENTS read while the APB port is held by presetn, then STATUS and EVENTS, while six more
+  // results complete during the APB reset
+  task automatic status_across_apb_reset();
+    logic [31:0] data;
+    logic        slverr;
+    bit          done;
+    int          base;
+    int          low_cycles;
+    realtime     done_at;
+
+    load_case("tiny_a");
+    save_first_event(0);
+    commit_config(saved_config[0]);
+    repeat (6)
+      void'(send_saved(0));
+    wait_quiet();
+    base = scoreboard.events_since_reset;
+    progress($sformatf("APB reset while six results complete, EVENTS %0d before", base));
+
+    @(posedge pclk);
+    #(PCLK_PERIOD_NS - 1.0);
+    presetn = 1'b0;
+    repeat (6)
+      void'(send_saved(0));
+    low_cycles = 0;
+    while (low_cycles < 60 || (low_cycles < 130 && scoreboard.events_since_reset < base + 6)) begin
+      @(posedge pclk);
+      low_cycles++;
+    end
+    repeat (2 * COPY_LAG_PCLK) @(posedge pclk);
+    if (scoreboard.events_since_reset == base)
+      error("no result completed during the APB reset, so the run proves nothing");
+
+    // the read meets presetn and is carried out when the port opens
+    fork
+      begin
+        repeat (3) @(posedge pclk);
+        #(PCLK_PERIOD_NS - 1.0);
+        presetn = 1'b1;
+      end
+      begin
+        apb.access_held(1'b0, EVENTS, 32'h0, data, slverr, done);
+      end
+    join
+    if (!done || slverr !== 1'b0)
+      error($sformatf("EVENTS read held by presetn: done %0d, apb_pslverr %b", done, slverr));
+    else
+      check_copies(EVENTS, data, apb.done_at);
+    progress($sformatf("EVENTS read held by presetn %0d, %0d results since the last core reset", data,
+                       scoreboard.events_since_reset));
+    read_copies(STATUS, data, done_at);
+    read_copies(EVENTS, data, done_at);
+    progress($sformatf("then EVENTS %0d", data));
+    wait_quiet();
+    check_status();
+  endtask
+
+  // The sizes case leaves both error counts above 0 for the reads across resets
+  task automatic run_status_resets();
+    status_across_core_reset(400);
+    send_case();
+    wait_quiet();
+    status_across_core_reset(CORE_RESET_CYCLES);
+    status_across_apb_reset();
   endtask
 
   task automatic run_dr4();
@@ -1473,6 +1721,7 @@ module vtx_tb;
       "sizes": begin
         watchdog.limit = 120_000;
         run_sizes();
+        run_status_resets();
       end
       "dr4": begin
         watchdog.limit = 120_000;

@@ -2,7 +2,6 @@
 module vtx_tb_apb (
   input  logic        pclk,
   input  logic        presetn,
-  input  logic        checks_on,
   output logic        psel,
   output logic        penable,
   output logic        pwrite,
@@ -21,6 +20,7 @@ module vtx_tb_apb (
   int     low_edges = 0;
   int     high_edges = 0;
   bit     seen_low = 1'b0;
+  realtime done_at = 0;
 
   initial begin
     psel = 1'b0;
@@ -39,17 +39,23 @@ module vtx_tb_apb (
   // Run one transfer; done is 0 when a reset or a time-out ended it
   task automatic access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output logic slverr, output bit done);
-    transfer(1'b0, write, address, wdata, rdata, slverr, done);
+    transfer(1'b0, 1'b0, write, address, wdata, rdata, slverr, done);
   endtask
 
   // Start the setup phase at once rather than at the next edge
   task automatic access_now(input bit write, input logic [7:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic slverr, output bit done);
-    transfer(1'b1, write, address, wdata, rdata, slverr, done);
+    transfer(1'b1, 1'b0, write, address, wdata, rdata, slverr, done);
   endtask
 
-  task automatic transfer(input bit immediate, input bit write, input logic [7:0] address, input logic [31:0] wdata,
-                          output logic [31:0] rdata, output logic slverr, output bit done);
+  // Keep the transfer going through presetn, so that the port holds it until it opens
+  task automatic access_held(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output logic slverr, output bit done);
+    transfer(1'b0, 1'b1, write, address, wdata, rdata, slverr, done);
+  endtask
+
+  task automatic transfer(input bit immediate, input bit held, input bit write, input logic [7:0] address,
+                          input logic [31:0] wdata, output logic [31:0] rdata, output logic slverr, output bit done);
     int waits;
     done = 1'b0;
     rdata = 'x;
@@ -75,7 +81,7 @@ module vtx_tb_apb (
     waits = 0;
     forever begin
       @(negedge pclk);
-      if (!presetn)
+      if (!presetn && !held)
         break;
       if (pready === 1'b1) begin
         if (waits == 0)
@@ -91,7 +97,10 @@ module vtx_tb_apb (
         break;
       end
     end
+    // note the edge that completes the transfer
     @(posedge pclk);
+    if (done)
+      done_at = $realtime;
     #(DRIVE_DELAY_NS);
     psel = 1'b0;
     penable = 1'b0;
@@ -125,15 +134,16 @@ module vtx_tb_apb (
     end
   end
 
-  // Check that apb_pready stays low from the fourth edge after presetn falls to the third after it rises
+  // Check apb_pready from the fourth edge of the power-up reset: low from the fourth edge after presetn falls
+  // through the fifth after it rises
   always @(negedge pclk) begin
-    if (checks_on) begin
+    if (edge_count >= 3) begin
       if ($isunknown(pready))
         error("apb_pready unknown");
       if (!presetn && low_edges >= 3 && pready !== 1'b0)
-        error("apb_pready high while presetn is low");
-      if (presetn && seen_low && high_edges < 3 && pready !== 1'b0)
-        error("apb_pready high within three cycles of the end of presetn");
+        error($sformatf("apb_pready high at edge %0d after presetn fell", low_edges + 1));
+      if (presetn && seen_low && high_edges < 5 && pready !== 1'b0)
+        error($sformatf("apb_pready high at edge %0d after presetn rose", high_edges + 1));
     end
   end
 

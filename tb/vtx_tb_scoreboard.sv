@@ -4,7 +4,6 @@ module vtx_tb_scoreboard #(
 ) (
   input logic        clk,
   input logic [63:0] cycle,
-  input logic        checks_on,
   input logic        rst_n,
   input logic [63:0] trk0_tdata,
   input logic        trk0_tvalid,
@@ -83,6 +82,7 @@ module vtx_tb_scoreboard #(
   int     core_low_edges = 0;
   int     core_high_edges = 0;
   bit     core_seen_low = 1'b0;
+  bit     power_up = 1'b1;
 
   // result packet being received
   int  packet_entry = -1;
@@ -501,14 +501,17 @@ module vtx_tb_scoreboard #(
     if (res_tready !== 1'b1)
       last_stall_cycle = cycle + 1;
 
-    if (checks_on) begin
+    // Judge the ports from the fourth edge of the power-up reset
+    if (!power_up || core_low_edges >= 3) begin
       if ($isunknown({trk0_tready, trk1_tready}))
         error("trk0_tready or trk1_tready unknown");
 
-      // ports closed from the fourth rising edge after rst_n falls to the third after it rises
-      if ((core_low_edges >= 3 && rst_n !== 1'b1) || (core_seen_low && core_high_edges < 3 && rst_n === 1'b1))
+      // ports closed from the fourth rising edge after rst_n falls to the fifth after it rises
+      if ((core_low_edges >= 3 && rst_n !== 1'b1) || (core_seen_low && core_high_edges < 5 && rst_n === 1'b1))
         if (trk0_tready !== 1'b0 || trk1_tready !== 1'b0 || res_tvalid !== 1'b0)
-          error($sformatf("port open while the core is in reset: trk0_tready %b trk1_tready %b res_tvalid %b",
+          error($sformatf("port open %0s: trk0_tready %b trk1_tready %b res_tvalid %b",
+                          rst_n === 1'b1 ? $sformatf("at edge %0d after rst_n rose", core_high_edges + 1)
+                                         : $sformatf("at edge %0d after rst_n fell", core_low_edges + 1),
                           trk0_tready, trk1_tready, res_tvalid));
     end
   end
@@ -522,6 +525,7 @@ module vtx_tb_scoreboard #(
     end else begin
       core_low_edges = 0;
       core_high_edges++;
+      power_up = 1'b0;
     end
 
     if (rst_n !== 1'b1 && !in_reset)
@@ -529,13 +533,15 @@ module vtx_tb_scoreboard #(
     else if (rst_n === 1'b1 && in_reset)
       leave_reset();
 
-    // Judge no transfer before the first reset has acted
-    if (take_trk0 && checks_on)
-      track_beat(0, beat_trk0);
-    if (take_trk1 && checks_on)
-      track_beat(1, beat_trk1);
-    if (take_res && checks_on)
-      result_beat(beat_res);
+    // Judge every transfer but those of the power-up reset's first three edges, which come from the start state
+    if (!power_up || core_low_edges > 3) begin
+      if (take_trk0)
+        track_beat(0, beat_trk0);
+      if (take_trk1)
+        track_beat(1, beat_trk1);
+      if (take_res)
+        result_beat(beat_res);
+    end
     take_trk0 = 1'b0;
     take_trk1 = 1'b0;
     take_res = 1'b0;
