@@ -34,7 +34,6 @@ module vtx_gate_tb;
   logic        pclk = 1'b0;
   logic        rst_n = 1'b0;
   logic        presetn = 1'b0;
-  logic        checks_on = 1'b0;
   logic [15:0] scan_out;
   longint      cycle = 0;
 
@@ -116,7 +115,6 @@ module vtx_gate_tb;
   vtx_tb_apb apb (
     .pclk      (pclk),
     .presetn   (presetn),
-    .checks_on (checks_on),
     .psel      (apb_psel),
     .penable   (apb_penable),
     .pwrite    (apb_pwrite),
@@ -322,7 +320,6 @@ module vtx_gate_tb;
     #2.1;
     rst_n = 1'b1;
     repeat (3) @(posedge pclk);
-    checks_on = 1'b1;
 
     // Take the lane count from the identifier and check that every lane's gate is watched
     apb_read(ID, id);
