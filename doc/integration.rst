@@ -9,8 +9,8 @@ grades, so the correlator places 24 copies at 1.41 GHz or 23 copies at
 interface, and the floorplan and clocking in the Inverurie-VTX block
 specification.
 
-This guide describes release 2.0, whose layout is built by run r23 and
-rebuilt byte for byte and signed off at both grades by run r24. Figures
+This guide describes release 2.0, whose layout is built and signed off at
+both grades by run r25. Figures
 that name run r22 are those of release 1.2's layout. Power, IR drop and any path through a bank rest on the banks'
 typical-only Liberty view, so those figures are estimates.
 
@@ -45,7 +45,7 @@ Track links inside the block (355 ps outside)         354 ps      311 ps
 Result link inside the block (285 ps outside)         424 ps      381 ps
 Scan ports in functional use (a fifth of the period)  141.8 ps    133.2 ps
 Your bound from the reset source to ``rst_n``         209 ps      166 ps
-Setup slack at SS, sign-off (run r24)                 +74.8 ps    +31.8 ps
+Setup slack at SS, sign-off (run r25)                 +87.5 ps    +44.5 ps
 ====================================================  ==========  ==========
 
 The port delays outside the block are the same at both grades, so the share
@@ -118,7 +118,7 @@ the southwest corner, in run r20. Release 1.2 builds its floorplan and
 pins with release 1.1's unchanged scripts and netlist, and release 1.3's
 frozen-layer check found 0 pin changes against release 1.2. Release 2.0
 places every pin from a table written from release 1.2's layout, so its
-positions equal release 1.2's (run r23), and both grades share them.
+positions equal release 1.2's, and both grades share them.
 
 =================================  =====  =====  ===================
 Pins                               Edge   Layer  Position
@@ -170,13 +170,13 @@ bumps to those pins. The power and the drop grow with the clock, so each
 grade has its own figures:
 
 ==========================================  ==================  ==================
-Figure (release 2.0, run r24)               1.41 GHz            1.5 GHz
+Figure (release 2.0, run r25)               1.41 GHz            1.5 GHz
 ==========================================  ==================  ==================
-Power per instance at the workload          112.9 mW            118.7 mW
-Of which the twelve banks                   65.1 mW             68.0 mW
-Current per rail                            161 mA              170 mA
-Static IR drop inside the block, VDD        1.05%               1.11%
-Static IR drop inside the block, VSS        1.17%               1.24%
+Power per instance at the workload          112.2 mW            118.0 mW
+Of which the twelve banks                   65.1 mW             68.1 mW
+Current per rail                            160 mA              169 mA
+Static IR drop inside the block, VDD        0.99%               1.05%
+Static IR drop inside the block, VSS        1.17%               1.25%
 ==========================================  ==================  ==================
 
 Release 1.2 (run r22) drew an estimated 111.2 mW per instance at 1.41 GHz
@@ -205,14 +205,14 @@ insertion delays of the timing models.
 The clock figures belong to the layout, so both grades share them.
 
 =======================================================  ==================  ==================
-Figure (release 2.0, run r24)                            SS                  FF
+Figure (release 2.0, run r25)                            SS                  FF
 =======================================================  ==================  ==================
-``clk`` mean arrival at the registers (sign-off)         307.4 ps            180.8 ps
-``clk`` port registers, farthest from the mean           13.7 ps             12.3 ps
+``clk`` mean arrival at the registers (sign-off)         317.1 ps            185.7 ps
+``clk`` port registers, farthest from the mean           12.0 ps             11.5 ps
 (sign-off)
-``clk`` pin capacitance (model)                          2.59 fF             3.05 fF
-``pclk`` mean arrival at the registers (sign-off)        127.0 ps            72.9 ps
-``pclk`` pin capacitance (model)                         2.71 fF             3.16 fF
+``clk`` pin capacitance (model)                          2.48 fF             2.93 fF
+``pclk`` mean arrival at the registers (sign-off)        122.4 ps            70.1 ps
+``pclk`` pin capacitance (model)                         2.95 fF             3.40 fF
 =======================================================  ==================  ==================
 
 The timing models give each clock's insertion delay as tables of the input
@@ -314,8 +314,8 @@ Scan
 ----
 
 Every register is a scan flop. Chains 0 to 14 hold ``clk`` registers
-(1,884 to 1,886 flops each in release 2.0, run r23) and chain 15 holds
-``pclk`` registers (496 flops), so no chain mixes clocks. The spare flops are on
+(1,884 to 1,887 flops each in release 2.0, run r25) and chain 15 holds
+``pclk`` registers (499 flops), so no chain mixes clocks. The spare flops are on
 no chain. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 =============  ==============  ==============
@@ -348,7 +348,7 @@ The links take no event until the core holds a configuration. After a core
 reset the core receives the APB side's committed set (the reset values
 unless a set was committed) about 110 ns after ``rst_n`` rises, and
 ``STATUS`` bit 1 then reads 1. An event of 32 sweeps took 29,039 cycles in
-the testbench's 32-sweep run in runs r20, r22 and r23. The
+the testbench's 32-sweep run in runs r20, r22, r23 and r25. The
 24 us share at 1.41 GHz is 33,840 cycles, and the 23 us share at 1.5 GHz
 is 34,500 cycles. With the result link ready, the first header beat leaves at
 most 128 cycles plus the event's annealing cycles after its last track beat.
@@ -359,7 +359,7 @@ Spare cells
 -----------
 
 Release 2.0 keeps release 1.2's groups of spare cells for a metal-only fix
-(107 groups of 12 cells in runs r22 and r23). A group
+(107 groups of 12 cells in runs r22 to r25). A group
 holds two scan flops, NAND2, NOR2, two inverters, AOI21, OAI21,
 XOR2, an AO22 as a 2:1 select, a buffer and the tie-low cell that holds
 their inputs. Their instance names start with ``spare_``, then the column
@@ -374,8 +374,10 @@ Releases 1.3 and 2.0
 Release 2.0 carries release 1.3's function in its RTL. Header beat 0 bit
 [53] carries the ``capped`` flag, and ``ID`` reads 0x5654_0206 (the
 Inverurie-VTX interface). Its outline and ports are those of releases 1.2
-and 1.3, and the abstract of run r23 equals release 1.3's byte for byte,
-so an instance can be replaced in place.
+and 1.3, with every pin placed from a table written from release 1.2's
+layout, so an instance can be replaced in place. The abstract of run r23
+equalled release 1.3's byte for byte. That of run r25 passed the abstract
+check but was not compared with release 1.3's.
 
 Release 1.3 made the same change as a metal-only ECO of release 1.2. Its
 base layers, outline, pins, their order and the abstract are those of

@@ -1023,16 +1023,13 @@ The targets at SS and 666 ps follow from this budget:
 - The routed layout has a setup slack of at least +20 ps in both modes, and
   a hold slack of at least 0 at every corner.
 
-Run r23 built release 2.0 to these targets. Synthesis met 666 ps with
-+2.5 ps, and placement reached +4.5 ps once its repair closed every end
-within reach. The planned tree held the skew to 39.4 ps at SS on sign-off's
-parasitics, and routed setup at SS was +31.8 ps. The worst paths are the
-track inputs (+31.8 ps at ``trk1_tdata[43]``), whose capture registers sit
-within about 12 ps of the mean arrival, and then the lanes (+37.2 ps at lane
-3's exponent). Routing took some 12 ps of hold from one track input, which the
-hold repair on the routed wires restores (``flow/route_eco.tcl``). Run r24
-rebuilt the same layout from a clean checkout and signed it off at both
-grades.
+Run r25 builds release 2.0 to these targets. Synthesis meets 666 ps with
++1.5 ps, and placement ends at -1.8 ps with ideal clocks. The planned tree
+holds the skew to 33.6 ps at SS on sign-off's parasitics, and routed setup
+at SS is +44.5 ps, at lane 3's second-moment sum, so the track inputs,
+whose capture registers sit within about 12 ps of the mean arrival, keep at
+least as much. The hold repair on the routed wires (``flow/route_eco.tcl``)
+leaves +4.8 ps of hold at FF.
 
 Scan
 ----
@@ -1047,9 +1044,10 @@ Metal-only ECO of release 1.3
 
 Release 2.0 takes release 1.3's function into the RTL, so the ``capped``
 flag and revision 2 of ``ID`` are synthesized with the rest of the block.
-The ECO stage of release 1.3 (its script, patch, sign-off configuration and
-checks) is kept at commit ``3c3a715`` and is no longer in the main line, and
-release 1.2's layout, on which it runs, is rebuilt from commit ``0d62f24``.
+The ECO stage of release 1.3 (its script, patch and sign-off
+configuration) stands in ``eco/release_1_3/`` outside the build, and runs at
+commit ``0d62f24``, which rebuilds release 1.2's layout and holds the
+stage's checks.
 A metal-only fix of release 2.0 would start from that stage and from the
 spare-cell groups, which the layout of release 2.0 keeps. The rest of this
 section describes the ECO as it was made on release 1.2.

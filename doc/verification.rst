@@ -176,13 +176,19 @@ the header register that never takes the flag, header beat 0 without bit
 53, and ``ID`` left at revision 1.
 
 The metal-only change itself, with its spare-cell checks, frozen-layer
-check and scan shift at the new chain lengths, is kept with release 1.3 at
-commit ``3c3a715``.
+check and scan shift at the new chain lengths, stands in
+``eco/release_1_3/`` and runs at commit ``0d62f24``.
 
 Known limits of the tests
 -------------------------
 
 These are the places where a fault could pass the tests as they stand.
+
+- A port register that powers up open, with the logic behind it idle, is
+  seen only from the start states that the two random-start runs name. The
+  testbench cannot set that state from outside, the four-state runs start
+  from unknowns and never reach it, and a new simulator version or renamed
+  registers can move a seed to a state that does not reach it.
 
 - One of the 30 mutants drawn over all modules survives every bench in runs
   r20 and r24: the merger granting one cycle earlier after an idle period, which the
