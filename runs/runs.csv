@@ -65,3 +65,7 @@ r24,commit 893ad06 (release 2.0; layout inputs of 3a081db),make signoff from a c
 r24b,commit 893ad06 (r24's build),signoff run signoff/vtx_1500.toml --record: SIGNOFF PASS vtx_1500 (29; record written); its own steps passed,31.8,0.0,5.9,0 over; 0 in reserve,0 deck markers (sampled),23146,133087,72,r24_release_2_0_signoff.rst
 r24c,commit 893ad06 (r24's build),signoff run signoff/vtx.toml --release: SIGNOFF PASS vtx (30; record 19 of 19 within 2%),74.8,0.0,5.9,0 over; 0 in reserve,0 deck markers (sampled),23146,133087,72,r24_release_2_0_signoff.rst
 r24d,commit 893ad06 (r24's build),signoff run signoff/vtx_1500.toml --release: SIGNOFF PASS vtx_1500 (30; record 19 of 19 within 2%),31.8,0.0,5.9,0 over; 0 in reserve,0 deck markers (sampled),23146,133087,72,r24_release_2_0_signoff.rst
+r25a,commit b1954bf (release 2.0 with the reset repairs),flow to GDS; sign-off --only structure crossings slack and clocks at 666 ps passed: setup +44.5 ps; hold +4.8 ps; skew 33.6 ps,44.5,0.0,4.8,0 over,0 router violations,23004,132961,71,r25_reset_repairs.rst
+r25,commit 3407675 (release 2.0 with the reset repairs),make signoff from a clean checkout: SIGNOFF FAIL at both grades on coverage and mutants alone (an extra bench did not build; mended in 4f36c92); every other check and every own step passed; record written,87.5,0.0,4.8,0 over; 0 in reserve,0 deck markers (sampled),23004,132961,71,r25_reset_repairs.rst
+r25b,commit 4f36c92 (r25's build),signoff run signoff/vtx.toml --release: stopped by the out-of-memory killer after 82 min beside r25c with 18 checks passed,87.5,0.0,4.8,0 over; 0 in reserve,,23004,132961,71,r25_reset_repairs.rst
+r25c,commit 4f36c92 (r25's build),signoff run signoff/vtx_1500.toml --release: SIGNOFF PASS vtx_1500 (30; record 19 of 19 within 2%),44.5,0.0,4.8,0 over; 0 in reserve,0 deck markers (sampled),23004,132961,71,r25_reset_repairs.rst
