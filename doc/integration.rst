@@ -9,9 +9,10 @@ grades, so the correlator places 24 copies at 1.41 GHz or 23 copies at
 interface, and the floorplan and clocking in the Inverurie-VTX block
 specification.
 
-This guide describes release 2.0, whose layout is built and signed off at
-both grades by run r25. Figures
-that name run r22 are those of release 1.2's layout. Power, IR drop and any path through a bank rest on the banks'
+This guide describes release 2.0, whose layout is built by run r25 and
+signed off at both grades by run r26, which rebuilt it byte for byte and
+gave the same figures. Figures that name run r22 are those of release 1.2's
+layout. Power, IR drop and any path through a bank rest on the banks'
 typical-only Liberty view, so those figures are estimates.
 
 Speed grades

@@ -1,11 +1,11 @@
-Run r25: release 2.0 with its reset repairs
-===========================================
+Runs r25 and r26: release 2.0 with its reset repairs
+====================================================
 
 The first layout of release 2.0 (run r24, commit ``893ad06``) broke three
 rules of the interface's Resets section and its ``STATUS`` paragraph. The
 repairs are in the RTL (commit ``b1954bf``), the testbench judges each rule
-(commit ``3407675``), and run r25 lays the repaired RTL out anew and signs it
-off at both grades from a clean checkout.
+(commit ``3407675``), and run r25 lays the repaired RTL out anew. Run r26
+rebuilds that layout from a clean checkout and signs it off at both grades.
 
 Faults and repairs
 ------------------
@@ -160,10 +160,69 @@ of run r24: the merger's ``|offer`` in ``u_merger.busy``, the reciprocal's
 release, and the control mutants ``u_seq.u_const.table_state`` and
 ``u_seq.last_accumulate``.
 
+Run r26: make signoff and both release runs
+-------------------------------------------
+
+Run r26 is ``RECORD=1 SIGNOFF_JOBS=6 make signoff`` of commit ``fd15300``
+(the layout inputs of ``3407675``, with the extra bench of ``4f36c92``) from
+a clean clone, with an empty ``build/`` and home folder and nothing else on
+the machine. The flow took 6.0 minutes at 8 threads. Its synthesized
+netlist, routed and final DEF, hand-off netlist and abstract are byte-equal
+to run r25's, and its GDS has the same records but for the library and
+structure timestamps. The two whole sign-off runs ran side by side at
+``-j 6`` for 99.3 minutes and both passed:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 2487 s
+   PASS  bench        16 of 16 items passed, 2852 s
+   PASS  mutants      2 of 2 items passed, 4754 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 872 s
+   SIGNOFF PASS vtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+   PASS  bench        16 of 16 items passed, 2473 s
+   PASS  coverage     3 of 3 items passed, 3062 s
+   PASS  mutants      2 of 2 items passed, 4517 s
+   SIGNOFF PASS vtx_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Each wrote its 17 figures to ``runs/signoff.csv``, which did not change:
+the record equals run r25's. All 16 own steps of ``make signoff`` then
+passed, and it exited 0 after 128 minutes. The machine's memory in use,
+sampled every 30 seconds, peaked at 43.7 GB of 47 GB while the two whole
+runs built their simulations.
+
+The release runs used the same checkout and build, each with its own
+output folder. The 1.41 GHz run (run r26b) ran at ``-j 10``; the 1.5 GHz run
+(run r26c) started seven minutes later beside it at ``-j 5``, with its
+processes marked as the first that the out-of-memory killer takes, so that
+the 1.41 GHz run could not be lost to it. Memory in use peaked at
+39.8 GB. Run r26b ended after 101 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1778 s
+   PASS  coverage     3 of 3 items passed, 1974 s
+   PASS  gatesim      24 of 24 items passed, 3328 s
+   PASS  mutants      2 of 2 items passed, 3593 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 1837 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vtx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Coverage reached 99.9% of lines and 98.7% of branches, and the mutants
+check caught 28 of 30 and 18 of 20 control mutants with the top-level
+testbench alone, with the survivors of run r25c.
+
+The 1.5 GHz release run (run r26c) had not ended when this record was
+written; run r25c's release run of the same layout ended ``SIGNOFF PASS
+vtx_1500: 30 passed``.
+
 Figures
 -------
 
-From the whole runs of run r25, whose layout the release runs judged again:
+From the whole runs of run r25. Run r26 rebuilt the same layout and wrote the same record,
+and its release runs judged it again:
 
 =======================================  ====================  ====================
 Figure                                   1.41 GHz (709 ps)     1.5 GHz (666 ps)
@@ -199,6 +258,6 @@ die's 368 windows, as it draws them, and did not judge 78,414 markers in 14
 rules that stock blocks break too. Power, IR drop and the paths through the
 banks rest on the banks' typical-only Liberty view, so they are estimates.
 
-Not run in this record: a whole ``make signoff`` in which both sign-off
-runs pass, the 1.41 GHz release run to its end, and a byte comparison of
-the new abstract with release 1.3's.
+Not run in this record: a byte comparison of the new abstract with release
+1.3's. The floorplan and abstract checks passed on it, and its pins come
+from the table written from release 1.2's layout.

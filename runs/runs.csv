@@ -69,3 +69,5 @@ r25a,commit b1954bf (release 2.0 with the reset repairs),flow to GDS; sign-off -
 r25,commit 3407675 (release 2.0 with the reset repairs),make signoff from a clean checkout: SIGNOFF FAIL at both grades on coverage and mutants alone (an extra bench did not build; mended in 4f36c92); every other check and every own step passed; record written,87.5,0.0,4.8,0 over; 0 in reserve,0 deck markers (sampled),23004,132961,71,r25_reset_repairs.rst
 r25b,commit 4f36c92 (r25's build),signoff run signoff/vtx.toml --release: stopped by the out-of-memory killer after 82 min beside r25c with 18 checks passed,87.5,0.0,4.8,0 over; 0 in reserve,,23004,132961,71,r25_reset_repairs.rst
 r25c,commit 4f36c92 (r25's build),signoff run signoff/vtx_1500.toml --release: SIGNOFF PASS vtx_1500 (30; record 19 of 19 within 2%),44.5,0.0,4.8,0 over; 0 in reserve,0 deck markers (sampled),23004,132961,71,r25_reset_repairs.rst
+r26,commit fd15300 (layout inputs of 3407675),make signoff from a clean checkout: layout byte-equal to r25's; SIGNOFF PASS vtx (29) and vtx_1500 (29); all 16 own steps passed; record written (unchanged),87.5,0.0,4.8,0 over; 0 in reserve,0 deck markers (sampled),23004,132961,71,r25_reset_repairs.rst
+r26b,commit fd15300 (r26's build),signoff run signoff/vtx.toml --release: SIGNOFF PASS vtx (30; record 19 of 19 within 2%),87.5,0.0,4.8,0 over; 0 in reserve,0 deck markers (sampled),23004,132961,71,r25_reset_repairs.rst
