@@ -376,9 +376,9 @@ Release 2.0 carries release 1.3's function in its RTL. Header beat 0 bit
 [53] carries the ``capped`` flag, and ``ID`` reads 0x5654_0206 (the
 Inverurie-VTX interface). Its outline and ports are those of releases 1.2
 and 1.3, with every pin placed from a table written from release 1.2's
-layout, so an instance can be replaced in place. The abstract of run r23
-equalled release 1.3's byte for byte. That of run r25 passed the abstract
-check but was not compared with release 1.3's.
+layout, so an instance can be replaced in place. The abstract of run r26
+(the layout of run r25) is byte-equal to those of releases 1.2 and 1.3,
+both rebuilt from commit ``0d62f24`` by run r26d.
 
 Release 1.3 made the same change as a metal-only ECO of release 1.2. Its
 base layers, outline, pins, their order and the abstract are those of

@@ -258,6 +258,20 @@ die's 368 windows, as it draws them, and did not judge 78,414 markers in 14
 rules that stock blocks break too. Power, IR drop and the paths through the
 banks rest on the banks' typical-only Liberty view, so they are estimates.
 
-Not run in this record: a byte comparison of the new abstract with release
-1.3's. The floorplan and abstract checks passed on it, and its pins come
-from the table written from release 1.2's layout.
+Run r26d: the abstract against releases 1.2 and 1.3
+---------------------------------------------------
+
+A clean clone of commit ``0d62f24`` built release 1.2's views (``make
+build/flow/views/inverurie_vtx.lef``, synthesis through the hand-off
+views at 8 threads) and then release 1.3's (``make eco-views``, the ECO on
+that routed database), beside run r26c with its processes marked as the
+first for the out-of-memory killer. The three abstracts are byte-equal:
+
+.. code-block:: text
+
+   4d50fa3138e31e5f46992f16d78f22b3070ba0ed5c5ef831b3b19a2bc77bbb5f  release 1.3 (eco-views of 0d62f24)
+   4d50fa3138e31e5f46992f16d78f22b3070ba0ed5c5ef831b3b19a2bc77bbb5f  release 1.2 (views of 0d62f24)
+   4d50fa3138e31e5f46992f16d78f22b3070ba0ed5c5ef831b3b19a2bc77bbb5f  release 2.0 (run r26)
+
+An instance of release 1.2 or 1.3 can therefore be replaced by one of
+release 2.0 with the same abstract.
