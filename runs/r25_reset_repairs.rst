@@ -214,9 +214,22 @@ Coverage reached 99.9% of lines and 98.7% of branches, and the mutants
 check caught 28 of 30 and 18 of 20 control mutants with the top-level
 testbench alone, with the survivors of run r25c.
 
-The 1.5 GHz release run (run r26c) had not ended when this record was
-written; run r25c's release run of the same layout ended ``SIGNOFF PASS
-vtx_1500: 30 passed``.
+Run r26c ended after 138 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 4987 s
+   PASS  coverage     3 of 3 items passed, 5142 s
+   PASS  gatesim      24 of 24 items passed, 6040 s
+   PASS  mutants      2 of 2 items passed, 6512 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 1767 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vtx_1500: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its coverage and mutant figures equal run r26b's. Release 2.0 is signed
+off at both grades: ``make signoff`` passed from a clean checkout, and so
+did the release run of each grade on its build.
 
 Figures
 -------

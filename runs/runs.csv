@@ -71,4 +71,5 @@ r25b,commit 4f36c92 (r25's build),signoff run signoff/vtx.toml --release: stoppe
 r25c,commit 4f36c92 (r25's build),signoff run signoff/vtx_1500.toml --release: SIGNOFF PASS vtx_1500 (30; record 19 of 19 within 2%),44.5,0.0,4.8,0 over; 0 in reserve,0 deck markers (sampled),23004,132961,71,r25_reset_repairs.rst
 r26,commit fd15300 (layout inputs of 3407675),make signoff from a clean checkout: layout byte-equal to r25's; SIGNOFF PASS vtx (29) and vtx_1500 (29); all 16 own steps passed; record written (unchanged),87.5,0.0,4.8,0 over; 0 in reserve,0 deck markers (sampled),23004,132961,71,r25_reset_repairs.rst
 r26b,commit fd15300 (r26's build),signoff run signoff/vtx.toml --release: SIGNOFF PASS vtx (30; record 19 of 19 within 2%),87.5,0.0,4.8,0 over; 0 in reserve,0 deck markers (sampled),23004,132961,71,r25_reset_repairs.rst
+r26c,commit fd15300 (r26's build),signoff run signoff/vtx_1500.toml --release: SIGNOFF PASS vtx_1500 (30; record 19 of 19 within 2%),44.5,0.0,4.8,0 over; 0 in reserve,0 deck markers (sampled),23004,132961,71,r25_reset_repairs.rst
 r26d,commit 0d62f24 (releases 1.2 and 1.3),hand-off views of release 1.2 and of its ECO (release 1.3) from a clean clone: both abstracts byte-equal to r26's,,,,,,,,,r25_reset_repairs.rst
