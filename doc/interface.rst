@@ -212,9 +212,10 @@ Bits       Field
 
 Bits [7:2] read 0. The counts, ``EVENTS`` and the configured bit are copied
 from the core across the clock crossing. They may lag the core by up to ten
-``pclk`` cycles at the edge that completes the read, and read 0 for that
-long after an APB reset. Commit busy is also 1 while the committed set is
-sent again after a core reset.
+``pclk`` cycles at the edge that completes the read, and a read that
+completes by the twelfth ``pclk`` edge after ``presetn`` rises may return 0.
+Commit busy is also 1 while the committed set is sent again after a core
+reset.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
